@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, check and sign off the staging buffer
+# ----------------------------------------------------------------------------
+SHELL   := /bin/bash
+BUILD   := build
+CONFIG  := signoff/tosb.toml
+THREADS ?= 4
+
+.PHONY: all test bench function early floorplan-check signoff model model-test
+
+all: place
+
+# ============================================================================
+# Function
+# ============================================================================
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+model-test:
+	python3 -m pytest -q model
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+-include flow/flow.mk
+-include model/model.mk
+
+early: $(BUILD)/tosb/4_place.odb
+	signoff run $(CONFIG) --early $(BUILD)/tosb/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+test: model-test function early floorplan-check
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+signoff:
+	signoff run $(CONFIG) -j 8

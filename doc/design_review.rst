@@ -1,0 +1,196 @@
+=========================
+tosb Design Review Record
+=========================
+
+1. Method
+=========
+
+The plan was reviewed before any design work, with only the requirements and
+the plan as input. Concrete cases were worked through it for three kinds of
+fault: ordinary operation, limits with errors and mode changes, and the
+budgets. Only faults shown with a failing case were reported, and each one
+changed the plan. A second review of the changed plan
+found the cases R2-1 to R2-4, whose fixes are part of the specification.
+
+Severity is high where the block would return wrong data, lose a transfer, hang
+or miss a locked target, and medium where a rule or a figure was ambiguous or
+wrong without that effect. The covering run is a testbench run
+(``+test=NAME``) or a sign-off item.
+
+2. Findings
+===========
+
+The findings and their fixes are listed in the following table. Where a later
+row replaces a fix, the earlier row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - OP-1
+     - Rows were the copy's base unit, so word 0 of every tile lay in bank 0.
+       A and B streams that both read word ``k`` in cycle ``k`` met on one
+       bank in every cycle, and B returned A's data.
+     - high
+     - Region B was rotated by four banks, and a remaining clash was to be a
+       counted error. Replaced by R2-1.
+     - ``lockstep``
+   * - OP-2
+     - A column walk (stride 8) kept one bank's hold buffer full, and a skewed
+       walk (stride 9) read the scale tile in every cycle. A copy never
+       landed, so the 160-cycle bound failed for a legal read pattern.
+     - high
+     - The bound holds for address-order reads, one word a cycle per port.
+       Other patterns keep data correct and delay copies.
+     - ``workload`` (``tile_cycles``), ``oldnew`` (column and skewed walks,
+       data and completion checked after the reads stop)
+   * - OP-3
+     - The E4M3 completion count could be read as 4,224, 4,352 or more,
+       because each scale is stored twice and the last scale beat is only
+       partly used.
+     - medium
+     - The count is the source bytes, ``rows x 132`` (E4M3) or
+       ``rows x 136`` (E2M1).
+     - ``counts`` (32 and 33 rows in both formats)
+   * - OP-4
+     - A fixed latency of 4 with no returned valid put every word one cycle
+       early for an array scheduled for 5.
+     - medium
+     - Latency is exactly 5, with ``arr_a_rvalid``, ``arr_b_rvalid`` and
+       ``arr_acc_rd_valid``.
+     - ``workload`` (``operand_latency_cycles``), ``accumulate``
+   * - OP-5
+     - An element word and its scale byte sit in different macros and land at
+       different times, so "old or new per word" could not hold for the pair.
+     - medium
+     - Before the completion the word and the byte are each old or new on
+       their own. After it both are new.
+     - ``oldnew``
+   * - LM-1
+     - The ``arr_`` ports had no ready, so writes in the cycles after a core
+       reset were lost without notice. A reset in mid-copy left stale beats
+       that shifted every later copy.
+     - high
+     - ``arr_ready`` was added, ``core_rst_n`` is the SM core domain's reset,
+       and ``smem_last`` frames each copy, with a mismatch counted and the
+       intake resynchronized.
+     - ``resets`` (mid-copy and mid-accumulate, with a write, a read and a
+       descriptor in the first cycle after reset), ``framing``
+   * - LM-2
+     - With TCK or PCLK stopped, synchronous resets never acted, and a
+       power-up request could start BIST. After ``tap_trst_n`` rose, two TCK
+       edges were lost and the IR load failed.
+     - high
+     - The TAP controller and IR reset asynchronously and stay off the
+       chains. The core ignores APB and TAP requests while their synchronized
+       resets are asserted, and the start toggle comes from a flop without
+       reset.
+     - ``stopped_clocks`` (also from all-ones gate-level starts), ``resets``
+       (IDCODE loaded from the first TCK edge)
+   * - LM-3
+     - TDO launched on the falling edge against a 10 ns output delay from the
+       rising edge had negative slack wherever it was placed.
+     - high
+     - TDO comes from a rising-edge register and the chip-level TAP retimes
+       it. Shift-mode port budgets are the project's own, 4.0 ns of the
+       10 ns period.
+     - Sign-off setup on ``tap_tdo``, ``tap_tdi`` and ``tap_tms`` in every
+       mode at SS
+   * - LM-4
+     - With ``scan_en`` held at 1, OpenSTA passed no edge through the clock
+       gates, so the flow never repaired shift hold and sign-off would find
+       it only after routing.
+     - high
+     - The flow repairs with ``scan_en`` free, and only the sign-off shift
+       SDC holds it. Refined by R2-2.
+     - CI check that no register is unclocked after placement, and shift hold
+       at FF in sign-off
+   * - LM-5
+     - BIST waited for an empty intake, which never happens under continuous
+       copies.
+     - medium
+     - A BIST request drops ``smem_desc_ready`` and ``arr_ready``, lets the
+       copies already taken finish, and then takes the macros.
+     - ``bist_apb`` (started during continuous copies, must finish)
+   * - BG-1
+     - As LM-3. In shift mode the TAP inputs also had a 10 ns delay in a
+       10 ns period.
+     - high
+     - As LM-3.
+     - As LM-3
+   * - BG-2
+     - A solid M7 band over the west third left no M6-to-M8 connection there,
+       and the sideways M6 drop under one bank reached 1.27% of the supply.
+     - high
+     - One M7 track in three is reserved across the whole block, and the via
+       stacks of the grid use the other tracks.
+     - Sign-off IR with the real bumps, and the CI layer check of the
+       reserved tracks
+   * - BG-3
+     - The fake-memory Liberty already charges about 3 mW per macro, so
+       adding ``macro_mw`` counted macro power twice (about 94 mW against
+       41 mW).
+     - medium
+     - The run-time copies of the macro views carry no power, and the locked
+       ``macro_mw`` gives exactly 4.0 and 1.5 mW.
+     - Sign-off power (``macro_power_mw`` of 41.0) and IR at or under 2.4%
+   * - BG-4
+     - With the bump grid's phase left free, one rail could get 10 bumps
+       against 18 on the other.
+     - medium
+     - The phase is fixed for every instance so that a half turn about the
+       block centre maps one rail's grid onto the other's, which gives equal
+       counts. IR is signed off at that phase.
+     - Sign-off IR on both rails at the stated phase
+   * - BG-5
+     - Placement adds about 10,000 hold and scan buffers, while the whole
+       ``HOLD_DEPTH`` range moves about 7,000 cells.
+     - medium
+     - Cells are counted after synthesis and after placement, with buffers on
+       their own line. The depth follows the sizing rule, and a remaining gap
+       corrects the planned size.
+     - Run records of both counts, and ``workload`` (``tile_cycles``) at the
+       chosen depth
+   * - R2-1
+     - The rotated map still let A and B meet when their word offsets
+       differed. With A streaming from word 0 and B from word 4, the two
+       ports named one bank in every cycle, and B received A's data.
+     - high
+     - Region A is stored only in banks 0 to 3 and region B only in banks 4
+       to 7, so the ports share no bank whatever their addresses, and the
+       clash count is gone.
+     - ``lockstep`` (A and B at different word offsets, every word and scale
+       byte checked)
+   * - R2-2
+     - The sign-off shift SDC held ``scan_en`` at 1, which also stops every
+       clock gate in OpenSTA. The SI paths between flops behind a gate were
+       then never checked.
+     - high
+     - The shift SDC holds the SE pins of the scan flops at 1 and leaves the
+       SE pins of the clock gates free, and the shift sign-off fails on any
+       scan flop that it finds unclocked.
+     - Shift-mode sign-off (setup at SS, hold at SS and FF) and its
+       constraint check for unclocked scan flops
+   * - R2-3
+     - A read and a write of one accumulator row on one edge relied on the
+       model returning the old row, across two clock pins whose skew decides
+       which acts first. Silicon could return the new row.
+     - high
+     - The write reaches the macro at edge ``t+3``, one cycle after a read
+       issued in the same cycle, and the write of the previous cycle is
+       forwarded into the read. The result no longer depends on the macro.
+     - ``accumulate`` (same-row read and write in one cycle and in
+       consecutive cycles)
+   * - R2-4
+     - BIST took the accumulators while a drain it had already accepted was
+       still reading them, so the epilogue received BIST patterns.
+     - high
+     - ``arr_drain_ready`` drops at the start request, and BIST waits for the
+       accepted drain and for every read and write in the array pipelines
+       before it owns the macros.
+     - ``bist_tap`` (BIST start in mid-drain)

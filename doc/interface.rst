@@ -1,0 +1,499 @@
+=========================================
+tosb Interface and Register Specification
+=========================================
+
+1. Conventions
+==============
+
+The block has a shared-memory intake on the west edge, the matrix array's
+operand, accumulator and drain ports on the east edge, and APB, TAP and scan
+ports on the south edge. Edge ``n`` is the rising edge of the port's clock that
+ends cycle ``n-1``. A request is issued in cycle ``t`` when its valid and the
+ready that governs it are both high in cycle ``t``, and the block captures it
+at edge ``t+1``. Every output is driven from a register, and every input is
+registered at its first edge.
+
+Data outputs (``smem_done_group``, ``smem_done_bytes``, ``arr_a_data``,
+``arr_a_scale``, ``arr_b_data``, ``arr_b_scale``, ``arr_acc_rd_data`` and
+``apb_prdata``) are defined only in a cycle in which their valid or access
+phase marks them, and may hold any value, unknown included, otherwise. Every
+other output is never unknown once the reset of its domain has acted. Fields
+named ``rows`` hold the number of rows minus one.
+
+2. Ports
+========
+
+2.1 Core clock and reset
+------------------------
+
+The core domain has the following two inputs.
+
+==============  ===  =====  ===================================================
+Port            Dir  Width  Description
+==============  ===  =====  ===================================================
+``core_clk``    in   1      core clock, 941 ps
+``core_rst_n``  in   1      core reset, active low, synchronized inside
+==============  ===  =====  ===================================================
+
+2.2 Shared-memory intake
+------------------------
+
+The intake ports are listed in the following table. All are timed to
+``core_clk``.
+
+===================  ===  =====  ===============================================
+Port                 Dir  Width  Description
+===================  ===  =====  ===============================================
+``smem_desc_valid``  in   1      descriptor offered
+``smem_desc_ready``  out  1      descriptor taken when both are high
+``smem_desc_base``   in   8      bit 7 region, bits 6:0 first row
+``smem_desc_rows``   in   7      rows minus one, 1 to 128 rows
+``smem_desc_fmt``    in   1      0 = E4M3, 1 = E2M1
+``smem_desc_group``  in   4      issuing thread group
+``smem_valid``       in   1      beat offered
+``smem_ready``       out  1      beat taken when both are high
+``smem_data``        in   256    beat data
+``smem_last``        in   1      final beat of a copy
+``smem_done_valid``  out  1      completion, a one-cycle pulse with no ready
+``smem_done_group``  out  4      group of the completed copy
+``smem_done_bytes``  out  15     source bytes of the copy, 0 after a frame error
+===================  ===  =====  ===============================================
+
+2.3 Matrix array operands
+-------------------------
+
+The operand ports are listed in the following table. Port B has the same
+ports as port A with ``arr_b_`` in place of ``arr_a_``.
+
+================  ===  =====  ==================================================
+Port              Dir  Width  Description
+================  ===  =====  ==================================================
+``arr_ready``     out  1      operand and accumulator requests are taken
+``arr_a_valid``   in   1      read request
+``arr_a_addr``    in   10     ``{row[6:0], word[2:0]}`` inside region A
+``arr_a_rvalid``  out  1      read data valid, 5 cycles after the request
+``arr_a_data``    out  128    element word
+``arr_a_scale``   out  8      scale byte of the element word
+================  ===  =====  ==================================================
+
+2.4 Accumulators and drain
+--------------------------
+
+The accumulator and drain ports are listed in the following table.
+
+========================  ===  =====  ==========================================
+Port                      Dir  Width  Description
+========================  ===  =====  ==========================================
+``arr_acc_rd_en``         in   1      read request
+``arr_acc_rd_addr``       in   7      row
+``arr_acc_rd_valid``      out  1      array read data, 5 cycles after request
+``arr_acc_rd_data``       out  256    row data of an array read or a drain
+``arr_acc_wr_en``         in   1      write request
+``arr_acc_wr_addr``       in   7      row
+``arr_acc_wr_mask``       in   8      bit ``l`` enables lane ``l``
+``arr_acc_wr_data``       in   256    row data, lane ``l`` in bits ``32l+31:32l``
+``arr_drain_valid``       in   1      drain request
+``arr_drain_ready``       out  1      drain taken when both are high
+``arr_drain_row``         in   7      first row
+``arr_drain_rows``        in   7      rows minus one, 1 to 128 rows
+``arr_drain_data_valid``  out  1      drained row on ``arr_acc_rd_data``
+``arr_drain_last``        out  1      final row of the drain
+========================  ===  =====  ==========================================
+
+2.5 APB
+-------
+
+The APB3 slave has the following ports, all timed to ``apb_pclk``.
+
+================  ===  =====  ==================================================
+Port              Dir  Width  Description
+================  ===  =====  ==================================================
+``apb_pclk``      in   1      APB clock, 5 ns
+``apb_presetn``   in   1      APB reset, active low, synchronous to ``apb_pclk``
+``apb_psel``      in   1      select
+``apb_penable``   in   1      access phase
+``apb_pwrite``    in   1      1 = write
+``apb_paddr``     in   12     byte address, bits 1:0 ignored
+``apb_pwdata``    in   32     write data
+``apb_prdata``    out  32     read data
+``apb_pready``    out  1      1 in every access outside APB reset
+``apb_pslverr``   out  1      address outside the map
+================  ===  =====  ==================================================
+
+2.6 TAP
+-------
+
+The embedded 1149.1 TAP has the following ports, all timed to ``tap_tck``.
+
+===============  ===  =====  ===================================================
+Port             Dir  Width  Description
+===============  ===  =====  ===================================================
+``tap_tck``      in   1      test clock, 20 ns
+``tap_tms``      in   1      mode select
+``tap_tdi``      in   1      data in
+``tap_tdo``      out  1      data out, from a rising-edge register
+``tap_trst_n``   in   1      TAP reset, active low, asynchronous
+===============  ===  =====  ===================================================
+
+2.7 Scan
+--------
+
+The scan ports are listed in the following table.
+
+==============  ===  =====  ====================================================
+Port            Dir  Width  Description
+==============  ===  =====  ====================================================
+``scan_in``     in   16     chain inputs
+``scan_out``    out  16     chain outputs, low until the chains are stitched
+``scan_en``     in   1      shift enable, and test enable of the clock gates
+``scan_mode``   in   1      bypasses the reset synchronizers
+==============  ===  =====  ====================================================
+
+``scan_mode`` and ``scan_en`` are 0 in the functional and BIST modes, 1 and 1
+in shift and 1 and 0 in capture.
+
+3. Copy intake
+==============
+
+3.1 Descriptors
+---------------
+
+A descriptor is taken when ``smem_desc_valid`` and ``smem_desc_ready`` are
+both high. The copy covers rows ``(base[6:0] + i) mod 128`` for
+``i = 0 .. rows`` of region ``base[7]``, so a copy wraps inside its region.
+Copies run in the order their descriptors were taken, one at a time on the
+beat port. A descriptor is outstanding from the cycle it is taken until the
+cycle of its completion, and at most four are outstanding.
+``smem_desc_ready`` is low in core reset, while four descriptors are
+outstanding, and while BIST is requested.
+
+3.2 Beats
+---------
+
+A copy of ``R`` rows arrives in groups of one scale beat followed by its
+element beats. The group sizes and counts are given in the following table.
+
+===========================  ================  ================
+Item                         E4M3              E2M1
+===========================  ================  ================
+Rows per group               8                 4
+Element beats per group      32                16
+Beats per copy               4R + ceil(R/8)    4R + ceil(R/4)
+Beats of a 4 KB tile (R=32)  132               136
+``smem_done_bytes``          132 R             136 R
+===========================  ================  ================
+
+The last group is shortened to the rows left. Its scale beat is still one full
+beat, and only its leading bytes are used.
+
+Element beat ``j``, counting element beats only from 0, goes to row
+``(base[6:0] + j/4) mod 128`` of the copy's region, words ``2k`` and ``2k+1``
+with ``k = j mod 4``. ``smem_data[127:0]`` is word ``2k`` and
+``smem_data[255:128]`` is word ``2k+1``.
+
+3.3 Scale bytes
+---------------
+
+Byte ``i`` of a scale beat is ``smem_data[8i+7:8i]``, for ``i = 0 .. 31``, in
+the block order of its group. The block writes one 64-bit scale word per row,
+in which byte ``w`` is the scale of element word ``w``. For a row whose index
+inside its group is ``r`` (the row minus the group's first row), the scale
+word is built as shown in the following table.
+
+======  ===================================  =======================================
+Format  Byte ``i`` of the scale beat covers  Scale word of group row ``r``, byte 7 first
+======  ===================================  =======================================
+E4M3    words ``2(i mod 4)`` and             ``{s3, s3, s2, s2, s1, s1, s0, s0}``
+        ``2(i mod 4)+1`` of row ``i/4``      with ``s_m`` = byte ``4r + m``
+E2M1    word ``i mod 8`` of row ``i/8``      bytes ``8r+7`` down to ``8r``
+======  ===================================  =======================================
+
+3.4 Completion
+--------------
+
+A copy's completion is returned once every element word and scale word of the
+copy has been written into its macro. ``smem_done_valid`` is high for one
+cycle, with ``smem_done_group`` set to the descriptor's group and
+``smem_done_bytes`` to ``132 R`` (E4M3) or ``136 R`` (E2M1). Completions come
+in the order the descriptors were taken, at most one a cycle. A copy in flight
+at a core reset returns no completion.
+
+3.5 Framing
+-----------
+
+``smem_last`` must be high on a copy's final beat and on no other beat. Two
+faults are handled as follows. In both cases ``FRAME_ERRORS`` increments once
+(saturating at 0xFFFF), and the copy's completion is still returned in order
+with ``smem_done_bytes`` = 0.
+
+- ``smem_last`` early. The copy ends at that beat. The beats up to and
+  including it are written as usual, and the rows and words it did not reach
+  keep their contents. The next beat belongs to the next copy.
+- ``smem_last`` missing on the expected final beat. That beat is written as
+  usual. Every further beat is taken and dropped, up to and including the next
+  beat with ``smem_last``. The completion is returned after that beat, and the
+  beat after it belongs to the next copy.
+
+3.6 Beat flow
+-------------
+
+``smem_ready`` is low in core reset, while no descriptor is active, and when
+the banks cannot take the beat. A beat is taken only when both of its target
+banks can take its words. The throughput that follows is given as the tile
+bound in the specification, section 8.4.
+
+4. Operand reads
+================
+
+A read issued on port A in cycle ``t`` (``arr_a_valid`` and ``arr_ready``
+high) returns ``arr_a_rvalid`` = 1 in cycle ``t+5``. ``arr_a_data`` is word
+``word`` of row ``row`` of region A, and ``arr_a_scale`` is byte ``word`` of
+that row's scale word. Port B is the same for region B. Each port takes one
+request a cycle, the two ports are independent, and neither is ever stalled.
+The bank and byte map is given in the specification, section 3.
+
+A request made while ``arr_ready`` is low is ignored and returns no
+``rvalid``. ``arr_ready`` is low in core reset and while BIST is requested or
+owns the macros, and high otherwise. Element and scale contents are undefined
+after power-up and after BIST, and a core reset keeps them.
+
+5. Accumulators and drain
+=========================
+
+5.1 Reads and writes
+--------------------
+
+A write issued in cycle ``t`` (``arr_acc_wr_en`` and ``arr_ready`` high)
+writes the lanes whose ``arr_acc_wr_mask`` bit is set, and leaves the others
+unchanged. A read issued in cycle ``t`` (``arr_acc_rd_en`` and ``arr_ready``
+high) returns ``arr_acc_rd_valid`` = 1 in cycle ``t+5``, with the row as left
+by every write issued before cycle ``t``. A write issued in cycle ``t`` itself
+is not seen by that read. Requests made while ``arr_ready`` is low are ignored.
+Accumulator contents are undefined after power-up and after BIST, and a core
+reset keeps them.
+
+5.2 Drain
+---------
+
+A drain is taken in cycle ``a`` when ``arr_drain_valid`` and
+``arr_drain_ready`` are both high. It reads rows ``(row + i) mod 128`` for
+``i = 0 .. rows`` in that order. Starting with cycle ``a`` itself, it issues
+its next row in every cycle ``s`` in which no array read is issued, until
+every row is issued, so array reads win and the drain takes only the cycles
+they leave free. A row
+issued in cycle ``s`` is on ``arr_acc_rd_data`` in cycle ``s+5`` with
+``arr_drain_data_valid`` = 1, and ``arr_drain_last`` = 1 marks the final row.
+``arr_acc_rd_valid`` and ``arr_drain_data_valid`` are never high in one cycle.
+
+A drained row contains every write issued before cycle ``a``. For an array
+write issued in cycle ``a`` or later to a row of the drain, the order is
+free. The row returns its contents either before or after that write,
+taking all of the write's enabled lanes or none of them.
+
+``arr_drain_ready`` is low in core reset, while BIST is requested, in the
+first cycle in which ``arr_ready`` is high again after either, and from the
+cycle after a drain is taken through the cycle in which its final row is
+issued. It is high otherwise, so a new drain can be taken while the rows of
+the previous one are still in the pipeline.
+
+6. Registers
+============
+
+6.1 APB registers
+-----------------
+
+The APB slave follows APB3 with no wait states. ``apb_pready`` is 1 in every
+access outside APB reset. ``apb_prdata`` and ``apb_pslverr`` are valid in the
+access phase. The registers are listed in the following table. Every other
+word address gives ``apb_pslverr`` = 1, reads 0 and ignores a write. A write
+to a read-only register is ignored without an error.
+
+=======  ================  ======  =============================================
+Offset   Name              Access  Fields
+=======  ================  ======  =============================================
+0x000    ``ID``            RO      0x0B5B0001
+0x004    ``BIST_CTRL``     WO      [0] START, write 1 to start BIST, reads 0
+0x008    ``BIST_STATUS``   RO      [0] BUSY, [1] DONE, [2] PASS
+0x00C    ``BIST_FAIL``     RO      [13:0] fail bit per macro
+0x010    ``BIST_CYCLES``   RO      [15:0] core cycles of the last run
+0x014    ``FRAME_ERRORS``  RO      [15:0] ``smem_last`` mismatches, saturating
+=======  ================  ======  =============================================
+
+Unused bits read 0. ``BUSY`` is 1 from the cycle the core takes a start
+request until the run is done. ``DONE`` is 1 from the end of a run until the
+next start. ``PASS`` is 1 with ``DONE`` when no macro failed. ``BIST_FAIL``
+and ``BIST_CYCLES`` are cleared at a start and final when ``DONE`` rises.
+``BIST_CYCLES`` counts core cycles from the start request to ``DONE`` and
+saturates at 0xFFFF. A core reset clears all of these and ``FRAME_ERRORS``.
+The fail bits are ordered as follows: bits 0 to 7 are element banks 0 to 7,
+bits 8 and 9 scale tiles 0 and 1, and bits 10 to 13 accumulator files 0 to 3.
+
+Status registers show the last snapshot taken from the core. The whole
+snapshot comes from one core cycle. A change in the core is seen by an APB
+read whose setup phase starts at least 10 ``apb_pclk`` cycles later, or by a
+TAP Capture-DR at least 10 ``tap_tck`` cycles later. An APB or TAP reset
+does not clear the snapshot. After power-up it is defined once the core has
+left reset and 10 cycles of the reading clock have passed.
+
+6.2 TAP
+-------
+
+The TAP follows the 1149.1 controller and register protocol, with a 4-bit IR
+whose Capture-IR value is 0101 and no boundary scan. The IR is IDCODE after
+``tap_trst_n`` and in Test-Logic-Reset. The instructions are listed in the
+following table. Registers shift least significant bit first.
+
+======  ===============  ======  ===============================================
+IR      Register         Length  Contents
+======  ===============  ======  ===============================================
+0x1     ``IDCODE``       32      0x10B5B001 (version 1, part 0x0B5B,
+                                 manufacturer 0, bit 0 = 1)
+0x8     ``BIST_CTRL``    1       Capture-DR loads 0, Update-DR with 1 starts
+                                 BIST
+0x9     ``BIST_STATUS``  32      [0] BUSY, [1] DONE, [2] PASS, [16:3]
+                                 FAIL[13:0], [31:17] 0
+0xF     ``BYPASS``       1       Capture-DR loads 0, every other IR code also
+                                 selects BYPASS
+======  ===============  ======  ===============================================
+
+``tap_tdo`` comes from a rising-edge register. After each rising edge of
+``tap_tck`` it shows the value that a standard TAP would drive after the
+following falling edge, with 0 in place of high impedance outside Shift-IR
+and Shift-DR. The chip-level TAP retimes it to the falling edge.
+
+7. Memory BIST
+==============
+
+A start request is an APB write of 1 to ``BIST_CTRL.START`` or a TAP
+Update-DR of ``BIST_CTRL`` with bit 0 = 1. The core takes it if BIST is not
+busy, the core is out of reset and the source side's reset is released. A run
+follows the sequence in the following table.
+
+====  ==========================================================================
+Step  Action
+====  ==========================================================================
+1     The start request is taken. ``BUSY`` rises and the cycle count starts.
+2     ``smem_desc_ready``, ``arr_ready`` and ``arr_drain_ready`` fall in the
+      next cycle.
+3     Copies already taken receive their beats and complete, a drain already
+      taken delivers all of its rows, and every operand and accumulator
+      request already issued returns or is written.
+4     BIST owns all 14 macros and runs March C- (w0; up r0, w1; up r1, w0;
+      down r0, w1; down r1, w0; r0) with a solid and a checkerboard
+      background on all of them in parallel. Each macro has its own comparator
+      and fail bit.
+5     BIST releases the macros. ``DONE`` and ``PASS`` are set, ``BUSY`` falls,
+      and the ready outputs rise again. Memory contents are undefined.
+====  ==========================================================================
+
+From an idle block the run takes about 6,000 core cycles against the limit
+of 40,000 (specification, section 8.5). Step 3 waits for the beats of the
+copies already taken, so a source that holds back beats lengthens the run.
+
+8. Resets
+=========
+
+8.1 Core reset
+--------------
+
+``core_rst_n`` must be low for at least 4 ``core_clk`` cycles with the clock
+running. If it is first sampled low at edge ``e``, every ready and valid
+output is low from edge ``e+2``. If it is first sampled high again at edge
+``e``, ``arr_ready`` and ``smem_desc_ready`` rise at edge ``e+2``, so a
+request in cycle ``e+2`` is taken, and ``arr_drain_ready`` rises at edge
+``e+3``. In reset a copy in flight and
+the queue are dropped without completions, words waiting in hold buffers are
+dropped, operand and accumulator reads in flight return no valid, a drain
+stops without ``arr_drain_last``, and BIST aborts. An accumulator write issued
+before the reset acts is written whole or not at all. Memory contents are
+otherwise kept, and the APB and TAP keep running.
+
+8.2 APB reset
+-------------
+
+``apb_presetn`` must be low for at least 4 ``apb_pclk`` cycles with the clock
+running. While it is low, ``apb_pready`` and ``apb_pslverr`` are low and no
+transfer completes, and the core ignores start requests from the APB.
+``apb_pready`` is high from the first edge at which ``apb_presetn`` is
+sampled high, so a transfer whose setup phase follows that edge completes,
+and a start written in it starts BIST. A running BIST continues.
+
+8.3 TAP reset
+-------------
+
+``tap_trst_n`` puts the controller in Test-Logic-Reset and the IR at IDCODE at
+once, and ``tap_tdo`` is 0. The core ignores start requests from the TAP while
+it is low. The controller acts on the first rising edge of ``tap_tck`` after
+the release, so IDCODE can be loaded from that edge. A running BIST and the
+core continue.
+
+9. Requests that meet
+=====================
+
+The outcome wherever two requests meet on one address or resource is given in
+the following table. Where the order is free, every listed outcome is correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Port A and port B on one bank or scale tile
+     - Cannot happen. Port A reads only banks 0 to 3 and tile 0, and port B
+       only banks 4 to 7 and tile 1, whatever the addresses. There is no
+       clash and no clash count.
+   * - Array read and copy write on one bank in one cycle
+     - The read wins and returns the bank's current contents. The copy word
+       waits in the hold buffer and is written in a later free cycle.
+   * - Read of a row with a pending copy write, issued before the copy's
+       completion
+     - Order free for the element word and for its scale byte, each on its
+       own. Each returns its old or its new value as a whole, so a new word
+       can come with an old scale byte and the reverse. Once a read has
+       returned the new value, every later read returns it too.
+   * - Read issued in or after the cycle of the copy's ``smem_done_valid``
+     - Returns the new element word and the new scale byte, unless a later
+       copy has written them.
+   * - Two copies writing one word or scale word
+     - Written in copy order. A read never returns the first copy's value
+       after it has returned the second's.
+   * - Scale write to the row that a port holds or is fetching
+     - The held scale word is updated or invalidated, so it never returns a
+       value older than the tile's. The two rows above then apply.
+   * - Accumulator read and write of one row issued in one cycle
+     - The read returns the old row, without that write.
+   * - Accumulator write in cycle ``t-1``, read of the row in cycle ``t``
+     - The read returns the row with that write's enabled lanes.
+   * - Drain and array accumulator reads
+     - Array reads win. The drain takes one row in each cycle with no array
+       read, and waits while the array reads in every cycle.
+   * - Drain and array writes to its rows from the cycle it was taken
+     - Order free. Each drained row is as before or as after each such write,
+       with all of the write's enabled lanes or none.
+   * - Requests while ``arr_ready`` is low
+     - Ignored. No read returns and no write is made.
+   * - ``smem_last`` early or missing
+     - As in section 3.5. The frame error count increments once, and the
+       completion returns in order with zero bytes.
+   * - BIST start during traffic
+     - New descriptors, array requests and drains are refused from the next
+       cycle. Everything already taken finishes before BIST owns the macros.
+   * - BIST start during a drain
+     - ``arr_drain_ready`` falls in the next cycle, unless it is already low.
+       The drain delivers all of its rows before BIST owns the macros.
+   * - BIST start from APB and TAP at once
+     - One run. A start taken while BIST is busy is ignored and changes no
+       status.
+   * - BIST start while the core or the source side is in reset
+     - Ignored, also after that reset ends.
+   * - Core reset during BIST
+     - BIST aborts, its status clears, and memory contents are undefined.
+       ``arr_ready`` rises after the reset.
+   * - APB or TAP reset during BIST
+     - BIST continues. Status reads after the reset follow section 6.1.
+   * - ``tap_tck`` or ``apb_pclk`` stopped
+     - The core runs on. No BIST starts, and the stopped side's status
+       snapshot waits for its clock.
+   * - APB and TAP reading status at once
+     - Each reads its own snapshot. Neither affects the other.

@@ -1,0 +1,2181 @@
+// ----------------------------------------------------------------------------
+// tosb_tb.sv  Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+module tosb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tosb_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int          LATENCY      = 5;
+  localparam int          MAX_JOBS     = 1024;
+  localparam int          TILE_BOUND   = (HOLD_DEPTH == 1) ? 192 : 160;
+  localparam int          BIST_LIMIT   = 40000;
+
+  localparam logic [31:0] APB_ID       = 32'h0B5B_0001;
+  localparam logic [31:0] TAP_IDCODE   = 32'h10B5_B001;
+  localparam logic [11:0] REG_ID       = 12'h000;
+  localparam logic [11:0] REG_CTRL     = 12'h004;
+  localparam logic [11:0] REG_STATUS   = 12'h008;
+  localparam logic [11:0] REG_FAIL     = 12'h00C;
+  localparam logic [11:0] REG_CYCLES   = 12'h010;
+  localparam logic [11:0] REG_FRAME    = 12'h014;
+  localparam logic [3:0]  IR_IDCODE    = 4'h1;
+  localparam logic [3:0]  IR_CTRL      = 4'h8;
+  localparam logic [3:0]  IR_STATUS    = 4'h9;
+  localparam logic [3:0]  IR_BYPASS    = 4'hF;
+  localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
+
+  localparam logic [13:0] FAIL_ELEM    = 14'h00FF;
+  localparam logic [13:0] FAIL_SCALE   = 14'h0300;
+  localparam logic [13:0] FAIL_ACC     = 14'h3C00;
+
+  // Expectation kinds
+  localparam logic [1:0]  NONE         = 2'd0;
+  localparam logic [1:0]  MUST         = 2'd1;
+  localparam logic [1:0]  MAY          = 2'd2;
+
+  // Copy states
+  localparam int          JOB_WAITING  = 0;
+  localparam int          JOB_OPEN     = 1;
+  localparam int          JOB_DONE     = 2;
+  localparam int          JOB_ABORTED  = 3;
+
+  // Framing of a copy
+  localparam int          FRAME_OK     = 0;
+  localparam int          FRAME_EARLY  = 1;
+  localparam int          FRAME_LATE   = 2;
+
+  // Operand read patterns
+  localparam int          READ_OFF     = 0;
+  localparam int          READ_WALK    = 1;
+  localparam int          READ_RANDOM  = 2;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic         core_clk             = 1'b0;
+  logic         core_rst_n           = 1'b0;
+  logic         smem_valid           = 1'b0;
+  logic         smem_ready;
+  logic         smem_last            = 1'b0;
+  logic [255:0] smem_data            = '0;
+  logic         smem_desc_valid      = 1'b0;
+  logic         smem_desc_ready;
+  logic [7:0]   smem_desc_base       = '0;
+  logic [6:0]   smem_desc_rows       = '0;
+  logic         smem_desc_fmt        = 1'b0;
+  logic [3:0]   smem_desc_group      = '0;
+  logic         smem_done_valid;
+  logic [3:0]   smem_done_group;
+  logic [14:0]  smem_done_bytes;
+  logic         arr_ready;
+  logic         arr_a_valid          = 1'b0;
+  logic [9:0]   arr_a_addr           = '0;
+  logic         arr_a_rvalid;
+  logic [127:0] arr_a_data;
+  logic [7:0]   arr_a_scale;
+  logic         arr_b_valid          = 1'b0;
+  logic [9:0]   arr_b_addr           = '0;
+  logic         arr_b_rvalid;
+  logic [127:0] arr_b_data;
+  logic [7:0]   arr_b_scale;
+  logic         arr_acc_rd_en        = 1'b0;
+  logic [6:0]   arr_acc_rd_addr      = '0;
+  logic         arr_acc_rd_valid;
+  logic [255:0] arr_acc_rd_data;
+  logic         arr_acc_wr_en        = 1'b0;
+  logic [6:0]   arr_acc_wr_addr      = '0;
+  logic [7:0]   arr_acc_wr_mask      = '0;
+  logic [255:0] arr_acc_wr_data      = '0;
+  logic         arr_drain_valid      = 1'b0;
+  logic         arr_drain_ready;
+  logic [6:0]   arr_drain_row        = '0;
+  logic [6:0]   arr_drain_rows       = '0;
+  logic         arr_drain_data_valid;
+  logic         arr_drain_last;
+  logic         apb_pclk             = 1'b0;
+  logic         apb_presetn          = 1'b0;
+  logic         apb_psel             = 1'b0;
+  logic         apb_penable          = 1'b0;
+  logic         apb_pwrite           = 1'b0;
+  logic [11:0]  apb_paddr            = '0;
+  logic [31:0]  apb_pwdata           = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         tap_tck              = 1'b0;
+  logic         tap_tms              = 1'b1;
+  logic         tap_tdi              = 1'b0;
+  logic         tap_tdo;
+  logic         tap_trst_n           = 1'b0;
+  logic [15:0]  scan_in              = '0;
+  logic [15:0]  scan_out;
+  logic         scan_en              = 1'b0;
+  logic         scan_mode            = 1'b0;
+
+  tosb dut (.*);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real core_high_ns  = 0.470;
+  real core_low_ns   = 0.471;
+  real drive_ns      = 0.235;
+  real sample_ns     = 0.470;
+  bit  pclk_run      = 1'b1;
+  bit  tck_run       = 1'b1;
+
+  initial begin : core_clock
+    real period_ns;
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    core_low_ns  = period_ns - core_high_ns;
+    drive_ns     = period_ns / 4.0;
+    sample_ns    = period_ns / 2.0;
+    #0.211;
+    forever begin
+      core_clk = 1'b1;
+      #(core_high_ns);
+      core_clk = 1'b0;
+      #(core_low_ns);
+    end
+  end
+
+  // The bus clocks stop low, so a stopped clock never leaves a half cycle
+  initial begin : pclk_clock
+    #1.37;
+    forever begin
+      #2.5;
+      if (pclk_run || apb_pclk)
+        apb_pclk = !apb_pclk;
+    end
+  end
+
+  initial begin : tck_clock
+    #3.9;
+    forever begin
+      #10.0;
+      if (tck_run || tap_tck)
+        tap_tck = !tap_tck;
+    end
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  int              cycle            = 0;
+  int              errors           = 0;
+  bit              checking         = 1'b0;
+  string           test_name        = "";
+  longint unsigned rng              = 64'h9E37_79B9_7F4A_7C15;
+
+  // Element words and scale bytes, index {region, row, word}
+  logic [127:0] elem_new        [2048];
+  logic [127:0] elem_old        [2048];
+  bit           elem_new_known  [2048];
+  bit           elem_old_known  [2048];
+  int           elem_job        [2048];
+  logic [7:0]   scale_new       [2048];
+  logic [7:0]   scale_old       [2048];
+  bit           scale_new_known [2048];
+  bit           scale_old_known [2048];
+  int           scale_job       [2048];
+
+  // Accumulator rows and known lanes
+  logic [255:0] acc_value [128];
+  logic [7:0]   acc_known [128];
+
+  // Copies
+  int           job_base     [MAX_JOBS];
+  int           job_rows     [MAX_JOBS];
+  bit           job_fmt      [MAX_JOBS];
+  int           job_group    [MAX_JOBS];
+  int           job_frame    [MAX_JOBS];
+  int           job_send     [MAX_JOBS];
+  int           job_last     [MAX_JOBS];
+  int           job_state    [MAX_JOBS];
+  int           job_offer    [MAX_JOBS];
+  int           job_accept   [MAX_JOBS];
+  int           job_beats    [MAX_JOBS];
+  int           job_done     [MAX_JOBS];
+  int           jobs         = 0;
+  int           desc_next    = 0;
+  int           beat_job     = 0;
+  int           beat_index   = 0;
+  int           done_queue   [$];
+  logic [255:0] beat_data    = '0;
+  bit           beat_fresh   = 1'b0;
+  logic [255:0] scale_beat   = '0;
+  bit           junk_now     = 1'b0;
+
+  // Traffic settings, changed by the test sequences
+  bit           desc_enable  = 1'b1;
+  bit           beat_enable  = 1'b1;
+  int           beat_rate    = 100;
+  bit           junk_enable  = 1'b0;
+  bit           feed_enable  = 1'b0;
+  int           feed_rows    = 32;
+  int           feed_ahead   = 2;
+  int           rd_mode      [2];
+  int           rd_rate      [2];
+  int           rd_lo        [2];
+  int           rd_span      [2];
+  int           rd_step      [2];
+  int           rd_pos       [2];
+  bit           acc_enable   = 1'b0;
+  int           acc_rd_rate  = 0;
+  int           acc_wr_rate  = 0;
+  int           acc_lo       = 0;
+  int           acc_span     = 128;
+  int           acc_fill     = 0;
+  bit           drain_want   = 1'b0;
+  int           drain_first  = 0;
+  int           drain_count  = 1;
+  bit           want_core_reset = 1'b1;
+
+  // Next core inputs
+  logic         next_core_rst_n   = 1'b0;
+  logic         next_smem_valid   = 1'b0;
+  logic         next_smem_last    = 1'b0;
+  logic [255:0] next_smem_data    = '0;
+  logic         next_desc_valid   = 1'b0;
+  logic [7:0]   next_desc_base    = '0;
+  logic [6:0]   next_desc_rows    = '0;
+  logic         next_desc_fmt     = 1'b0;
+  logic [3:0]   next_desc_group   = '0;
+  logic         next_a_valid      = 1'b0;
+  logic [9:0]   next_a_addr       = '0;
+  logic         next_b_valid      = 1'b0;
+  logic [9:0]   next_b_addr       = '0;
+  logic         next_rd_en        = 1'b0;
+  logic [6:0]   next_rd_addr      = '0;
+  logic         next_wr_en        = 1'b0;
+  logic [6:0]   next_wr_addr      = '0;
+  logic [7:0]   next_wr_mask      = '0;
+  logic [255:0] next_wr_data      = '0;
+  logic         next_drain_valid  = 1'b0;
+  logic [6:0]   next_drain_row    = '0;
+  logic [6:0]   next_drain_rows   = '0;
+  bit           next_junk         = 1'b0;
+
+  // Read expectations, one slot per request cycle
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [10:0]  index;
+    logic         either;
+    logic         new_known;
+    logic         old_known;
+    logic [127:0] new_data;
+    logic [127:0] old_data;
+    logic         scale_either;
+    logic         scale_new_known;
+    logic         scale_old_known;
+    logic [7:0]   scale_new;
+    logic [7:0]   scale_old;
+    int           elem_owner;
+    int           scale_owner;
+  } operand_expect_t;
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [6:0]   row;
+    logic [7:0]   known;
+    logic [255:0] value;
+  } acc_expect_t;
+
+  typedef struct packed {
+    logic [6:0]   row;
+    logic         last;
+    int           accept;
+  } drain_row_t;
+
+  typedef struct packed {
+    logic [6:0]   row;
+    int           cycle;
+    logic [7:0]   known;
+    logic [255:0] value;
+  } drain_version_t;
+
+  operand_expect_t port_expect [2][8];
+  acc_expect_t     acc_expect [8];
+  drain_row_t      drain_queue [$];
+  drain_version_t  drain_versions [$];
+  int              drain_pending [128];
+  int              latency_queue [2][$];
+
+  // Core reset tracking
+  bit           in_core_reset   = 1'b0;
+  bit           reset_applied   = 1'b0;
+  int           reset_assert    = 0;
+  int           reset_release   = 0;
+  int           recent_wr_row   [4];
+  logic [7:0]   recent_wr_mask  [4];
+
+  // BIST tracking from arr_ready
+  bit           prev_arr_ready  = 1'b0;
+  bit           bist_active     = 1'b0;
+  int           bist_start      = 0;
+  int           bist_low        = 0;
+  int           bist_starts     = 0;
+  int           bist_ends       = 0;
+  logic [7:0]   ready_history   = '0;
+  logic [7:0]   desc_history    = '0;
+  logic [7:0]   drain_history   = '0;
+
+  // Statistics
+  int           tile_worst      = 0;
+  int           tile_count      = 0;
+  int           latency_worst   = 0;
+  int           latency_count   = 0;
+  int           seen_old_word   = 0;
+  int           seen_new_word   = 0;
+  int           seen_old_scale  = 0;
+  int           seen_new_scale  = 0;
+  int           hazard_same     = 0;
+  int           hazard_next     = 0;
+  int           hazard_second   = 0;
+  int           last_wr_cycle   [128];
+  int           drain_rows_seen = 0;
+  int           drain_last_seen = 0;
+  int           bist_figure     = -1;
+  int           bist_requests   = 0;
+  int           checked_words   = 0;
+  int           checked_scales  = 0;
+  int           checked_rows    = 0;
+
+  // APB and TAP
+  bit           apb_checking    = 1'b0;
+  bit           apb_reset_seen  = 1'b0;
+  int           apb_accesses    = 0;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, text);
+  endfunction
+
+  function automatic int unsigned rand32();
+    rng ^= rng << 13;
+    rng ^= rng >> 7;
+    rng ^= rng << 17;
+    return rng[63:32];
+  endfunction
+
+  function automatic int unsigned rand_below(int unsigned limit);
+    return rand32() % limit;
+  endfunction
+
+  function automatic logic [255:0] rand256();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++)
+      value[32*i +: 32] = rand32();
+    return value;
+  endfunction
+
+  function automatic int group_rows(bit fmt);
+    return fmt ? 4 : 8;
+  endfunction
+
+  function automatic int beats_of(int rows, bit fmt);
+    return rows * 4 + (rows + group_rows(fmt) - 1) / group_rows(fmt);
+  endfunction
+
+  function automatic int bytes_of(int rows, bit fmt);
+    return rows * (fmt ? 136 : 132);
+  endfunction
+
+  // ==========================================================================
+  // Copies
+  // ==========================================================================
+  function automatic void add_job(int region, int row, int rows, bit fmt, int group,
+                                  int frame = FRAME_OK, int param = 0);
+    int j;
+    int normal;
+    j = jobs;
+    if (j >= MAX_JOBS) begin
+      fail("too many copies for the bench");
+      return;
+    end
+    normal         = beats_of(rows, fmt);
+    job_base[j]    = region * 128 + (row % 128);
+    job_rows[j]    = rows;
+    job_fmt[j]     = fmt;
+    job_group[j]   = group & 15;
+    job_frame[j]   = frame;
+    job_send[j]    = normal;
+    job_last[j]    = normal - 1;
+    if (frame == FRAME_EARLY) begin
+      job_send[j]  = param + 1;
+      job_last[j]  = param;
+    end
+    if (frame == FRAME_LATE) begin
+      job_send[j]  = normal + param;
+      job_last[j]  = normal + param - 1;
+    end
+    job_state[j]   = JOB_WAITING;
+    job_offer[j]   = -1;
+    job_accept[j]  = -1;
+    job_beats[j]   = 0;
+    job_done[j]    = -1;
+    jobs++;
+  endfunction
+
+  function automatic void add_random_job();
+    int rows;
+    rows = (feed_rows > 0) ? feed_rows : 1 + rand_below(40);
+    add_job(rand_below(2), rand_below(128), rows, rand_below(2), rand_below(16));
+  endfunction
+
+  function automatic void write_elem(int index, logic [127:0] value, int j);
+    int previous;
+    previous = elem_job[index];
+    if (previous < 0 || job_state[previous] == JOB_DONE) begin
+      elem_old[index]       = elem_new[index];
+      elem_old_known[index] = elem_new_known[index];
+    end else
+      elem_old_known[index] = 1'b0;
+    elem_new[index]       = value;
+    elem_new_known[index] = 1'b1;
+    elem_job[index]       = j;
+  endfunction
+
+  function automatic void write_scale(int index, logic [7:0] value, int j);
+    int previous;
+    previous = scale_job[index];
+    if (previous < 0 || job_state[previous] == JOB_DONE) begin
+      scale_old[index]       = scale_new[index];
+      scale_old_known[index] = scale_new_known[index];
+    end else
+      scale_old_known[index] = 1'b0;
+    scale_new[index]       = value;
+    scale_new_known[index] = 1'b1;
+    scale_job[index]       = j;
+  endfunction
+
+  // One accepted beat into the model
+  function automatic void apply_beat(int j, int b, logic [255:0] data);
+    int per_group;
+    int group;
+    int offset;
+    int element;
+    int row_offset;
+    int pair;
+    int region;
+    int row;
+    int index;
+    int row_in_group;
+    int byte_index;
+    if (b >= beats_of(job_rows[j], job_fmt[j]))
+      return;
+    per_group = 1 + 4 * group_rows(job_fmt[j]);
+    group     = b / per_group;
+    offset    = b % per_group;
+    if (offset == 0) begin
+      scale_beat = data;
+      return;
+    end
+    element    = group * 4 * group_rows(job_fmt[j]) + offset - 1;
+    row_offset = element / 4;
+    pair       = element % 4;
+    region     = job_base[j] / 128;
+    row        = (job_base[j] % 128 + row_offset) % 128;
+    index      = region * 1024 + row * 8;
+    write_elem(index + 2 * pair,     data[127:0],   j);
+    write_elem(index + 2 * pair + 1, data[255:128], j);
+    if (pair == 0) begin
+      row_in_group = row_offset % group_rows(job_fmt[j]);
+      for (int w = 0; w < 8; w++) begin
+        byte_index = job_fmt[j] ? 8 * row_in_group + w : 4 * row_in_group + w / 2;
+        write_scale(index + w, scale_beat[8*byte_index +: 8], j);
+      end
+    end
+  endfunction
+
+  function automatic void forget_memories();
+    for (int i = 0; i < 2048; i++) begin
+      elem_new_known[i]  = 1'b0;
+      elem_old_known[i]  = 1'b0;
+      elem_job[i]        = -1;
+      scale_new_known[i] = 1'b0;
+      scale_old_known[i] = 1'b0;
+      scale_job[i]       = -1;
+    end
+    for (int r = 0; r < 128; r++)
+      acc_known[r] = '0;
+  endfunction
+
+  // ==========================================================================
+  // Expectations
+  // ==========================================================================
+  function automatic operand_expect_t operand_expect(int region, logic [9:0] addr, logic [1:0] kind);
+    operand_expect_t e;
+    int index;
+    int owner;
+    index             = region * 1024 + int'(addr);
+    e.kind            = kind;
+    e.index           = index[10:0];
+    owner             = elem_job[index];
+    e.either          = owner >= 0 && job_state[owner] != JOB_DONE;
+    e.new_known       = elem_new_known[index];
+    e.old_known       = elem_old_known[index];
+    e.new_data        = elem_new[index];
+    e.old_data        = elem_old[index];
+    owner             = scale_job[index];
+    e.scale_either    = owner >= 0 && job_state[owner] != JOB_DONE;
+    e.scale_new_known = scale_new_known[index];
+    e.scale_old_known = scale_old_known[index];
+    e.scale_new       = scale_new[index];
+    e.scale_old       = scale_old[index];
+    e.elem_owner      = elem_job[index];
+    e.scale_owner     = scale_job[index];
+    return e;
+  endfunction
+
+  // A copy that is still open may show old or new data, including a write
+  // accepted after the request, since its completion has not been returned
+  function automatic int judge(logic [127:0] got, bit either, bit new_known, bit old_known,
+                               logic [127:0] new_value, logic [127:0] old_value,
+                               bit later, bit later_known, logic [127:0] later_value);
+    if (!new_known || (either && !old_known) || (later && !later_known))
+      return 0;
+    if (got === new_value)
+      return (either && old_value !== new_value) ? 2 : 1;
+    if (either && got === old_value)
+      return 3;
+    if (later && got === later_value)
+      return 2;
+    return -1;
+  endfunction
+
+  function automatic void check_operand(int port, logic rvalid, logic [127:0] data, logic [7:0] scale);
+    operand_expect_t e;
+    string name;
+    int verdict;
+    int row;
+    int word;
+    name = port ? "B" : "A";
+    e    = port_expect[port][(cycle - LATENCY) & 7];
+    port_expect[port][(cycle - LATENCY) & 7].kind = NONE;
+    if (e.kind == MUST && rvalid !== 1'b1)
+      fail($sformatf("port %s: no rvalid 5 cycles after the request for word %0d", name, e.index % 1024));
+    if (e.kind == NONE && rvalid !== 1'b0)
+      fail($sformatf("port %s: rvalid=%b with no request 5 cycles earlier", name, rvalid));
+    if (e.kind == MAY && rvalid !== 1'b1 && rvalid !== 1'b0)
+      fail($sformatf("port %s: rvalid unknown", name));
+    if (rvalid === 1'b1 && latency_queue[port].size() > 0) begin
+      int issued;
+      issued = latency_queue[port].pop_front();
+      if (cycle - issued > latency_worst)
+        latency_worst = cycle - issued;
+      latency_count++;
+    end
+    if (rvalid !== 1'b1 || e.kind == NONE)
+      return;
+    row  = (e.index % 1024) / 8;
+    word = e.index % 8;
+
+    // Element word
+    verdict = judge(data, e.either, e.new_known, e.old_known, e.new_data, e.old_data,
+                    elem_job[e.index] != e.elem_owner, elem_new_known[e.index], elem_new[e.index]);
+    if (verdict < 0)
+      fail($sformatf("port %s row %0d word %0d: data %h, expected %h%s", name, row, word, data, e.new_data,
+                     e.either ? $sformatf(" or the previous %h", e.old_data) : ""));
+    if (verdict != 0)
+      checked_words++;
+    if (verdict == 2)
+      seen_new_word++;
+    if (verdict == 3)
+      seen_old_word++;
+
+    // Scale byte
+    verdict = judge({120'd0, scale}, e.scale_either, e.scale_new_known, e.scale_old_known,
+                    {120'd0, e.scale_new}, {120'd0, e.scale_old},
+                    scale_job[e.index] != e.scale_owner, scale_new_known[e.index], {120'd0, scale_new[e.index]});
+    if (verdict < 0)
+      fail($sformatf("port %s row %0d word %0d: scale %h, expected %h%s", name, row, word, scale, e.scale_new,
+                     e.scale_either ? $sformatf(" or the previous %h", e.scale_old) : ""));
+    if (verdict != 0)
+      checked_scales++;
+    if (verdict == 2)
+      seen_new_scale++;
+    if (verdict == 3)
+      seen_old_scale++;
+  endfunction
+  function automatic bit lanes_match(logic [255:0] data, logic [255:0] value, logic [7:0] known);
+    for (int l = 0; l < 8; l++)
+      if (known[l] && data[32*l +: 32] !== value[32*l +: 32])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void check_drain_row(logic [255:0] data, logic last);
+    drain_row_t head;
+    bit matched;
+    drain_version_t kept [$];
+    if (drain_queue.size() == 0) begin
+      fail("drain data with no drain row outstanding");
+      return;
+    end
+    head = drain_queue.pop_front();
+    drain_rows_seen++;
+    if (last !== head.last)
+      fail($sformatf("drain row %0d: drain_last=%b, expected %b", head.row, last, head.last));
+    if (head.last)
+      drain_last_seen++;
+    matched = 1'b0;
+    foreach (drain_versions[i]) begin
+      if (drain_versions[i].row == head.row) begin
+        if (drain_versions[i].cycle < cycle - LATENCY + 1 && lanes_match(data, drain_versions[i].value, drain_versions[i].known))
+          matched = 1'b1;
+      end else
+        kept.push_back(drain_versions[i]);
+    end
+    drain_versions = kept;
+    if (drain_pending[head.row] > 0)
+      drain_pending[head.row]--;
+    if (!matched)
+      fail($sformatf("drain row %0d: data %h matches no value the row held during the drain", head.row, data));
+  endfunction
+
+  function automatic void check_accumulators();
+    acc_expect_t e;
+    logic valid;
+    logic drain;
+    e     = acc_expect[(cycle - LATENCY) & 7];
+    acc_expect[(cycle - LATENCY) & 7].kind = NONE;
+    valid = arr_acc_rd_valid;
+    drain = arr_drain_data_valid;
+    if (valid === 1'b1 && drain === 1'b1)
+      fail("arr_acc_rd_valid and arr_drain_data_valid together");
+    if (e.kind == MUST && valid !== 1'b1)
+      fail($sformatf("accumulator read of row %0d: no rd_valid after 5 cycles", e.row));
+    if (e.kind == NONE && valid !== 1'b0)
+      fail($sformatf("accumulator rd_valid=%b with no read 5 cycles earlier", valid));
+    if (valid === 1'b1 && e.kind != NONE && e.known != '0)
+      checked_rows++;
+    if (valid === 1'b1 && e.kind != NONE && !lanes_match(arr_acc_rd_data, e.value, e.known))
+      fail($sformatf("accumulator row %0d: data %h, expected %h (known lanes %b)", e.row, arr_acc_rd_data, e.value, e.known));
+    if (drain === 1'b1)
+      check_drain_row(arr_acc_rd_data, arr_drain_last);
+    else if (drain !== 1'b0)
+      fail("arr_drain_data_valid unknown");
+    else if (drain_queue.size() > 0 && e.kind == NONE && !in_core_reset
+             && cycle - LATENCY >= drain_queue[0].accept + 3)
+      fail($sformatf("drain row %0d not read in a cycle with no accumulator read", drain_queue[0].row));
+    if (drain_queue.size() > LATENCY + 1 && arr_drain_ready === 1'b1)
+      fail("arr_drain_ready high while a drain is active");
+  endfunction
+
+  function automatic void check_completion();
+    int j;
+    if (smem_done_valid !== 1'b1)
+      return;
+    if (done_queue.size() == 0) begin
+      fail($sformatf("completion (group %0d, %0d bytes) with no copy outstanding", smem_done_group, smem_done_bytes));
+      return;
+    end
+    j = done_queue.pop_front();
+    if (smem_done_group !== job_group[j][3:0])
+      fail($sformatf("copy %0d: completion group %0d, expected %0d", j, smem_done_group, job_group[j]));
+    if (smem_done_bytes !== ((job_frame[j] == FRAME_OK) ? 15'(bytes_of(job_rows[j], job_fmt[j])) : 15'd0))
+      fail($sformatf("copy %0d: completion bytes %0d, expected %0d", j, smem_done_bytes,
+                     (job_frame[j] == FRAME_OK) ? bytes_of(job_rows[j], job_fmt[j]) : 0));
+    if (job_beats[j] < job_send[j] && job_frame[j] != FRAME_LATE)
+      fail($sformatf("copy %0d completed after %0d of its %0d beats", j, job_beats[j], job_send[j]));
+    job_state[j] = JOB_DONE;
+    job_done[j]  = cycle;
+    if (job_frame[j] == FRAME_OK && job_rows[j] == 32 && job_offer[j] >= 0) begin
+      tile_count++;
+      if (cycle - job_offer[j] > tile_worst)
+        tile_worst = cycle - job_offer[j];
+    end
+  endfunction
+
+  function automatic void check_controls();
+    if ($isunknown({smem_ready, smem_desc_ready, smem_done_valid, arr_ready, arr_a_rvalid, arr_b_rvalid,
+                    arr_acc_rd_valid, arr_drain_ready, arr_drain_data_valid}))
+      fail($sformatf("control output unknown: smem_ready=%b desc_ready=%b done=%b arr_ready=%b rvalid=%b%b acc=%b drain=%b%b",
+                     smem_ready, smem_desc_ready, smem_done_valid, arr_ready, arr_a_rvalid, arr_b_rvalid,
+                     arr_acc_rd_valid, arr_drain_ready, arr_drain_data_valid));
+    if (arr_drain_data_valid === 1'b1 && $isunknown(arr_drain_last))
+      fail("arr_drain_last unknown with drain data");
+    if (scan_out !== '0)
+      fail("scan_out not low");
+
+    // Ports closed while the core is in reset
+    if (in_core_reset && cycle >= reset_assert + 5 && (reset_applied || cycle <= reset_release + 2)) begin
+      if (smem_ready !== 1'b0 || smem_desc_ready !== 1'b0 || arr_ready !== 1'b0 || arr_drain_ready !== 1'b0)
+        fail($sformatf("ready high in core reset: smem=%b desc=%b arr=%b drain=%b", smem_ready, smem_desc_ready, arr_ready, arr_drain_ready));
+      if (smem_done_valid !== 1'b0 || arr_a_rvalid !== 1'b0 || arr_b_rvalid !== 1'b0
+          || arr_acc_rd_valid !== 1'b0 || arr_drain_data_valid !== 1'b0)
+        fail("valid high in core reset");
+    end
+
+    // Intake and drain closed while arr_ready stays low
+    if (ready_history[6:0] == '0 && (desc_history[3] || drain_history[3]))
+      fail($sformatf("cycle %0d: desc_ready=%b drain_ready=%b while arr_ready is low", cycle - 3, desc_history[3], drain_history[3]));
+  endfunction
+
+  // ==========================================================================
+  // Handshakes
+  // ==========================================================================
+  function automatic void accept_operands(bit ready);
+    logic [1:0] kind;
+    kind = in_core_reset ? MAY : MUST;
+    port_expect[0][cycle & 7] = '0;
+    port_expect[1][cycle & 7] = '0;
+    if (arr_a_valid && ready) begin
+      port_expect[0][cycle & 7] = operand_expect(0, arr_a_addr, kind);
+      if (kind == MUST)
+        latency_queue[0].push_back(cycle);
+    end
+    if (arr_b_valid && ready) begin
+      port_expect[1][cycle & 7] = operand_expect(1, arr_b_addr, kind);
+      if (kind == MUST)
+        latency_queue[1].push_back(cycle);
+    end
+  endfunction
+
+  function automatic void accept_accumulators(bit ready);
+    acc_expect_t e;
+    int row;
+    e = '0;
+    if (arr_acc_rd_en && ready) begin
+      e.kind  = in_core_reset ? MAY : MUST;
+      e.row   = arr_acc_rd_addr;
+      e.value = acc_value[arr_acc_rd_addr];
+      e.known = acc_known[arr_acc_rd_addr];
+      if (arr_acc_wr_en && arr_acc_wr_addr == arr_acc_rd_addr && (arr_acc_wr_mask & e.known) != 0)
+        hazard_same++;
+      if (last_wr_cycle[arr_acc_rd_addr] == cycle - 1)
+        hazard_next++;
+      if (last_wr_cycle[arr_acc_rd_addr] == cycle - 2)
+        hazard_second++;
+    end
+    acc_expect[cycle & 7] = e;
+
+    for (int i = 3; i > 0; i--) begin
+      recent_wr_row[i]  = recent_wr_row[i-1];
+      recent_wr_mask[i] = recent_wr_mask[i-1];
+    end
+    recent_wr_mask[0] = '0;
+    if (arr_acc_wr_en && ready) begin
+      row = arr_acc_wr_addr;
+      for (int l = 0; l < 8; l++)
+        if (arr_acc_wr_mask[l]) begin
+          acc_value[row][32*l +: 32] = arr_acc_wr_data[32*l +: 32];
+          acc_known[row][l]          = !in_core_reset;
+        end
+      recent_wr_row[0]   = row;
+      recent_wr_mask[0]  = arr_acc_wr_mask;
+      last_wr_cycle[row] = cycle;
+      if (drain_pending[row] > 0)
+        drain_versions.push_back('{row: row[6:0], cycle: cycle, known: acc_known[row], value: acc_value[row]});
+    end
+  endfunction
+
+  function automatic void accept_drain();
+    int row;
+    if (!(arr_drain_valid && arr_drain_ready === 1'b1))
+      return;
+    drain_want = 1'b0;
+    for (int i = 0; i <= int'(arr_drain_rows); i++) begin
+      row = (int'(arr_drain_row) + i) % 128;
+      drain_queue.push_back('{row: row[6:0], last: (i == int'(arr_drain_rows)), accept: cycle});
+      drain_versions.push_back('{row: row[6:0], cycle: cycle, known: acc_known[row], value: acc_value[row]});
+      drain_pending[row]++;
+    end
+  endfunction
+
+  function automatic void accept_copy_traffic();
+    if (smem_desc_valid && smem_desc_ready === 1'b1) begin
+      job_state[desc_next]  = JOB_OPEN;
+      job_accept[desc_next] = cycle;
+      done_queue.push_back(desc_next);
+      desc_next++;
+    end
+    if (smem_valid && smem_ready === 1'b1) begin
+      if (junk_now)
+        fail("beat accepted with no descriptor active");
+      else begin
+        apply_beat(beat_job, beat_index, smem_data);
+        job_beats[beat_job]++;
+        beat_index++;
+        beat_fresh = 1'b0;
+        if (beat_index == job_send[beat_job]) begin
+          beat_job++;
+          beat_index = 0;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core reset bookkeeping
+  // ==========================================================================
+  function automatic void core_reset_begins();
+    reset_applied = 1'b1;
+    in_core_reset = 1'b1;
+    reset_assert  = cycle;
+    for (int p = 0; p < 2; p++) begin
+      for (int s = 0; s < 8; s++)
+        if (port_expect[p][s].kind == MUST)
+          port_expect[p][s].kind = MAY;
+      latency_queue[p].delete();
+    end
+    for (int s = 0; s < 8; s++)
+      if (acc_expect[s].kind == MUST)
+        acc_expect[s].kind = MAY;
+
+    // Writes still in the pipeline may be lost
+    for (int i = 0; i < 4; i++)
+      for (int l = 0; l < 8; l++)
+        if (recent_wr_mask[i][l])
+          acc_known[recent_wr_row[i]][l] = 1'b0;
+
+    // Copies not yet accepted are given up
+    for (int j = desc_next; j < jobs; j++)
+      job_state[j] = JOB_ABORTED;
+    desc_next  = jobs;
+    beat_job   = jobs;
+    beat_index = 0;
+    beat_fresh = 1'b0;
+    drain_want = 1'b0;
+    if (bist_active) begin
+      bist_active = 1'b0;
+      forget_memories();
+    end
+  endfunction
+
+  function automatic void core_reset_flush();
+    while (done_queue.size() > 0)
+      job_state[done_queue.pop_front()] = JOB_ABORTED;
+    drain_queue.delete();
+    drain_versions.delete();
+    for (int r = 0; r < 128; r++)
+      drain_pending[r] = 0;
+  endfunction
+
+  // ==========================================================================
+  // Next inputs
+  // ==========================================================================
+  function automatic void plan_operand(int port, output logic valid, output logic [9:0] addr);
+    int a;
+    valid = 1'b0;
+    addr  = 10'(rand32());
+    if (rd_mode[port] == READ_OFF || rand_below(100) >= rd_rate[port])
+      return;
+    valid = 1'b1;
+    if (rd_mode[port] == READ_RANDOM)
+      a = rd_lo[port] + rand_below(rd_span[port]);
+    else begin
+      a = rd_lo[port] + rd_pos[port] % rd_span[port];
+      rd_pos[port] = (rd_pos[port] + rd_step[port]) % (rd_span[port] * 16);
+    end
+    addr = 10'(a % 1024);
+  endfunction
+
+  function automatic void plan_next();
+    bit quiet;
+    bit held;
+    quiet         = in_core_reset && cycle < reset_assert + 6;
+    next_core_rst_n = !want_core_reset;
+
+    // Copy feeder
+    if (feed_enable && !quiet && jobs - desc_next < feed_ahead && jobs < MAX_JOBS - 1)
+      add_random_job();
+
+    // Descriptors
+    next_desc_valid = 1'b0;
+    next_desc_base  = 8'(rand32());
+    next_desc_rows  = 7'(rand32());
+    next_desc_fmt   = 1'(rand32());
+    next_desc_group = 4'(rand32());
+    if (desc_enable && !quiet && desc_next < jobs) begin
+      next_desc_valid = 1'b1;
+      next_desc_base  = 8'(job_base[desc_next]);
+      next_desc_rows  = 7'(job_rows[desc_next] - 1);
+      next_desc_fmt   = job_fmt[desc_next];
+      next_desc_group = 4'(job_group[desc_next]);
+    end
+
+    // Beats are held until taken
+    held          = smem_valid && smem_ready !== 1'b1 && !junk_now;
+    next_smem_valid = 1'b0;
+    next_smem_last  = 1'b0;
+    next_junk       = 1'b0;
+    next_smem_data  = beat_data;
+    if (beat_enable && !quiet && beat_job < desc_next) begin
+      if (held || rand_below(100) < beat_rate) begin
+        if (!beat_fresh) begin
+          beat_data  = rand256();
+          beat_fresh = 1'b1;
+        end
+        next_smem_valid = 1'b1;
+        next_smem_data  = beat_data;
+        next_smem_last  = (beat_index == job_last[beat_job]);
+        if (beat_index == 0 && job_offer[beat_job] < 0)
+          job_offer[beat_job] = cycle + 1;
+      end
+    end else if (junk_enable && !quiet) begin
+      next_smem_valid = 1'b1;
+      next_smem_data  = rand256();
+      next_smem_last  = 1'(rand32());
+      next_junk       = 1'b1;
+    end
+
+    // Operand reads
+    plan_operand(0, next_a_valid, next_a_addr);
+    plan_operand(1, next_b_valid, next_b_addr);
+
+    // Accumulators
+    next_rd_en   = 1'b0;
+    next_rd_addr = 7'(rand32());
+    next_wr_en   = 1'b0;
+    next_wr_addr = 7'(rand32());
+    next_wr_mask = 8'(rand32());
+    next_wr_data = rand256();
+    if (acc_fill > 0) begin
+      next_wr_en   = 1'b1;
+      next_wr_addr = 7'(128 - acc_fill);
+      next_wr_mask = 8'hFF;
+    end else if (acc_enable) begin
+      next_rd_en   = rand_below(100) < acc_rd_rate;
+      next_rd_addr = 7'(acc_lo + rand_below(acc_span));
+      next_wr_en   = rand_below(100) < acc_wr_rate;
+      next_wr_addr = 7'(acc_lo + rand_below(acc_span));
+      if (rand_below(4) == 0)
+        next_wr_mask = 8'hFF;
+    end
+
+    // Drain request
+    next_drain_valid = drain_want && !quiet;
+    next_drain_row   = 7'(drain_first);
+    next_drain_rows  = 7'(drain_count - 1);
+  endfunction
+
+  task automatic apply_core_inputs();
+    core_rst_n      = next_core_rst_n;
+    smem_valid      = next_smem_valid;
+    smem_last       = next_smem_last;
+    smem_data       = next_smem_data;
+    junk_now        = next_junk;
+    smem_desc_valid = next_desc_valid;
+    smem_desc_base  = next_desc_base;
+    smem_desc_rows  = next_desc_rows;
+    smem_desc_fmt   = next_desc_fmt;
+    smem_desc_group = next_desc_group;
+    arr_a_valid     = next_a_valid;
+    arr_a_addr      = next_a_addr;
+    arr_b_valid     = next_b_valid;
+    arr_b_addr      = next_b_addr;
+    arr_acc_rd_en   = next_rd_en;
+    arr_acc_rd_addr = next_rd_addr;
+    arr_acc_wr_en   = next_wr_en;
+    arr_acc_wr_addr = next_wr_addr;
+    arr_acc_wr_mask = next_wr_mask;
+    arr_acc_wr_data = next_wr_data;
+    arr_drain_valid = next_drain_valid;
+    arr_drain_row   = next_drain_row;
+    arr_drain_rows  = next_drain_rows;
+  endtask
+
+  // ==========================================================================
+  // One core cycle: check, account and plan
+  // ==========================================================================
+  function automatic void core_step();
+    bit ready;
+    ready = arr_ready === 1'b1;
+
+    // Reset progress
+    if (core_rst_n === 1'b0 && !reset_applied)
+      core_reset_begins();
+    if (core_rst_n === 1'b1 && reset_applied) begin
+      reset_applied = 1'b0;
+      reset_release = cycle;
+    end
+    if (in_core_reset && !reset_applied && ready)
+      in_core_reset = 1'b0;
+
+    ready_history = {ready_history[6:0], ready};
+    desc_history  = {desc_history[6:0],  smem_desc_ready === 1'b1};
+    drain_history = {drain_history[6:0], arr_drain_ready === 1'b1};
+
+    // Outputs of this cycle
+    if (checking) begin
+      check_controls();
+      check_operand(0, arr_a_rvalid, arr_a_data, arr_a_scale);
+      check_operand(1, arr_b_rvalid, arr_b_data, arr_b_scale);
+      check_accumulators();
+      check_completion();
+    end
+    if (in_core_reset && cycle == reset_assert + 5)
+      core_reset_flush();
+
+    // BIST seen from arr_ready
+    if (checking && !in_core_reset) begin
+      if (prev_arr_ready && !ready) begin
+        bist_active = 1'b1;
+        bist_start  = cycle;
+        bist_starts++;
+      end
+      if (!prev_arr_ready && ready && bist_active) begin
+        bist_active = 1'b0;
+        bist_low    = cycle - bist_start;
+        bist_ends++;
+        foreach (done_queue[i])
+          if (job_accept[done_queue[i]] < bist_start)
+            fail($sformatf("copy %0d accepted before the BIST request was still open after the BIST", done_queue[i]));
+        if (drain_queue.size() > 0 && drain_queue[0].accept < bist_start)
+          fail("drain accepted before the BIST request still open after the BIST");
+        forget_memories();
+      end
+    end
+    prev_arr_ready = ready;
+
+    // Transfers of this cycle
+    accept_operands(ready);
+    accept_accumulators(ready);
+    accept_drain();
+    if (arr_acc_wr_en && ready && acc_fill > 0)
+      acc_fill--;
+    accept_copy_traffic();
+
+    plan_next();
+  endfunction
+
+  initial begin : core_driver
+    for (int p = 0; p < 2; p++) begin
+      rd_mode[p] = READ_OFF;
+      rd_rate[p] = 100;
+      rd_lo[p]   = 0;
+      rd_span[p] = 1024;
+      rd_step[p] = 1;
+      rd_pos[p]  = 0;
+      for (int s = 0; s < 8; s++)
+        port_expect[p][s] = '0;
+    end
+    for (int s = 0; s < 8; s++)
+      acc_expect[s] = '0;
+    for (int r = 0; r < 128; r++) begin
+      acc_value[r]     = '0;
+      drain_pending[r] = 0;
+      last_wr_cycle[r] = -10;
+    end
+    for (int i = 0; i < 4; i++) begin
+      recent_wr_row[i]  = 0;
+      recent_wr_mask[i] = '0;
+    end
+    for (int i = 0; i < 2048; i++) begin
+      elem_new[i]  = '0;
+      elem_old[i]  = '0;
+      scale_new[i] = '0;
+      scale_old[i] = '0;
+    end
+    forget_memories();
+    forever begin
+      @(posedge core_clk);
+      cycle++;
+      #(drive_ns);
+      apply_core_inputs();
+      #(sample_ns);
+      core_step();
+    end
+  end
+
+  // ==========================================================================
+  // APB
+  // ==========================================================================
+  initial begin : apb_monitor
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_presetn === 1'b0)
+        apb_reset_seen = 1'b1;
+      else if (apb_presetn === 1'b1)
+        apb_reset_seen = 1'b0;
+      #4.0;
+      if (apb_checking && apb_reset_seen && apb_pready !== 1'b0)
+        fail($sformatf("apb_pready=%b while the APB logic is in reset", apb_pready));
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr);
+    bit done;
+    rdata = 'x;
+    slverr = 1'bx;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    #3.0;
+    done = apb_pready === 1'b1;
+    if (!done)
+      fail($sformatf("APB %s of 0x%03h: pready=%b in the access phase", write ? "write" : "read", addr, apb_pready));
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_accesses++;
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata);
+    logic slverr;
+    apb_access(1'b0, addr, '0, rdata, slverr);
+    if (slverr !== 1'b0)
+      fail($sformatf("APB read of 0x%03h: pslverr=%b", addr, slverr));
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(1'b1, addr, wdata, rdata, slverr);
+    if (slverr !== 1'b0)
+      fail($sformatf("APB write of 0x%03h: pslverr=%b", addr, slverr));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] rdata;
+    apb_read(addr, rdata);
+    if ((rdata & mask) !== (value & mask))
+      fail($sformatf("APB read of 0x%03h: 0x%08h, expected 0x%08h (mask 0x%08h)", addr, rdata, value, mask));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] addr);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(write, addr, 32'hFFFF_FFFF, rdata, slverr);
+    if (slverr !== 1'b1)
+      fail($sformatf("APB %s of unmapped 0x%03h: pslverr=%b", write ? "write" : "read", addr, slverr));
+    if (!write && rdata !== '0)
+      fail($sformatf("APB read of unmapped 0x%03h: 0x%08h, expected 0", addr, rdata));
+  endtask
+
+  // Status crosses as a repeated snapshot, so a register is polled until it settles
+  task automatic apb_poll(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask,
+                          input int tries, input string what);
+    logic [31:0] rdata;
+    for (int i = 0; i < tries; i++) begin
+      apb_read(addr, rdata);
+      if ((rdata & mask) === (value & mask))
+        return;
+    end
+    fail($sformatf("%s: APB 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, addr, rdata, value, mask));
+  endtask
+
+  task automatic apb_reset(input int edges);
+    @(posedge apb_pclk);
+    #1.0;
+    apb_presetn = 1'b0;
+    repeat (edges) @(posedge apb_pclk);
+    #1.0;
+    apb_presetn = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // TAP
+  // ==========================================================================
+  // Inputs change on the falling edge, where TDO is also read after the rising edge before it
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tap_tck);
+    tdo     = tap_tdo;
+    tap_tms = tms;
+    tap_tdi = tdi;
+  endtask
+
+  task automatic tap_idle(input int count);
+    bit tdo;
+    repeat (count) tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_logic_reset();
+    bit tdo;
+    repeat (5) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle, back to Run-Test/Idle
+  task automatic tap_ir(input logic [3:0] ir, output logic [3:0] captured);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, ir[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_dr(input int length, input logic [31:0] din, output logic [31:0] dout);
+    bit tdo;
+    dout = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, din[i], tdo);
+      dout[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_load_ir(input logic [3:0] ir);
+    logic [3:0] captured;
+    tap_ir(ir, captured);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("TAP IR capture %b, expected %b", captured, IR_CAPTURE));
+  endtask
+
+  task automatic tap_check_idcode(input string when);
+    logic [31:0] dout;
+    tap_dr(32, 32'h0, dout);
+    if (dout !== TAP_IDCODE)
+      fail($sformatf("TAP IDCODE %s: 0x%08h, expected 0x%08h", when, dout, TAP_IDCODE));
+  endtask
+
+  task automatic tap_check_bypass(input string when);
+    logic [31:0] dout;
+    logic [31:0] din;
+    din = 32'hA5C3_0F69;
+    tap_dr(32, din, dout);
+    if (dout !== {din[30:0], 1'b0})
+      fail($sformatf("TAP BYPASS %s: shifted out 0x%08h, expected 0x%08h", when, dout, {din[30:0], 1'b0}));
+  endtask
+
+  task automatic tap_status(output logic [31:0] status);
+    tap_load_ir(IR_STATUS);
+    tap_dr(32, 32'h0, status);
+  endtask
+
+  task automatic tap_start_bist();
+    logic [31:0] dout;
+    tap_load_ir(IR_CTRL);
+    tap_dr(1, 32'h1, dout);
+  endtask
+
+  // tap_trst_n rises while TCK is low, with TMS already set for the first rising edge after it
+  task automatic tap_trst_release();
+    @(negedge tap_tck);
+    tap_tms = 1'b0;
+    tap_tdi = 1'b0;
+    #3.0;
+    tap_trst_n = 1'b1;
+  endtask
+
+  // From Test-Logic-Reset with TMS=0 already applied for the first edge
+  task automatic tap_dr_from_reset(input int length, output logic [31:0] dout);
+    bit tdo;
+    dout = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, 1'b0, tdo);
+      dout[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // Pause states, and Update-IR and Update-DR straight into the next DR scan
+  task automatic tap_paths();
+    logic [3:0]  captured;
+    logic [31:0] first;
+    logic [31:0] second;
+    bit          tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, IR_IDCODE[i], tdo);
+      captured[i] = tdo;
+      if (i == 1) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 15 || i == 31, 1'b0, tdo);
+      first[i] = tdo;
+      if (i == 15) begin
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, tdo);
+      second[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("TAP IR capture %b through Pause-IR", captured));
+    if (first !== TAP_IDCODE)
+      fail($sformatf("TAP IDCODE through Pause-DR: 0x%08h", first));
+    if (second !== TAP_IDCODE)
+      fail($sformatf("TAP IDCODE from Update-DR straight to Select-DR: 0x%08h", second));
+  endtask
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic finish_run();
+    if (bist_starts != bist_requests)
+      fail($sformatf("%0d BIST runs seen, %0d started by the run", bist_starts, bist_requests));
+    if (latency_count > 0 && test_name == "workload")
+      $display("FIGURE operand_latency_cycles %0d", latency_worst);
+    if (tile_count > 0 && test_name == "workload")
+      $display("FIGURE tile_cycles %0d", tile_worst);
+    if (bist_figure >= 0)
+      $display("FIGURE bist_cycles %0d", bist_figure);
+    $display("run %s: %0d core cycles, %0d copies, %0d words and %0d scale bytes checked, %0d accumulator reads checked, %0d drain rows, %0d APB accesses, %0d BIST runs",
+             test_name, cycle, jobs, checked_words, checked_scales, checked_rows, drain_rows_seen, apb_accesses, bist_starts);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  task automatic give_up(input string text);
+    fail(text);
+    finish_run();
+  endtask
+
+  task automatic read_walk(input int port, input int lo, input int span, input int step, input int start, input int rate);
+    rd_mode[port] = READ_WALK;
+    rd_lo[port]   = lo;
+    rd_span[port] = span;
+    rd_step[port] = step;
+    rd_pos[port]  = start;
+    rd_rate[port] = rate;
+  endtask
+
+  task automatic read_random(input int port, input int lo, input int span, input int rate);
+    rd_mode[port] = READ_RANDOM;
+    rd_lo[port]   = lo;
+    rd_span[port] = span;
+    rd_rate[port] = rate;
+  endtask
+
+  task automatic reads_off();
+    rd_mode[0] = READ_OFF;
+    rd_mode[1] = READ_OFF;
+  endtask
+
+  // Both ports read their whole region once in address order
+  task automatic sweep();
+    int mode [2];
+    int rate [2];
+    mode = rd_mode;
+    rate = rd_rate;
+    read_walk(0, 0, 1024, 1, 0, 100);
+    read_walk(1, 0, 1024, 1, 0, 100);
+    cycles(1024 + LATENCY + 2);
+    rd_mode = mode;
+    rd_rate = rate;
+  endtask
+
+  task automatic acc_traffic(input int rd_rate_pct, input int wr_rate_pct, input int lo, input int span);
+    acc_enable  = 1'b1;
+    acc_rd_rate = rd_rate_pct;
+    acc_wr_rate = wr_rate_pct;
+    acc_lo      = lo;
+    acc_span    = span;
+  endtask
+
+  task automatic wait_copies(input int limit, input string what);
+    int start;
+    start = cycle;
+    while (!(desc_next == jobs && beat_job == jobs && done_queue.size() == 0)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit)
+        give_up($sformatf("%s: copies not complete after %0d cycles (%0d of %0d descriptors taken, %0d completions outstanding, beat %0d of copy %0d)",
+                          what, limit, desc_next, jobs, done_queue.size(), beat_index, beat_job));
+    end
+  endtask
+
+  task automatic wait_drain(input int limit, input string what);
+    int start;
+    start = cycle;
+    while (drain_want || drain_queue.size() > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit)
+        give_up($sformatf("%s: drain not finished after %0d cycles (%0d rows outstanding)", what, limit, drain_queue.size()));
+    end
+  endtask
+
+  task automatic request_drain(input int first, input int rows);
+    drain_first = first;
+    drain_count = rows;
+    drain_want  = 1'b1;
+  endtask
+
+  task automatic quiet_traffic();
+    feed_enable = 1'b0;
+    reads_off();
+    acc_enable  = 1'b0;
+    junk_enable = 1'b0;
+    cycles(LATENCY + 4);
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    want_core_reset = 1'b1;
+    cycles(length);
+    want_core_reset = 1'b0;
+    for (int i = 0; i < 40 && in_core_reset; i++)
+      cycles(1);
+    if (in_core_reset)
+      give_up("arr_ready not high 40 cycles after core reset");
+  endtask
+
+  task automatic power_on(input bit pclk_on, input bit tck_on);
+    pclk_run = pclk_on;
+    tck_run  = tck_on;
+    cycles(10);
+    checking = 1'b1;
+    fork
+      if (pclk_on) begin
+        repeat (2) @(posedge apb_pclk);
+        apb_checking = 1'b1;
+        apb_reset(6);
+      end
+      if (tck_on) begin
+        repeat (2) @(posedge tap_tck);
+        tap_trst_release();
+        tap_idle(2);
+      end
+      cycles(20);
+    join
+    want_core_reset = 1'b0;
+    for (int i = 0; i < 40 && in_core_reset; i++)
+      cycles(1);
+    if (in_core_reset)
+      give_up("arr_ready not high after power-on reset");
+  endtask
+
+  task automatic wait_bist_start(input int limit, input string what);
+    int start;
+    int count;
+    start = cycle;
+    count = bist_starts;
+    while (bist_starts == count && !bist_active) begin
+      @(posedge core_clk);
+      if (cycle - start > limit)
+        give_up($sformatf("%s: arr_ready did not drop within %0d cycles of the BIST start", what, limit));
+    end
+  endtask
+
+  task automatic wait_bist_end(input string what);
+    int start;
+    start = cycle;
+    while (bist_active) begin
+      @(posedge core_clk);
+      if (cycle - start > BIST_LIMIT + 2000)
+        give_up($sformatf("%s: BIST not finished after %0d cycles", what, cycle - start));
+    end
+  endtask
+
+  task automatic check_bist_apb(input bit pass, input logic [13:0] fail_bits, input string what);
+    logic [31:0] cycles_reg;
+    apb_poll(REG_STATUS, {29'd0, pass, 2'b10}, 32'h7, 200, what);
+    apb_expect(REG_FAIL, {18'd0, fail_bits}, 32'h3FFF);
+    apb_read(REG_CYCLES, cycles_reg);
+    $display("%s: BIST_CYCLES %0d, arr_ready low for %0d cycles", what, cycles_reg[15:0], bist_low);
+    if (cycles_reg[15:0] == 0 || cycles_reg[15:0] >= BIST_LIMIT)
+      fail($sformatf("%s: BIST_CYCLES %0d outside 1 to %0d", what, cycles_reg[15:0], BIST_LIMIT - 1));
+    if (int'(cycles_reg[15:0]) > bist_low + 32 || int'(cycles_reg[15:0]) + 32 < bist_low)
+      fail($sformatf("%s: BIST_CYCLES %0d differs from the %0d cycles that arr_ready was low", what, cycles_reg[15:0], bist_low));
+    bist_figure = cycles_reg[15:0];
+  endtask
+
+  task automatic check_bist_tap(input bit pass, input logic [13:0] fail_bits, input string what);
+    logic [31:0] status;
+    logic [31:0] expected;
+    expected = {15'd0, fail_bits, pass, 2'b10};
+    for (int i = 0; i < 20; i++) begin
+      tap_status(status);
+      if (status === expected)
+        return;
+    end
+    fail($sformatf("%s: TAP BIST_STATUS 0x%08h, expected 0x%08h", what, status, expected));
+  endtask
+
+  task automatic expect_no_bist(input int count, input string what);
+    if (bist_starts != count || bist_active)
+      fail($sformatf("%s: %0d BIST starts seen, expected %0d", what, bist_starts, count));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  // Peak workload: 4 KB copies back to back while every port is busy every cycle
+  task automatic run_workload();
+    power_on(1'b1, 1'b1);
+    read_walk(0, 0, 1024, 1, rand_below(1024), 100);
+    read_walk(1, 0, 1024, 1, rand_below(1024), 100);
+    acc_traffic(100, 100, 0, 128);
+    cycles(20);
+    for (int n = 0; n < 24; n++)
+      add_job(n % 2, ((n / 2) * 40 + (n % 2) * 17) % 128, 32, (n / 2) % 2, n);
+    wait_copies(6000, "workload");
+    cycles(40);
+    quiet_traffic();
+    if (tile_count != 24)
+      fail($sformatf("%0d of 24 tile copies measured", tile_count));
+    if (tile_worst > TILE_BOUND)
+      fail($sformatf("worst 4 KB copy took %0d cycles, bound %0d", tile_worst, TILE_BOUND));
+    if (latency_worst != LATENCY)
+      fail($sformatf("operand latency %0d cycles", latency_worst));
+    expect_no_bist(0, "workload");
+  endtask
+
+  // Lockstep, any start, column walk and skewed stride
+  task automatic pattern_phase(input string what, input int read_cycles, input bit stop_reads);
+    for (int n = 0; n < 4; n++)
+      add_job(n % 2, rand_below(128), 16 + rand_below(17), rand_below(2), rand_below(16));
+    cycles(read_cycles);
+    if (stop_reads)
+      reads_off();
+    wait_copies(2000, what);
+    cycles(20);
+  endtask
+
+  task automatic run_patterns();
+    power_on(1'b1, 1'b1);
+    acc_traffic(30, 30, 0, 128);
+
+    read_walk(0, 0, 1024, 1, 0, 100);
+    read_walk(1, 0, 1024, 1, 0, 100);
+    pattern_phase("lockstep from word 0", 300, 1'b0);
+
+    read_walk(0, 0, 1024, 1, 0, 100);
+    read_walk(1, 0, 1024, 1, 4, 100);
+    pattern_phase("A from word 0, B from word 4", 300, 1'b0);
+
+    read_walk(0, 3, 1024, 8, 0, 100);
+    read_walk(1, 0, 1024, 1, rand_below(1024), 100);
+    pattern_phase("A column walk", 400, 1'b1);
+
+    read_walk(0, 0, 1024, 1, rand_below(1024), 100);
+    read_walk(1, 6, 1024, 8, 0, 100);
+    pattern_phase("B column walk", 400, 1'b1);
+
+    read_walk(0, 0, 1024, 9, rand_below(1024), 100);
+    read_walk(1, 0, 1024, 1, rand_below(1024), 100);
+    pattern_phase("A stride 9", 400, 1'b1);
+
+    read_walk(0, 0, 1024, 1, rand_below(1024), 100);
+    read_walk(1, 0, 1024, 9, rand_below(1024), 100);
+    pattern_phase("B stride 9", 400, 1'b1);
+
+    read_random(0, 0, 1024, 70);
+    read_random(1, 0, 1024, 70);
+    pattern_phase("random reads", 200, 1'b0);
+    sweep();
+    quiet_traffic();
+  endtask
+
+  // Completion counts, queue full and back-to-back copies
+  task automatic run_counts();
+    int rows_list [14] = '{32, 33, 32, 33, 1, 1, 8, 9, 4, 5, 128, 128, 16, 31};
+    bit fmt_list  [14] = '{0,  0,  1,  1,  0, 1, 0, 1, 1, 0, 0,   1,   0,  1};
+    power_on(1'b1, 1'b1);
+    read_random(0, 0, 1024, 60);
+    read_random(1, 0, 1024, 60);
+
+    // No descriptor, so no beat may be taken
+    junk_enable = 1'b1;
+    cycles(30);
+    junk_enable = 1'b0;
+    cycles(4);
+
+    // Queue of four
+    beat_enable = 1'b0;
+    for (int n = 0; n < 6; n++)
+      add_job(n % 2, 20 * n, 32, n % 2, n);
+    cycles(40);
+    if (desc_next != 4)
+      fail($sformatf("%0d descriptors taken with no beats sent, expected 4", desc_next));
+    beat_enable = 1'b1;
+    wait_copies(3000, "queue of four");
+    cycles(10);
+
+    // Every length and format, back to back
+    for (int n = 0; n < 14; n++)
+      add_job(n % 2, (n * 37 + 120) % 128, rows_list[n], fmt_list[n], n + 3);
+    wait_copies(6000, "lengths");
+    cycles(10);
+
+    // Same again with gaps between beats
+    beat_rate = 60;
+    for (int n = 0; n < 6; n++)
+      add_job(n % 2, rand_below(128), rows_list[n], fmt_list[n], n + 7);
+    wait_copies(4000, "lengths with gaps");
+    beat_rate = 100;
+    cycles(10);
+
+    junk_enable = 1'b1;
+    cycles(20);
+    junk_enable = 1'b0;
+    sweep();
+    quiet_traffic();
+  endtask
+
+  // Old or new per word and scale byte while rows are being read
+  task automatic run_old_new();
+    power_on(1'b1, 1'b1);
+
+    // Address order over the copied rows
+    read_walk(0, 80, 32, 1, 0, 100);
+    read_walk(1, 480, 32, 1, 5, 100);
+    for (int n = 0; n < 12; n++) begin
+      add_job(0, 10, 4, n % 2, n);
+      add_job(1, 60, 4, (n + 1) % 2, n);
+      wait_copies(600, "copies over rows being read");
+    end
+
+    // Each port stays in one row, so it keeps its scale word
+    read_walk(0, 160, 8, 1, 0, 100);
+    read_walk(1, 560, 8, 1, 3, 100);
+    for (int n = 0; n < 12; n++) begin
+      add_job(0, 20, 1, n % 2, n);
+      add_job(1, 70, 1, n % 2, n);
+      wait_copies(600, "copies of the row a port holds");
+      cycles(rand_below(8));
+    end
+
+    // Random reads over a copy's rows, copies back to back
+    read_random(0, 256, 64, 100);
+    read_random(1, 768, 64, 100);
+    for (int n = 0; n < 8; n++)
+      add_job(n % 2, (n % 2) ? 96 : 32, 8, n / 4, n);
+    wait_copies(2000, "copies under random reads");
+    cycles(20);
+    $display("old/new before completion: words %0d old %0d new, scale bytes %0d old %0d new",
+             seen_old_word, seen_new_word, seen_old_scale, seen_new_scale);
+    sweep();
+    quiet_traffic();
+  endtask
+
+  // Accumulator ordering and drain
+  task automatic run_accumulators();
+    power_on(1'b1, 1'b1);
+    acc_fill = 128;
+    while (acc_fill > 0)
+      cycles(1);
+
+    // Few rows, so reads meet writes of the same and the previous cycles
+    acc_traffic(90, 90, 0, 4);
+    cycles(1500);
+    $display("accumulator hazards: %0d same cycle, %0d one cycle after, %0d two cycles after", hazard_same, hazard_next, hazard_second);
+    if (hazard_same < 20 || hazard_next < 20 || hazard_second < 20)
+      fail("accumulator ordering cases not reached");
+
+    // Drain with writes to its rows and no reads
+    acc_traffic(0, 100, 0, 16);
+    request_drain(0, 16);
+    wait_drain(200, "drain without reads");
+
+    // Wrapping drain that fills the gaps between reads
+    acc_traffic(50, 50, 0, 128);
+    request_drain(100, 128);
+    wait_drain(1000, "drain between reads");
+
+    // Reads every cycle hold the drain back
+    acc_traffic(100, 50, 0, 128);
+    request_drain(40, 20);
+    cycles(200);
+    if (drain_queue.size() != 20)
+      fail($sformatf("%0d drain rows returned while the array read every cycle", 20 - drain_queue.size()));
+    acc_traffic(0, 50, 0, 128);
+    wait_drain(200, "drain after reads stop");
+
+    // One-row drain, then another at once
+    acc_traffic(30, 30, 0, 128);
+    request_drain(127, 1);
+    while (drain_want)
+      cycles(1);
+    request_drain(5, 3);
+    wait_drain(200, "back-to-back drains");
+    request_drain(64, 64);
+    wait_drain(400, "last drain");
+    if (drain_last_seen != 6)
+      fail($sformatf("%0d drain_last seen, expected 6", drain_last_seen));
+    quiet_traffic();
+  endtask
+
+  // Framing errors and recovery
+  task automatic run_framing();
+    power_on(1'b1, 1'b1);
+    read_random(0, 0, 1024, 50);
+    read_random(1, 0, 1024, 50);
+    apb_expect(REG_FRAME, 32'd0, 32'hFFFF);
+
+    add_job(0, 0, 10, 0, 1);
+    add_job(1, 0, 16, 0, 2, FRAME_EARLY, 20);
+    add_job(0, 20, 8, 1, 3);
+    wait_copies(1000, "early last");
+    apb_poll(REG_FRAME, 32'd1, 32'hFFFF, 100, "early smem_last");
+    sweep();
+
+    add_job(1, 30, 6, 1, 4, FRAME_LATE, 5);
+    add_job(0, 40, 12, 0, 5);
+    wait_copies(1000, "missing last");
+    apb_poll(REG_FRAME, 32'd2, 32'hFFFF, 100, "missing smem_last");
+    sweep();
+
+    add_job(0, 60, 16, 0, 6, FRAME_EARLY, 33);
+    add_job(1, 90, 3, 0, 7, FRAME_LATE, 1);
+    add_job(0, 100, 5, 1, 8, FRAME_EARLY, 0);
+    add_job(1, 110, 20, 1, 9);
+    add_job(0, 120, 9, 1, 10, FRAME_EARLY, 7);
+    add_job(1, 5, 32, 0, 11);
+    wait_copies(2000, "framing back to back");
+    apb_poll(REG_FRAME, 32'd6, 32'hFFFF, 100, "six framing errors");
+    sweep();
+    quiet_traffic();
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] rdata;
+    logic        slverr;
+    logic [31:0] dout;
+    logic [3:0]  captured;
+    bit          tdo;
+    int          starts;
+
+    power_on(1'b1, 1'b1);
+    feed_enable = 1'b1;
+    feed_rows   = 32;
+    read_random(0, 0, 1024, 80);
+    read_random(1, 0, 1024, 80);
+    acc_traffic(80, 80, 0, 128);
+    cycles(300);
+
+    // Core reset during a copy, accumulation and a drain
+    while (!(beat_job < desc_next && beat_index > 40))
+      cycles(1);
+    request_drain(0, 100);
+    cycles(30);
+    rd_rate[0] = 100;
+    rd_rate[1] = 100;
+    acc_traffic(100, 100, 0, 128);
+    core_reset_pulse(12);
+    rd_rate[0] = 80;
+    rd_rate[1] = 80;
+    acc_traffic(80, 80, 0, 128);
+    cycles(400);
+
+    // Core reset during accumulation only
+    feed_enable = 1'b0;
+    wait_copies(2000, "before the second core reset");
+    acc_traffic(100, 100, 0, 8);
+    cycles(50);
+    core_reset_pulse(8);
+    cycles(100);
+    feed_enable = 1'b1;
+    acc_traffic(80, 80, 0, 128);
+    starts = bist_starts;
+
+    // APB reset during an access, a start in reset, an access in the first cycle after it
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = REG_ID;
+    apb_presetn = 1'b0;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+    #1.0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_CTRL;
+    apb_pwdata  = 32'h1;
+    apb_penable = 1'b0;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    repeat (2) @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_presetn = 1'b1;
+    apb_psel    = 1'b1;
+    apb_paddr   = REG_ID;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    #3.0;
+    if (apb_pready !== 1'b1 || apb_prdata !== APB_ID || apb_pslverr !== 1'b0)
+      fail($sformatf("APB read in the first cycle after reset: pready=%b prdata=0x%08h pslverr=%b",
+                     apb_pready, apb_prdata, apb_pslverr));
+    @(posedge apb_pclk);
+    #1.0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_expect(REG_ID, APB_ID, '1);
+    cycles(300);
+    expect_no_bist(starts, "BIST_CTRL written in APB reset");
+
+    // TAP reset during a shift, a start in reset, IDCODE from the first edge after it
+    tap_load_ir(IR_IDCODE);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 12; i++)
+      tap_step(1'b0, 1'b1, tdo);
+    @(posedge tap_tck);
+    #4.0;
+    tap_trst_n = 1'b0;
+    tap_ir(IR_CTRL, captured);
+    tap_dr(1, 32'h1, dout);
+    tap_trst_release();
+    tap_dr_from_reset(32, dout);
+    if (dout !== TAP_IDCODE)
+      fail($sformatf("TAP IDCODE from the first edge after tap_trst_n: 0x%08h", dout));
+    tap_check_idcode("after the reset");
+    cycles(300);
+    expect_no_bist(starts, "BIST_CTRL shifted in TAP reset");
+    tap_status(dout);
+    if (dout[2:0] !== 3'b000)
+      fail($sformatf("TAP BIST_STATUS 0x%08h with no BIST run", dout));
+
+    // Core reset during BIST
+    apb_write(REG_CTRL, 32'h1);
+    bist_requests++;
+    wait_bist_start(400, "BIST before core reset");
+    cycles(1500);
+    if (!bist_active)
+      fail("BIST ended too early to be reset");
+    core_reset_pulse(8);
+    cycles(100);
+    if (bist_starts != starts + 1)
+      fail($sformatf("%0d BIST starts around the core reset, expected 1", bist_starts - starts));
+    apb_poll(REG_STATUS, 32'h0, 32'h7, 100, "BIST status after core reset");
+    cycles(400);
+    feed_enable = 1'b0;
+    wait_copies(2000, "after the resets");
+    sweep();
+    quiet_traffic();
+  endtask
+
+  // Stopped TCK and PCLK under traffic
+  task automatic run_stopped_clocks();
+    logic [31:0] dout;
+    logic [3:0]  captured;
+    bit          tdo;
+
+    power_on(1'b0, 1'b0);
+    feed_enable = 1'b1;
+    feed_rows   = 0;
+    read_random(0, 0, 1024, 80);
+    read_random(1, 0, 1024, 80);
+    acc_traffic(70, 70, 0, 128);
+    cycles(800);
+    expect_no_bist(0, "both bus clocks stopped in reset");
+
+    // Resets released while the clocks are still stopped
+    apb_presetn = 1'b1;
+    tap_trst_n  = 1'b1;
+    cycles(600);
+    expect_no_bist(0, "both bus clocks stopped out of reset");
+
+    // APB comes up
+    pclk_run = 1'b1;
+    apb_checking = 1'b1;
+    apb_reset(5);
+    apb_expect(REG_ID, APB_ID, '1);
+    apb_expect(12'h003, APB_ID, '1);
+    apb_expect(REG_CTRL, 32'h0, '1);
+    apb_expect(REG_STATUS, 32'h0, 32'h7);
+    apb_expect(REG_FRAME, 32'h0, 32'hFFFF);
+    apb_expect_error(1'b0, 12'h018);
+    apb_expect_error(1'b0, 12'hFFC);
+    apb_expect_error(1'b1, 12'h020);
+
+    // PCLK stops again under traffic
+    pclk_run = 1'b0;
+    cycles(800);
+    expect_no_bist(0, "PCLK stopped");
+    pclk_run = 1'b1;
+    apb_expect(REG_ID, APB_ID, '1);
+
+    // TAP comes up: IDCODE and an IR load from the first edge after tap_trst_n
+    tap_trst_n = 1'b0;
+    tck_run    = 1'b1;
+    repeat (3) @(posedge tap_tck);
+    tap_trst_release();
+    tap_dr_from_reset(32, dout);
+    if (dout !== TAP_IDCODE)
+      fail($sformatf("TAP IDCODE from the first edge after tap_trst_n: 0x%08h", dout));
+    @(posedge tap_tck);
+    #3.0;
+    tap_trst_n = 1'b0;
+    repeat (2) @(posedge tap_tck);
+    tap_trst_release();
+    tap_ir(IR_BYPASS, captured);
+    if (captured !== IR_CAPTURE)
+      fail($sformatf("TAP IR capture %b in the first IR scan after tap_trst_n", captured));
+    tap_check_bypass("loaded from the first edge after tap_trst_n");
+    tap_load_ir(4'h3);
+    tap_check_bypass("for an unused code");
+    tap_load_ir(IR_IDCODE);
+    tap_check_idcode("loaded");
+    tap_status(dout);
+    if (dout !== 32'h0)
+      fail($sformatf("TAP BIST_STATUS 0x%08h with no BIST run", dout));
+
+    // TCK stops in the middle of a shift
+    tap_load_ir(IR_CTRL);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    @(posedge tap_tck);
+    tck_run = 1'b0;
+    cycles(800);
+    expect_no_bist(0, "TCK stopped in Shift-DR");
+    tck_run = 1'b1;
+    tap_logic_reset();
+    cycles(200);
+    expect_no_bist(0, "TAP reset through TMS");
+
+    // BIST from the TAP while PCLK is stopped
+    feed_enable = 1'b0;
+    pclk_run    = 1'b0;
+    tap_start_bist();
+    bist_requests++;
+    wait_bist_start(600, "TAP start with PCLK stopped");
+    wait_bist_end("TAP start with PCLK stopped");
+    check_bist_tap(1'b1, '0, "BIST with PCLK stopped");
+    pclk_run = 1'b1;
+    feed_enable = 1'b1;
+    cycles(400);
+    feed_enable = 1'b0;
+    wait_copies(2000, "after stopped clocks");
+    quiet_traffic();
+  endtask
+
+  // BIST through APB during copies and in mid-drain
+  task automatic run_bist_apb();
+    logic [31:0] status;
+    int starts;
+    power_on(1'b1, 1'b1);
+    feed_enable = 1'b1;
+    feed_rows   = 32;
+    feed_ahead  = 3;
+    read_walk(0, 0, 1024, 1, rand_below(1024), 100);
+    read_walk(1, 0, 1024, 1, rand_below(1024), 100);
+    acc_traffic(80, 80, 0, 128);
+    cycles(500);
+
+    // During continuous copies, with a second start and an APB reset while it runs
+    apb_write(REG_CTRL, 32'h1);
+    bist_requests++;
+    wait_bist_start(400, "BIST during copies");
+    starts = bist_starts;
+    cycles(1000);
+    apb_poll(REG_STATUS, 32'h1, 32'h7, 100, "BIST busy");
+    apb_write(REG_CTRL, 32'h1);
+    apb_reset(5);
+    wait_bist_end("BIST during copies");
+    check_bist_apb(1'b1, '0, "BIST during copies");
+    cycles(1500);
+    expect_no_bist(starts, "start while busy");
+    if (bist_ends != 1)
+      fail($sformatf("%0d BIST ends, expected 1", bist_ends));
+
+    // In mid-drain, with reads holding the drain back
+    acc_traffic(100, 60, 0, 128);
+    request_drain(10, 128);
+    while (drain_want)
+      cycles(1);
+    cycles(50);
+    apb_write(REG_CTRL, 32'h1);
+    bist_requests++;
+    wait_bist_start(400, "BIST in mid-drain");
+    wait_bist_end("BIST in mid-drain");
+    if (drain_queue.size() != 0)
+      fail("drain not complete when the BIST released the array");
+    check_bist_apb(1'b1, '0, "BIST in mid-drain");
+    cycles(600);
+    feed_enable = 1'b0;
+    wait_copies(2000, "after BIST");
+    quiet_traffic();
+  endtask
+
+  // BIST through the TAP, and one start from both sides
+  task automatic run_bist_tap();
+    logic [31:0] dout;
+    bit tdo;
+    int starts;
+    power_on(1'b1, 1'b1);
+    feed_enable = 1'b1;
+    feed_rows   = 0;
+    read_random(0, 0, 1024, 70);
+    read_random(1, 0, 1024, 70);
+    acc_traffic(50, 50, 0, 128);
+    tap_check_idcode("after power-on");
+    tap_load_ir(IR_BYPASS);
+    tap_check_bypass("selected");
+    tap_paths();
+
+    tap_start_bist();
+    bist_requests++;
+    wait_bist_start(600, "TAP start");
+    tap_status(dout);
+    if (dout[2:0] !== 3'b001)
+      fail($sformatf("TAP BIST_STATUS 0x%08h during BIST", dout));
+    wait_bist_end("TAP start");
+    check_bist_tap(1'b1, '0, "BIST from the TAP");
+    check_bist_apb(1'b1, '0, "BIST from the TAP");
+    cycles(400);
+
+    // APB and TAP start together, with reads of known data in flight
+    feed_enable = 1'b0;
+    wait_copies(2000, "before the second BIST");
+    add_job(0, 0, 32, 0, 1);
+    add_job(1, 0, 32, 1, 2);
+    wait_copies(1000, "before the second BIST");
+    acc_fill = 128;
+    while (acc_fill > 0)
+      cycles(1);
+    read_walk(0, 0, 256, 1, 0, 100);
+    read_walk(1, 0, 256, 1, 0, 100);
+    acc_traffic(100, 100, 0, 128);
+    starts = bist_starts;
+    tap_load_ir(IR_CTRL);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    fork
+      begin
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+      end
+      begin
+        #8.0;
+        apb_write(REG_CTRL, 32'h1);
+      end
+    join
+    bist_requests++;
+    wait_bist_start(600, "APB and TAP start");
+    wait_bist_end("APB and TAP start");
+    cycles(2000);
+    if (bist_starts != starts + 1)
+      fail($sformatf("%0d BIST runs from one APB and TAP start, expected 1", bist_starts - starts));
+    read_random(0, 0, 1024, 70);
+    read_random(1, 0, 1024, 70);
+    feed_enable = 1'b1;
+    check_bist_tap(1'b1, '0, "BIST from APB and TAP");
+    check_bist_apb(1'b1, '0, "BIST from APB and TAP");
+    feed_enable = 1'b0;
+    wait_copies(2000, "after BIST");
+    quiet_traffic();
+  endtask
+
+  // BIST with a stuck-at bit in every macro of one kind
+  task automatic bist_fault(input int kind, input int row, input int bit_index, input bit value,
+                            input logic [13:0] fail_bits, input string what);
+    tosb_tb_pkg::fault_kind  = kind;
+    tosb_tb_pkg::fault_row   = row;
+    tosb_tb_pkg::fault_bit   = bit_index;
+    tosb_tb_pkg::fault_value = value;
+    apb_write(REG_CTRL, 32'h1);
+    bist_requests++;
+    wait_bist_start(400, what);
+    wait_bist_end(what);
+    check_bist_apb(1'b0, fail_bits, what);
+    check_bist_tap(1'b0, fail_bits, what);
+    tosb_tb_pkg::fault_kind  = tosb_tb_pkg::FAULT_NONE;
+  endtask
+
+  task automatic run_bist_fault();
+    power_on(1'b1, 1'b1);
+    bist_fault(tosb_tb_pkg::FAULT_ELEM,  37,  77, 1'b1, FAIL_ELEM,  "element bank fault");
+    bist_fault(tosb_tb_pkg::FAULT_SCALE, 101, 62, 1'b0, FAIL_SCALE, "scale tile fault");
+    bist_fault(tosb_tb_pkg::FAULT_ACC,   5,   33, 1'b1, FAIL_ACC,   "accumulator fault");
+    bist_figure = -1;
+  endtask
+
+  // ==========================================================================
+  // Run selection and watchdog
+  // ==========================================================================
+  initial begin : watchdog
+    #200000.0;
+    give_up("watchdog: run did not finish in 200 us");
+  end
+
+  initial begin : run_selection
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload":      run_workload();
+      "patterns":      run_patterns();
+      "counts":        run_counts();
+      "old_new":       run_old_new();
+      "accumulators":  run_accumulators();
+      "framing":       run_framing();
+      "resets":        run_resets();
+      "stopped_clocks": run_stopped_clocks();
+      "bist_apb":      run_bist_apb();
+      "bist_tap":      run_bist_tap();
+      "bist_fault":    run_bist_fault();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (jobs != desc_next || done_queue.size() != 0)
+      fail($sformatf("%0d copies never accepted, %0d completions outstanding at the end", jobs - desc_next, done_queue.size()));
+    finish_run();
+  end
+
+endmodule
