@@ -10,7 +10,9 @@ the plan as input. Concrete cases were worked through it for three kinds of
 fault: ordinary operation, limits with errors and mode changes, and the
 budgets. Only faults shown with a failing case were reported, and each one
 changed the plan. A second review of the changed plan
-found the cases R2-1 to R2-4, whose fixes are part of the specification.
+found the cases R2-1 to R2-4, whose fixes are part of the specification. The
+counterexamples of the ordering models, and the testbench cases taken from
+them, are recorded in the block specification, section 9.
 
 Severity is high where the block would return wrong data, lose a transfer, hang
 or miss a locked target, and medium where a rule or a figure was ambiguous or
@@ -39,7 +41,7 @@ row replaces a fix, the earlier row says so.
      - high
      - Region B was rotated by four banks, and a remaining clash was to be a
        counted error. Replaced by R2-1.
-     - ``lockstep``
+     - ``patterns`` (lockstep reads from word 0)
    * - OP-2
      - A column walk (stride 8) kept one bank's hold buffer full, and a skewed
        walk (stride 9) read the scale tile in every cycle. A copy never
@@ -47,8 +49,9 @@ row replaces a fix, the earlier row says so.
      - high
      - The bound holds for address-order reads, one word a cycle per port.
        Other patterns keep data correct and delay copies.
-     - ``workload`` (``tile_cycles``), ``oldnew`` (column and skewed walks,
-       data and completion checked after the reads stop)
+     - ``workload`` (``tile_cycles``), ``patterns`` (column walks and
+       stride 9 on each port, data and completions checked after the reads
+       stop)
    * - OP-3
      - The E4M3 completion count could be read as 4,224, 4,352 or more,
        because each scale is stored twice and the last scale beat is only
@@ -63,14 +66,14 @@ row replaces a fix, the earlier row says so.
      - medium
      - Latency is exactly 5, with ``arr_a_rvalid``, ``arr_b_rvalid`` and
        ``arr_acc_rd_valid``.
-     - ``workload`` (``operand_latency_cycles``), ``accumulate``
+     - ``workload`` (``operand_latency_cycles``), ``accumulators``
    * - OP-5
      - An element word and its scale byte sit in different macros and land at
        different times, so "old or new per word" could not hold for the pair.
      - medium
      - Before the completion the word and the byte are each old or new on
        their own. After it both are new.
-     - ``oldnew``
+     - ``old_new``
    * - LM-1
      - The ``arr_`` ports had no ready, so writes in the cycles after a core
        reset were lost without notice. A reset in mid-copy left stale beats
@@ -79,8 +82,8 @@ row replaces a fix, the earlier row says so.
      - ``arr_ready`` was added, ``core_rst_n`` is the SM core domain's reset,
        and ``smem_last`` frames each copy, with a mismatch counted and the
        intake resynchronized.
-     - ``resets`` (mid-copy and mid-accumulate, with a write, a read and a
-       descriptor in the first cycle after reset), ``framing``
+     - ``resets`` (core reset in mid-copy, mid-accumulation and mid-drain,
+       with traffic offered through the reset and after it), ``framing``
    * - LM-2
      - With TCK or PCLK stopped, synchronous resets never acted, and a
        power-up request could start BIST. After ``tap_trst_n`` rose, two TCK
@@ -90,7 +93,8 @@ row replaces a fix, the earlier row says so.
        chains. The core ignores APB and TAP requests while their synchronized
        resets are asserted, and the start toggle comes from a flop without
        reset.
-     - ``stopped_clocks`` (also from all-ones gate-level starts), ``resets``
+     - ``stopped_clocks`` (also in the gate-level runs from an all-ones
+       start), ``resets``
        (IDCODE loaded from the first TCK edge)
    * - LM-3
      - TDO launched on the falling edge against a 10 ns output delay from the
@@ -164,7 +168,7 @@ row replaces a fix, the earlier row says so.
      - Region A is stored only in banks 0 to 3 and region B only in banks 4
        to 7, so the ports share no bank whatever their addresses, and the
        clash count is gone.
-     - ``lockstep`` (A and B at different word offsets, every word and scale
+     - ``patterns`` (A from word 0 and B from word 4, every word and scale
        byte checked)
    * - R2-2
      - The sign-off shift SDC held ``scan_en`` at 1, which also stops every
@@ -184,7 +188,7 @@ row replaces a fix, the earlier row says so.
      - The write reaches the macro at edge ``t+3``, one cycle after a read
        issued in the same cycle, and the write of the previous cycle is
        forwarded into the read. The result no longer depends on the macro.
-     - ``accumulate`` (same-row read and write in one cycle and in
+     - ``accumulators`` (same-row read and write in one cycle and in
        consecutive cycles)
    * - R2-4
      - BIST took the accumulators while a drain it had already accepted was
@@ -193,4 +197,4 @@ row replaces a fix, the earlier row says so.
      - ``arr_drain_ready`` drops at the start request, and BIST waits for the
        accepted drain and for every read and write in the array pipelines
        before it owns the macros.
-     - ``bist_tap`` (BIST start in mid-drain)
+     - ``bist_apb`` (BIST start in mid-drain)

@@ -122,7 +122,10 @@ power-up and whenever the chip resets its test logic. Each reset can act
 alone, and the port-level effect of each is given in the interface
 specification, section 8. BIST can be started over APB or through the TAP at
 any time, and the array must then accept ``arr_ready`` low for the whole run
-and treat the operand and accumulator contents as lost after it.
+and treat the operand and accumulator contents as lost after it. The
+shared-memory engine must keep sending the beats of copies already accepted,
+each transfer ended by its ``smem_last``, because BIST waits for those copies
+to complete before it takes the macros.
 
 7. Clocks and modes
 ===================
@@ -143,7 +146,9 @@ shift       1                1              all three at 10 ns, one source
 capture     1                0              functional periods, at speed
 ==========  ===============  =============  ================================
 
-Outside scan, ``scan_in`` is held at 0. The 16 chains are ordered by
+While ``scan_mode`` is 1 the TAP controller and IR are held in reset, so the
+TAP can be used in the func and bist modes only. Outside scan, ``scan_in`` is
+held at 0. The 16 chains are ordered by
 placement after global placement, and their lengths are given in the
 scan-chain description of the hand-off.
 

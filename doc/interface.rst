@@ -162,10 +162,15 @@ A descriptor is taken when ``smem_desc_valid`` and ``smem_desc_ready`` are
 both high. The copy covers rows ``(base[6:0] + i) mod 128`` for
 ``i = 0 .. rows`` of region ``base[7]``, so a copy wraps inside its region.
 Copies run in the order their descriptors were taken, one at a time on the
-beat port. A descriptor is outstanding from the cycle it is taken until the
-cycle of its completion, and at most four are outstanding.
-``smem_desc_ready`` is low in core reset, while four descriptors are
-outstanding, and while BIST is requested.
+beat port. A descriptor is outstanding from the edge that takes it until the
+edge at which its ``smem_done_valid`` rises, and at most four are outstanding.
+Let ``U(n)`` be the number outstanding in cycle ``n``. ``smem_desc_ready`` is
+high in cycle ``n+1`` exactly when the core is out of reset, BIST was not
+requested (``BUSY`` low in the core) in cycle ``n``, and
+``U(n) + smem_desc_ready(n)`` is below four. The ready thus assumes that a
+descriptor is taken whenever it is high. While three stay outstanding it is
+low in every other cycle, and a slot freed by a completion shows in the cycle
+after ``smem_done_valid``.
 
 3.2 Beats
 ---------
@@ -215,7 +220,10 @@ A copy's completion is returned once every element word and scale word of the
 copy has been written into its macro. ``smem_done_valid`` is high for one
 cycle, with ``smem_done_group`` set to the descriptor's group and
 ``smem_done_bytes`` to ``132 R`` (E4M3) or ``136 R`` (E2M1). Completions come
-in the order the descriptors were taken, at most one a cycle. A copy in flight
+in the order the descriptors were taken, at most one a cycle. A copy ends with
+the beat that carries its ``smem_last`` (section 3.5). Its completion comes at
+the earliest in the fourth cycle after that beat is taken if the beat is
+written, and in the third if it is a dropped or scale beat. A copy in flight
 at a core reset returns no completion.
 
 3.5 Framing
@@ -228,19 +236,32 @@ with ``smem_done_bytes`` = 0.
 
 - ``smem_last`` early. The copy ends at that beat. The beats up to and
   including it are written as usual, and the rows and words it did not reach
-  keep their contents. The next beat belongs to the next copy.
+  keep their contents. On a scale beat the group gets no writes. The next
+  beat belongs to the next copy.
 - ``smem_last`` missing on the expected final beat. That beat is written as
   usual. Every further beat is taken and dropped, up to and including the next
   beat with ``smem_last``. The completion is returned after that beat, and the
   beat after it belongs to the next copy.
 
+Recovery is exact only when the source ends each transfer with its own
+``smem_last``. A transfer with no ``smem_last`` at all merges with the next
+one, whose beats are then dropped, and that next copy takes the beats that
+follow.
+
 3.6 Beat flow
 -------------
 
-``smem_ready`` is low in core reset, while no descriptor is active, and when
-the banks cannot take the beat. A beat is taken only when both of its target
-banks can take its words. The throughput that follows is given as the tile
-bound in the specification, section 8.4.
+Beats are matched to descriptors by ``smem_last``, so the ``k``-th beat with
+``smem_last`` closes the ``k``-th descriptor's transfer. ``smem_ready`` is low
+in core reset, and it is low in cycle ``n+1`` whenever every descriptor taken
+before cycle ``n`` has had its transfer closed by a beat taken in cycle ``n``
+or earlier. It therefore rises two cycles after a descriptor is taken at the
+earliest, and it stays available to the dropped beats after a missing
+``smem_last``. It can also be low when the banks cannot take the beat, and for
+one cycle at each boundary between copies. It does not depend on a BIST
+request, so copies already taken receive their beats during quiesce. The
+throughput that follows is given as the tile bound in the specification,
+section 8.4.
 
 4. Operand reads
 ================
@@ -285,10 +306,10 @@ issued in cycle ``s`` is on ``arr_acc_rd_data`` in cycle ``s+5`` with
 ``arr_drain_data_valid`` = 1, and ``arr_drain_last`` = 1 marks the final row.
 ``arr_acc_rd_valid`` and ``arr_drain_data_valid`` are never high in one cycle.
 
-A drained row contains every write issued before cycle ``a``. For an array
-write issued in cycle ``a`` or later to a row of the drain, the order is
-free. The row returns its contents either before or after that write,
-taking all of the write's enabled lanes or none of them.
+A row issued in cycle ``s`` returns the row as left by every write issued
+before cycle ``s``, exactly as an array read issued in cycle ``s`` would. A
+write to a row of the drain issued in cycle ``a`` or later is therefore seen
+whole or not at all, depending on that row's issue cycle.
 
 ``arr_drain_ready`` is low in core reset, while BIST is requested, in the
 first cycle in which ``arr_ready`` is high again after either, and from the
@@ -319,12 +340,14 @@ Offset   Name              Access  Fields
 0x014    ``FRAME_ERRORS``  RO      [15:0] ``smem_last`` mismatches, saturating
 =======  ================  ======  =============================================
 
-Unused bits read 0. ``BUSY`` is 1 from the cycle the core takes a start
-request until the run is done. ``DONE`` is 1 from the end of a run until the
-next start. ``PASS`` is 1 with ``DONE`` when no macro failed. ``BIST_FAIL``
-and ``BIST_CYCLES`` are cleared at a start and final when ``DONE`` rises.
-``BIST_CYCLES`` counts core cycles from the start request to ``DONE`` and
-saturates at 0xFFFF. A core reset clears all of these and ``FRAME_ERRORS``.
+Unused bits read 0. ``BUSY`` is the core's BIST request. It rises at the edge
+after the core takes a start request and falls at the edge at which ``DONE``
+rises, so ``BUSY`` and ``DONE`` are never 1 together. ``DONE`` stays 1 until
+the next start. ``PASS`` is 1 with ``DONE`` when no macro failed.
+``BIST_FAIL`` and ``BIST_CYCLES`` hold the last run's result while ``DONE`` is
+1, and a start clears them. ``BIST_CYCLES`` is a 16-bit count, saturating at
+0xFFFF, of the core cycles in which ``BUSY`` is 1. A core reset clears all of
+these and ``FRAME_ERRORS``.
 The fail bits are ordered as follows: bits 0 to 7 are element banks 0 to 7,
 bits 8 and 9 scale tiles 0 and 1, and bits 10 to 13 accumulator files 0 to 3.
 
@@ -334,6 +357,14 @@ read whose setup phase starts at least 10 ``apb_pclk`` cycles later, or by a
 TAP Capture-DR at least 10 ``tap_tck`` cycles later. An APB or TAP reset
 does not clear the snapshot. After power-up it is defined once the core has
 left reset and 10 cycles of the reading clock have passed.
+
+A status read soon after a start can therefore still show the previous run's
+``DONE``. After writing ``START``, software polls ``BIST_STATUS`` until
+``BUSY`` reads 1 and then until it reads 0, and only then reads ``DONE``,
+``PASS``, ``BIST_FAIL`` and ``BIST_CYCLES``. The core takes an APB start
+within four ``core_clk`` cycles of the write's final edge, so ``BUSY`` reads 1
+in a read whose setup phase starts 11 or more ``apb_pclk`` cycles after that
+edge, until the run ends.
 
 6.2 TAP
 -------
@@ -359,7 +390,11 @@ IR      Register         Length  Contents
 ``tap_tdo`` comes from a rising-edge register. After each rising edge of
 ``tap_tck`` it shows the value that a standard TAP would drive after the
 following falling edge, with 0 in place of high impedance outside Shift-IR
-and Shift-DR. The chip-level TAP retimes it to the falling edge.
+and Shift-DR. The chip-level TAP retimes it to the falling edge. The IR is
+loaded on the rising edge that leaves Update-IR, and ``BIST_CTRL`` starts BIST
+on the rising edge that leaves Update-DR, which no pin can tell from the
+standard's falling edge. While ``scan_mode`` is 1 the controller and IR are
+held in reset as by ``tap_trst_n``.
 
 7. Memory BIST
 ==============
@@ -372,23 +407,29 @@ follows the sequence in the following table.
 ====  ==========================================================================
 Step  Action
 ====  ==========================================================================
-1     The start request is taken. ``BUSY`` rises and the cycle count starts.
-2     ``smem_desc_ready``, ``arr_ready`` and ``arr_drain_ready`` fall in the
-      next cycle.
+1     The start request is taken. ``BUSY`` rises at the next edge and the
+      cycle count starts.
+2     ``smem_desc_ready``, ``arr_ready`` and ``arr_drain_ready`` fall one
+      cycle after ``BUSY`` rises. Requests in the cycle in which ``BUSY``
+      rises are still taken.
 3     Copies already taken receive their beats and complete, a drain already
       taken delivers all of its rows, and every operand and accumulator
-      request already issued returns or is written.
+      request already issued returns or is written. BIST takes the macros at
+      the earliest four cycles after ``BUSY`` rises.
 4     BIST owns all 14 macros and runs March C- (w0; up r0, w1; up r1, w0;
       down r0, w1; down r1, w0; r0) with a solid and a checkerboard
       background on all of them in parallel. Each macro has its own comparator
       and fail bit.
-5     BIST releases the macros. ``DONE`` and ``PASS`` are set, ``BUSY`` falls,
-      and the ready outputs rise again. Memory contents are undefined.
+5     BIST releases the macros. ``DONE`` and ``PASS`` are set and ``BUSY``
+      falls at one edge. ``arr_ready`` and ``smem_desc_ready`` rise one cycle
+      later and ``arr_drain_ready`` two cycles later. Memory contents are
+      undefined.
 ====  ==========================================================================
 
-From an idle block the run takes about 6,000 core cycles against the limit
-of 40,000 (specification, section 8.5). Step 3 waits for the beats of the
-copies already taken, so a source that holds back beats lengthens the run.
+From an idle block ``BIST_CYCLES`` reads 5,129 (specification, section 8.5),
+against the limit of 40,000. Step 3 waits for the beats of the copies already
+taken, so a source that holds back beats, or leaves out a ``smem_last``,
+lengthens the run.
 
 8. Resets
 =========
@@ -416,14 +457,16 @@ running. While it is low, ``apb_pready`` and ``apb_pslverr`` are low and no
 transfer completes, and the core ignores start requests from the APB.
 ``apb_pready`` is high from the first edge at which ``apb_presetn`` is
 sampled high, so a transfer whose setup phase follows that edge completes,
-and a start written in it starts BIST. A running BIST continues.
+and a start written in it starts BIST. A write whose final edge samples
+``apb_presetn`` low is not performed. A running BIST continues.
 
 8.3 TAP reset
 -------------
 
 ``tap_trst_n`` puts the controller in Test-Logic-Reset and the IR at IDCODE at
-once, and ``tap_tdo`` is 0. The core ignores start requests from the TAP while
-it is low. The controller acts on the first rising edge of ``tap_tck`` after
+once. ``tap_tdo`` has no reset and is 0 from the first rising edge of
+``tap_tck`` in or after the reset. The core ignores start requests from the
+TAP while it is low. The controller acts on the first rising edge of ``tap_tck`` after
 the release, so IDCODE can be loaded from that edge. A running BIST and the
 core continue.
 
@@ -459,8 +502,10 @@ the following table. Where the order is free, every listed outcome is correct.
      - Written in copy order. A read never returns the first copy's value
        after it has returned the second's.
    * - Scale write to the row that a port holds or is fetching
-     - The held scale word is updated or invalidated, so it never returns a
-       value older than the tile's. The two rows above then apply.
+     - The port's held scale word is loaded with the written word on the
+       edge at which the tile is written, and this wins over a fetch of that
+       row landing on the same edge. The held word is never older than the
+       tile's. The two rows above then apply.
    * - Accumulator read and write of one row issued in one cycle
      - The read returns the old row, without that write.
    * - Accumulator write in cycle ``t-1``, read of the row in cycle ``t``
@@ -469,8 +514,9 @@ the following table. Where the order is free, every listed outcome is correct.
      - Array reads win. The drain takes one row in each cycle with no array
        read, and waits while the array reads in every cycle.
    * - Drain and array writes to its rows from the cycle it was taken
-     - Order free. Each drained row is as before or as after each such write,
-       with all of the write's enabled lanes or none.
+     - Each drained row includes exactly the writes issued before the cycle
+       in which the row is issued (section 5.2), with all of a write's
+       enabled lanes or none.
    * - Requests while ``arr_ready`` is low
      - Ignored. No read returns and no write is made.
    * - ``smem_last`` early or missing

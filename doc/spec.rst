@@ -26,7 +26,7 @@ Element storage                8 banks of 256 x 128 bits, two regions of 16 KB
 Scale storage                  2 tiles of 128 x 64 bits
 Accumulators                   4 files of 128 x 64 bits (one 128 x 256-bit array)
 Operand and accumulator reads  exactly 5 cycles from request to data
-Copy bound                     4 KB tile in 160 cycles (192 at ``HOLD_DEPTH`` 1)
+Copy bound                     4 KB tile in 160 cycles (192 allowed at depth 1)
 Sizing parameter               ``HOLD_DEPTH``, 1 to 4, planned 2
 Size                           about 50,000 placed cells and 14 macros (planned)
 Outline                        about 138 x 277 um, long edge east (planned)
@@ -45,7 +45,11 @@ beats (E4M3, 8 rows) or 16 element beats (E2M1, 4 rows). Unpack writes each
 element beat as two 128-bit words and builds one 64-bit scale word per row.
 When every element word and scale word of a copy is written into its macro, the
 block returns a completion to the issuing group, in copy order, with the number
-of source bytes that the copy delivered.
+of source bytes that the copy delivered. A descriptor keeps its queue slot, whose
+index is the copy's 2-bit tag, from acceptance until its completion. The bank
+array reports in ``pending_tags`` which tags still have a word in the copy
+stage register or in a hold buffer, and a completion is released once the
+copy's last beat has been handed over and its tag reads clear.
 
 This is the asynchronous copy model of the references, in which a copy engine
 writes a tile into local storage without the consumer's involvement and the
@@ -70,8 +74,12 @@ read of the bank wins. Otherwise the head of the bank's hold buffer is written,
 and otherwise a new copy word is written directly. A copy word for a bank that
 is being read, or whose hold buffer is not empty, joins the hold buffer, which
 holds ``HOLD_DEPTH`` words in order. The intake accepts a beat only when both
-of its target banks can take it. The array therefore never stalls, and copies
-advance in the bank cycles that the array leaves free.
+of its target banks, and for a row's first beat its scale tile, can take it.
+The acceptance (``copy_ready``) is computed from registered state alone and
+does not look at ``copy_valid``. It is high when the fill of each target hold
+buffer after the current cycle's read, head write and any joining word stays
+below ``HOLD_DEPTH``. The array therefore never stalls, and copies advance in
+the bank cycles that the array leaves free.
 
 2.3 Scale tiles
 ---------------
@@ -80,10 +88,12 @@ Scale tile 0 serves region A and tile 1 region B. Each port keeps the last
 scale word it read, with its row and a valid bit, and reads its tile only when
 the requested row differs from the held one or the held word is invalid. This
 leaves most tile cycles free for the copy's scale writes, one per row, which
-wait in a small hold buffer under the same rule as the banks. A scale write to
-the row that a port holds or is fetching updates or invalidates the held word,
-so it never goes stale. Core reset and BIST ownership of the macros invalidate
-both held words.
+wait in a hold buffer of ``HOLD_DEPTH`` entries under the same rule as the
+banks. The held row is set when a fetch is issued, so a fetch still in flight
+already counts as held. A scale write to the held row loads the port register
+on the same edge as the tile, and it wins over fetched data that lands on that
+edge, so the held word never goes stale. Core reset and BIST ownership of the
+macros invalidate both held words.
 
 2.4 Operand ports
 -----------------
@@ -112,8 +122,12 @@ that array reads leave free, through the same pipeline and forwarding.
 A March C- BIST in RTL tests all 14 macros in parallel on ``core_clk``. It is
 started and read over APB and through the embedded TAP. Before it takes the
 macros it stops new copies, array requests and drains, and lets those already
-accepted finish. Memory contents are lost. Every core and APB flop and every
-TAP flop outside the controller and IR is a scan flop on one of 16 chains.
+accepted finish. The BIST request stays high until the macros are released.
+It waits three cycles before it trusts the units' idle flags, so that every
+request taken while the readies were still high shows in them. Memory contents
+are lost. Every core and APB flop and every TAP flop outside the controller and
+IR is a scan flop on one of 16 chains. ``scan_mode`` holds the TAP controller
+and IR in reset, because they are off the chains.
 
 3. Address map
 ==============
@@ -261,7 +275,8 @@ while the core or the source side is in reset. A reset of either side
 therefore never creates a start, and a stopped ``tap_tck`` or ``apb_pclk`` can
 start nothing. Status crosses from the core to the APB and TCK domains as a
 snapshot through a request and acknowledge handshake that the core repeats
-without end. The APB and TAP read the last snapshot at once, so no access
+without end. Its request toggle has no reset either, so that no reset can
+create or withdraw an event that the other side has half seen. The APB and TAP read the last snapshot at once, so no access
 waits on the core, and the core never waits on either side. After a reset of
 either side the handshake resumes by itself.
 
@@ -485,9 +500,13 @@ reads in address order, each bank is read in 2 of every 8 cycles and is free in
 every bank keeps up, and the hold buffers take up the phase between reads and
 writes. The scale tile is read once in 8 cycles, against one scale write for
 every 4 element beats. The copy then takes about its beat count plus the
-pipeline to the completion, inside the 160-cycle bound. The
-``workload`` run of the testbench measures the bound as ``tile_cycles`` at the
-chosen ``HOLD_DEPTH``.
+pipeline to the completion, which follows the final beat after at least four
+cycles. The intake's sequencer spends one cycle between two copies, so
+``smem_ready`` falls for one cycle at each copy boundary even when the banks
+are free. The ``workload`` run of the testbench measures the bound as
+``tile_cycles``, which is 140 cycles at ``HOLD_DEPTH`` 2 (section 9.4). A
+bench of the operand path alone measured 135 to 139 cycles at depths 1 and 2,
+so depth 1 also meets 160 cycles and the 192-cycle allowance is not needed.
 
 With other read patterns data stays correct, but a copy advances only in free
 bank and scale-tile cycles. A column walk (stride 8) reads one bank in every
@@ -500,12 +519,24 @@ copy into that region waits until the reads stop.
 March C- makes 10 operations per address (w0; r0, w1; r1, w0; r0, w1; r1, w0;
 r0), one per cycle. The element banks have 256 addresses, which gives 2,560
 cycles per background and 5,120 for the solid and the checkerboard background.
-The 128-row scale tiles and accumulator files finish within that time because
-all 14 macros run in parallel. The plan's estimate with the hand-over and the
-crossings is about 6,000 cycles from the start request to done, against a
-limit of 40,000. Copies already accepted complete first. At full beat rate,
-four outstanding copies of 128 rows add at most 4 x 544 = 2,176 cycles, which
-still leaves a margin of more than four times.
+The 128-row scale tiles and accumulator files take part in the first 128
+addresses of each sweep, so all 14 macros run in parallel. From an idle block
+the run is counted as shown in the following table.
+
+===========================================================  ======
+Step                                                         Cycles
+===========================================================  ======
+Quiesce guard and the registered quiet flag                  4
+Hand-over to the March engine                                1
+March C-, two backgrounds                                    5,120
+Last reads compared, done raised                             4
+Total, start request to done (``BIST_CYCLES``)               5,129
+===========================================================  ======
+
+The limit is 40,000. Copies, drains and array requests already accepted
+complete first, which measured 5,303 to 5,666 cycles under copy and drain
+traffic. At full beat rate, four outstanding copies of 128 rows add at most
+4 x 544 = 2,176 cycles, which still leaves a margin of more than four times.
 
 8.6 Scan
 --------
@@ -525,24 +556,162 @@ at the first synthesis and again at the first placement, with hold and scan
 buffers on their own line. Each step of ``HOLD_DEPTH`` moves about 1,100 flops
 and 2,300 cells. The depth is set within 1 to 4 to come nearest 50,000 placed
 cells, and a remaining gap corrects the planned size rather than adding or
-cutting logic. At depth 1 the tile bound becomes 192 cycles.
+cutting logic. The requirements allow a 192-cycle tile bound at depth 1, but
+depth 1 is measured to meet 160 cycles as well (section 8.4).
 
 9. Verification
 ===============
 
-The specification and a reference model come before the RTL. The asynchronous
-copy ordering (completion only after every write has landed, per-bank order
-through the hold buffers and no deadlock under back-pressure) is model-checked
-in Murphi (``make model``) before the intake and arbiter RTL. What the models
-find, and what they leave out, is recorded in this section once they have run.
-The
-self-checking testbench ``tosb_tb`` is written from this specification,
-independently of the RTL. Its runs are listed against the review
-findings in the design review (``design_review.rst``). The ``workload`` run is
-the peak workload, and it prints ``FIGURE tile_cycles`` and
-``FIGURE operand_latency_cycles``, and the BIST runs print
-``FIGURE bist_cycles``. The block is judged by ``signoff run
-signoff/tosb.toml`` against the locked limits in ``signoff/tosb.limits.toml``.
+The copy ordering is model-checked in Murphi with ``make model``, which runs
+each model at ``HOLD_DEPTH`` 1 and 2. The self-checking testbench ``tosb_tb``
+checks every port cycle by cycle, and ``model/tosb_model.py`` is a port-level
+reference model of the rules in the interface specification. The block is
+judged by ``signoff run signoff/tosb.toml`` against the locked limits in
+``signoff/tosb.limits.toml``.
+
+9.1 Ordering models
+-------------------
+
+Two models split the ordering problem. ``copy_messages.m`` follows copies as
+messages from the descriptor to the completion, with no cycle timing.
+``bank_pipeline.m`` follows the bank arbiter cycle by cycle. Both are shrunk to
+2 descriptor slots, one region of 2 rows, 2 element banks with one word per
+bank row and one scale tile, and an element beat fills a whole row. What each
+covers and checks is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Item
+     - ``copy_messages.m``
+     - ``bank_pipeline.m``
+   * - Covers
+     - Descriptors, beats with ``smem_last``, hold-buffer writes,
+       completions and array reads. Formats are shrunk to groups of 2 rows
+       and 1 row, and the source sends 1 to N+2 beats for a copy of N beats.
+     - Per-bank arbiter, hold buffers, ``pending_tags``, the
+       ``copy_ready`` rule and the port scale register. Copies of 1 or 2
+       rows, a scale hold buffer of depth 2, and intake reduced to a beat
+       offered or not.
+   * - Safety checks
+     - A completion implies that every element and scale word of the copy
+       reads new and stays new. Completions come in copy order, with zero
+       bytes exactly when the transfer length disagrees with the
+       descriptor. A beat never lands in another copy, and a drop never
+       swallows the first beat of a transfer.
+     - A read requested in or after the cycle of ``smem_done_valid`` returns
+       new element data and a new scale. Writes to a bank keep their order,
+       a copy word never joins a full hold buffer, and a valid scale
+       register equals its tile row.
+   * - Liveness
+     - No stuck state, and the block can always return to idle.
+     - Every accepted copy completes once reads stop, and under address-order
+       reads from any start.
+   * - Left out
+     - Cycle timing, port B and region B, reset and BIST. Data is reduced to
+       old or new for one watched copy.
+     - Port B, the read stages after the macro access, and data checks while
+       reads are restricted.
+   * - States, depth 1
+     - 577,052 (19 s)
+     - 180,158 (38 s)
+   * - States, depth 2
+     - 1,069,988 (41 s)
+     - 414,134 (79 s)
+
+Each model was seen to fail on deliberately broken variants: a completion
+that ignores pending writes, ``pending_tags`` that ignores the hold buffers,
+fetched data that wins over a tile write on the same edge, ``copy_ready`` that
+ignores the cycle's read, and ``copy_ready`` that waits for idle banks, which
+violates liveness.
+
+9.2 Modelling decisions
+-----------------------
+
+Writing the models fixed the following rules, which the RTL follows.
+
+1. A descriptor holds its queue slot and tag from acceptance until its
+   completion, so ``smem_desc_ready`` is low while four accepted copies have
+   not completed.
+2. A framing error is a transfer, ended by the source's own ``smem_last``,
+   that is shorter or longer than the descriptor. Recovery is exact only
+   then. A transfer with no ``smem_last`` merges with the next one, whose
+   beats are dropped, and that next copy waits for further beats.
+3. While beats are dropped after a missing ``smem_last``, ``smem_ready`` is
+   high whether or not another descriptor is queued.
+4. An early ``smem_last`` on a scale beat ends the copy with no writes for
+   that group.
+5. ``copy_ready`` follows the rule of section 2.2 and does not depend on
+   ``copy_valid``.
+6. ``pending_tags`` covers the copy stage register and every element and
+   scale hold-buffer entry, and the completion is released as section 2.1
+   describes.
+7. An operand read requested in the cycle of ``smem_done_valid`` or later
+   returns the new word and the new scale byte.
+8. The port scale register holds a row, a valid bit and the fetch in flight,
+   and it behaves as section 2.3 describes.
+
+``copy_messages.m`` ends a copy whose final beat lacks ``smem_last`` at that
+beat, so its completion can come before the dropped beats. The RTL releases
+that completion only after the dropped beat with ``smem_last`` has been taken
+(interface specification, section 3.5). The RTL's order is one of those the
+model allows, but the model's liveness result does not cover a source that
+never sends that beat.
+
+The model counterexamples give the following testbench cases:
+
+- a completion while the copy's last words are still in a hold buffer,
+- a scale fetch that meets a scale write to the same row,
+- hold-buffer overflow under a stride-4 and a stride-8 walk,
+- copies that never complete under address-order reads, from every start
+  offset 0 to 7.
+
+9.3 Testbench runs
+------------------
+
+The runs of ``tosb_tb`` (``+test=NAME``) are listed in the following table.
+Their coverage of the review findings is listed in the design review record,
+section 2.
+
+==================  ============================================================
+Run                 Contents
+==================  ============================================================
+``workload``        24 back-to-back 4 KB copies while both ports read in
+                    address order and the accumulators are read and written
+                    in every cycle
+``patterns``        lockstep reads, port B 4 words ahead of port A, column walks
+                    and stride 9 on each port, random reads
+``counts``          no beat without a descriptor, a full queue, 1 to 128 rows
+                    in both formats with and without gaps, completion bytes
+``old_new``         old or new per word and scale byte while copied rows are
+                    read, including the row that a port holds
+``accumulators``    same-row reads and writes, drains with and without reads,
+                    one-row and back-to-back drains
+``framing``         early and missing ``smem_last``, alone and back to back
+``resets``          each reset alone in mid-traffic, core reset during BIST,
+                    starts written during an APB or TAP reset
+``stopped_clocks``  ``apb_pclk`` and ``tap_tck`` stopped in and out of reset,
+                    BIST from the TAP with ``apb_pclk`` stopped
+``bist_apb``        BIST during continuous copies and in mid-drain, a second
+                    start and an APB reset while it runs
+``bist_tap``        BIST from the TAP, and one start from APB and TAP at once
+``bist_fault``      a stuck-at bit in each kind of macro, with its fail bits
+==================  ============================================================
+
+9.4 Measured figures
+--------------------
+
+The figures in the following table come from ``signoff run signoff/tosb.toml
+--only lock,design,bench`` at commit 57975bd, with ``HOLD_DEPTH`` 2.
+
+================================  =========  =========  =========
+Figure                            Measured   Bound      Run
+================================  =========  =========  =========
+``bench_tile_cycles``             140        160        workload
+``bench_operand_latency_cycles``  5          exactly 5  workload
+``bench_bist_cycles``             5,662      40,000     bist_apb
+================================  =========  =========  =========
 
 10. References
 ==============
