@@ -186,6 +186,8 @@ module tosb_tb;
   bit           scale_new_known [2048];
   bit           scale_old_known [2048];
   int           scale_job       [2048];
+  bit           elem_seen_new   [2048];
+  bit           scale_seen_new  [2048];
 
   // Accumulator rows and known lanes
   logic [255:0] acc_value [128];
@@ -203,7 +205,6 @@ module tosb_tb;
   int           job_offer    [MAX_JOBS];
   int           job_accept   [MAX_JOBS];
   int           job_beats    [MAX_JOBS];
-  int           job_done     [MAX_JOBS];
   int           jobs         = 0;
   int           desc_next    = 0;
   int           beat_job     = 0;
@@ -345,6 +346,8 @@ module tosb_tb;
   int           drain_last_seen = 0;
   int           bist_figure     = -1;
   int           bist_requests   = 0;
+  real          peak_start_ns   = 0.0;
+  real          peak_end_ns     = 0.0;
   int           checked_words   = 0;
   int           checked_scales  = 0;
   int           checked_rows    = 0;
@@ -396,7 +399,7 @@ module tosb_tb;
   // ==========================================================================
   // Copies
   // ==========================================================================
-  function automatic void add_job(int region, int row, int rows, bit fmt, int group,
+  function automatic void add_job(int region, int row, int rows, int fmt, int group,
                                   int frame = FRAME_OK, int param = 0);
     int j;
     int normal;
@@ -408,7 +411,7 @@ module tosb_tb;
     normal         = beats_of(rows, fmt);
     job_base[j]    = region * 128 + (row % 128);
     job_rows[j]    = rows;
-    job_fmt[j]     = fmt;
+    job_fmt[j]     = fmt != 0;
     job_group[j]   = group & 15;
     job_frame[j]   = frame;
     job_send[j]    = normal;
@@ -425,7 +428,6 @@ module tosb_tb;
     job_offer[j]   = -1;
     job_accept[j]  = -1;
     job_beats[j]   = 0;
-    job_done[j]    = -1;
     jobs++;
   endfunction
 
@@ -446,6 +448,7 @@ module tosb_tb;
     elem_new[index]       = value;
     elem_new_known[index] = 1'b1;
     elem_job[index]       = j;
+    elem_seen_new[index]  = 1'b0;
   endfunction
 
   function automatic void write_scale(int index, logic [7:0] value, int j);
@@ -459,6 +462,7 @@ module tosb_tb;
     scale_new[index]       = value;
     scale_new_known[index] = 1'b1;
     scale_job[index]       = j;
+    scale_seen_new[index]  = 1'b0;
   endfunction
 
   // One accepted beat into the model
@@ -508,6 +512,8 @@ module tosb_tb;
       scale_new_known[i] = 1'b0;
       scale_old_known[i] = 1'b0;
       scale_job[i]       = -1;
+      elem_seen_new[i]   = 1'b0;
+      scale_seen_new[i]  = 1'b0;
     end
     for (int r = 0; r < 128; r++)
       acc_known[r] = '0;
@@ -562,7 +568,7 @@ module tosb_tb;
     int verdict;
     int row;
     int word;
-    name = port ? "B" : "A";
+    name = (port == 1) ? "B" : "A";
     e    = port_expect[port][(cycle - LATENCY) & 7];
     port_expect[port][(cycle - LATENCY) & 7].kind = NONE;
     if (e.kind == MUST && rvalid !== 1'b1)
@@ -596,6 +602,12 @@ module tosb_tb;
     if (verdict == 3)
       seen_old_word++;
 
+    // Once the new value has been returned, it stays
+    if (verdict == 3 && elem_seen_new[e.index] && elem_job[e.index] == e.elem_owner)
+      fail($sformatf("port %s row %0d word %0d: old data returned after the new data", name, row, word));
+    if (verdict > 0 && elem_new_known[e.index] && data === elem_new[e.index])
+      elem_seen_new[e.index] = 1'b1;
+
     // Scale byte
     verdict = judge({120'd0, scale}, e.scale_either, e.scale_new_known, e.scale_old_known,
                     {120'd0, e.scale_new}, {120'd0, e.scale_old},
@@ -609,6 +621,10 @@ module tosb_tb;
       seen_new_scale++;
     if (verdict == 3)
       seen_old_scale++;
+    if (verdict == 3 && scale_seen_new[e.index] && scale_job[e.index] == e.scale_owner)
+      fail($sformatf("port %s row %0d word %0d: old scale returned after the new scale", name, row, word));
+    if (verdict > 0 && scale_new_known[e.index] && scale === scale_new[e.index])
+      scale_seen_new[e.index] = 1'b1;
   endfunction
   function automatic bit lanes_match(logic [255:0] data, logic [255:0] value, logic [7:0] known);
     for (int l = 0; l < 8; l++)
@@ -619,6 +635,8 @@ module tosb_tb;
 
   function automatic void check_drain_row(logic [255:0] data, logic last);
     drain_row_t head;
+    drain_version_t expected;
+    bit found;
     bit matched;
     drain_version_t kept [$];
     if (drain_queue.size() == 0) begin
@@ -631,19 +649,23 @@ module tosb_tb;
       fail($sformatf("drain row %0d: drain_last=%b, expected %b", head.row, last, head.last));
     if (head.last)
       drain_last_seen++;
-    matched = 1'b0;
+    // The row as left by every write issued before its issue cycle
+    found = 1'b0;
     foreach (drain_versions[i]) begin
       if (drain_versions[i].row == head.row) begin
-        if (drain_versions[i].cycle < cycle - LATENCY + 1 && lanes_match(data, drain_versions[i].value, drain_versions[i].known))
-          matched = 1'b1;
+        if (drain_versions[i].cycle < cycle - LATENCY) begin
+          expected = drain_versions[i];
+          found    = 1'b1;
+        end
       end else
         kept.push_back(drain_versions[i]);
     end
+    matched = found && lanes_match(data, expected.value, expected.known);
     drain_versions = kept;
     if (drain_pending[head.row] > 0)
       drain_pending[head.row]--;
     if (!matched)
-      fail($sformatf("drain row %0d: data %h matches no value the row held during the drain", head.row, data));
+      fail($sformatf("drain row %0d: data %h, expected %h (known lanes %b)", head.row, data, expected.value, expected.known));
   endfunction
 
   function automatic void check_accumulators();
@@ -669,7 +691,7 @@ module tosb_tb;
     else if (drain !== 1'b0)
       fail("arr_drain_data_valid unknown");
     else if (drain_queue.size() > 0 && e.kind == NONE && !in_core_reset
-             && cycle - LATENCY >= drain_queue[0].accept + 3)
+             && cycle - LATENCY >= drain_queue[0].accept)
       fail($sformatf("drain row %0d not read in a cycle with no accumulator read", drain_queue[0].row));
     if (drain_queue.size() > LATENCY + 1 && arr_drain_ready === 1'b1)
       fail("arr_drain_ready high while a drain is active");
@@ -692,7 +714,6 @@ module tosb_tb;
     if (job_beats[j] < job_send[j] && job_frame[j] != FRAME_LATE)
       fail($sformatf("copy %0d completed after %0d of its %0d beats", j, job_beats[j], job_send[j]));
     job_state[j] = JOB_DONE;
-    job_done[j]  = cycle;
     if (job_frame[j] == FRAME_OK && job_rows[j] == 32 && job_offer[j] >= 0) begin
       tile_count++;
       if (cycle - job_offer[j] > tile_worst)
@@ -712,7 +733,7 @@ module tosb_tb;
       fail("scan_out not low");
 
     // Ports closed while the core is in reset
-    if (in_core_reset && cycle >= reset_assert + 5 && (reset_applied || cycle <= reset_release + 2)) begin
+    if (in_core_reset && cycle >= reset_assert + 3 && (reset_applied || cycle <= reset_release + 2)) begin
       if (smem_ready !== 1'b0 || smem_desc_ready !== 1'b0 || arr_ready !== 1'b0 || arr_drain_ready !== 1'b0)
         fail($sformatf("ready high in core reset: smem=%b desc=%b arr=%b drain=%b", smem_ready, smem_desc_ready, arr_ready, arr_drain_ready));
       if (smem_done_valid !== 1'b0 || arr_a_rvalid !== 1'b0 || arr_b_rvalid !== 1'b0
@@ -791,7 +812,7 @@ module tosb_tb;
     for (int i = 0; i <= int'(arr_drain_rows); i++) begin
       row = (int'(arr_drain_row) + i) % 128;
       drain_queue.push_back('{row: row[6:0], last: (i == int'(arr_drain_rows)), accept: cycle});
-      drain_versions.push_back('{row: row[6:0], cycle: cycle, known: acc_known[row], value: acc_value[row]});
+      drain_versions.push_back('{row: row[6:0], cycle: cycle - 1, known: acc_known[row], value: acc_value[row]});
       drain_pending[row]++;
     end
   endfunction
@@ -1003,8 +1024,11 @@ module tosb_tb;
       reset_applied = 1'b0;
       reset_release = cycle;
     end
-    if (in_core_reset && !reset_applied && ready)
+    if (in_core_reset && !reset_applied && ready) begin
       in_core_reset = 1'b0;
+      if (checking && cycle != reset_release + 3)
+        fail($sformatf("arr_ready rose %0d cycles after core_rst_n, expected 3", cycle - reset_release));
+    end
 
     ready_history = {ready_history[6:0], ready};
     desc_history  = {desc_history[6:0],  smem_desc_ready === 1'b1};
@@ -1044,8 +1068,8 @@ module tosb_tb;
 
     // Transfers of this cycle
     accept_operands(ready);
-    accept_accumulators(ready);
     accept_drain();
+    accept_accumulators(ready);
     if (arr_acc_wr_en && ready && acc_fill > 0)
       acc_fill--;
     accept_copy_traffic();
@@ -1299,7 +1323,14 @@ module tosb_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
-  // Pause states, and Update-IR and Update-DR straight into the next DR scan
+  // Pause states, Exit2 into Shift and Update, and Update straight into the next DR scan
+  task automatic tap_pause();
+    bit tdo;
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+  endtask
+
   task automatic tap_paths();
     logic [3:0]  captured;
     logic [31:0] first;
@@ -1313,12 +1344,11 @@ module tosb_tb;
       tap_step(i == 1 || i == 3, IR_IDCODE[i], tdo);
       captured[i] = tdo;
       if (i == 1) begin
-        tap_step(1'b0, 1'b0, tdo);
-        tap_step(1'b0, 1'b0, tdo);
-        tap_step(1'b1, 1'b0, tdo);
+        tap_pause();
         tap_step(1'b0, 1'b0, tdo);
       end
     end
+    tap_pause();
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
@@ -1327,9 +1357,7 @@ module tosb_tb;
       tap_step(i == 15 || i == 31, 1'b0, tdo);
       first[i] = tdo;
       if (i == 15) begin
-        tap_step(1'b0, 1'b0, tdo);
-        tap_step(1'b0, 1'b0, tdo);
-        tap_step(1'b1, 1'b0, tdo);
+        tap_pause();
         tap_step(1'b0, 1'b0, tdo);
       end
     end
@@ -1341,6 +1369,7 @@ module tosb_tb;
       tap_step(i == 31, 1'b0, tdo);
       second[i] = tdo;
     end
+    tap_pause();
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     if (captured !== IR_CAPTURE)
@@ -1349,6 +1378,7 @@ module tosb_tb;
       fail($sformatf("TAP IDCODE through Pause-DR: 0x%08h", first));
     if (second !== TAP_IDCODE)
       fail($sformatf("TAP IDCODE from Update-DR straight to Select-DR: 0x%08h", second));
+    tap_check_idcode("after the pause paths");
   endtask
 
   // ==========================================================================
@@ -1363,8 +1393,11 @@ module tosb_tb;
       fail($sformatf("%0d BIST runs seen, %0d started by the run", bist_starts, bist_requests));
     if (latency_count > 0 && test_name == "workload")
       $display("FIGURE operand_latency_cycles %0d", latency_worst);
-    if (tile_count > 0 && test_name == "workload")
+    if (tile_count > 0 && test_name == "workload") begin
       $display("FIGURE tile_cycles %0d", tile_worst);
+      $display("FIGURE peak_start_ns %0d", int'(peak_start_ns));
+      $display("FIGURE peak_end_ns %0d", int'(peak_end_ns));
+    end
     if (bist_figure >= 0)
       $display("FIGURE bist_cycles %0d", bist_figure);
     $display("run %s: %0d core cycles, %0d copies, %0d words and %0d scale bytes checked, %0d accumulator reads checked, %0d drain rows, %0d APB accesses, %0d BIST runs",
@@ -1523,7 +1556,7 @@ module tosb_tb;
     $display("%s: BIST_CYCLES %0d, arr_ready low for %0d cycles", what, cycles_reg[15:0], bist_low);
     if (cycles_reg[15:0] == 0 || cycles_reg[15:0] >= BIST_LIMIT)
       fail($sformatf("%s: BIST_CYCLES %0d outside 1 to %0d", what, cycles_reg[15:0], BIST_LIMIT - 1));
-    if (int'(cycles_reg[15:0]) > bist_low + 32 || int'(cycles_reg[15:0]) + 32 < bist_low)
+    if (int'(cycles_reg[15:0]) != bist_low)
       fail($sformatf("%s: BIST_CYCLES %0d differs from the %0d cycles that arr_ready was low", what, cycles_reg[15:0], bist_low));
     bist_figure = cycles_reg[15:0];
   endtask
@@ -1557,7 +1590,11 @@ module tosb_tb;
     cycles(20);
     for (int n = 0; n < 24; n++)
       add_job(n % 2, ((n / 2) * 40 + (n % 2) * 17) % 128, 32, (n / 2) % 2, n);
+    while (job_offer[0] < 0)
+      cycles(1);
+    peak_start_ns = $realtime;
     wait_copies(6000, "workload");
+    peak_end_ns = $realtime;
     cycles(40);
     quiet_traffic();
     if (tile_count != 24)
@@ -1773,13 +1810,17 @@ module tosb_tb;
     wait_copies(2000, "framing back to back");
     apb_poll(REG_FRAME, 32'd6, 32'hFFFF, 100, "six framing errors");
     sweep();
+    core_reset_pulse(8);
+    apb_poll(REG_FRAME, 32'd0, 32'hFFFF, 100, "FRAME_ERRORS after core reset");
+    add_job(0, 50, 8, 0, 12);
+    add_job(1, 50, 8, 1, 13, FRAME_LATE, 2);
+    wait_copies(1000, "framing after core reset");
+    apb_poll(REG_FRAME, 32'd1, 32'hFFFF, 100, "framing error after core reset");
     quiet_traffic();
   endtask
 
   // Each reset alone in mid-traffic
   task automatic run_resets();
-    logic [31:0] rdata;
-    logic        slverr;
     logic [31:0] dout;
     logic [3:0]  captured;
     bit          tdo;
@@ -2003,7 +2044,6 @@ module tosb_tb;
 
   // BIST through APB during copies and in mid-drain
   task automatic run_bist_apb();
-    logic [31:0] status;
     int starts;
     power_on(1'b1, 1'b1);
     feed_enable = 1'b1;
@@ -2138,9 +2178,27 @@ module tosb_tb;
 
   task automatic run_bist_fault();
     power_on(1'b1, 1'b1);
-    bist_fault(tosb_tb_pkg::FAULT_ELEM,  37,  77, 1'b1, FAIL_ELEM,  "element bank fault");
+
+    // Accumulator reads of known rows in flight at the first start
+    acc_fill = 128;
+    while (acc_fill > 0)
+      cycles(1);
+    acc_traffic(100, 100, 0, 128);
+    cycles(20);
+    bist_fault(tosb_tb_pkg::FAULT_ELEM, 37, 77, 1'b1, FAIL_ELEM, "element bank fault");
+    acc_enable = 1'b0;
+
+    // Operand reads of known words in flight at the second start
+    add_job(0, 0, 32, 0, 1);
+    add_job(1, 0, 32, 1, 2);
+    wait_copies(1000, "copies before the second start");
+    read_walk(0, 0, 256, 1, 0, 100);
+    read_walk(1, 0, 256, 1, 0, 100);
+    cycles(20);
+    bist_fault(tosb_tb_pkg::FAULT_ACC, 5, 33, 1'b1, FAIL_ACC, "accumulator fault");
+    reads_off();
+
     bist_fault(tosb_tb_pkg::FAULT_SCALE, 101, 62, 1'b0, FAIL_SCALE, "scale tile fault");
-    bist_fault(tosb_tb_pkg::FAULT_ACC,   5,   33, 1'b1, FAIL_ACC,   "accumulator fault");
     bist_figure = -1;
   endtask
 
