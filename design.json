@@ -53,13 +53,13 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "more_resets": [
     {
       "port": "apb_presetn",
       "active": "low",
-      "sync": false
+      "sync": true
     },
     {
       "port": "tap_trst_n",
