@@ -54,6 +54,7 @@ module tosb_tb;
   localparam int          READ_OFF     = 0;
   localparam int          READ_WALK    = 1;
   localparam int          READ_RANDOM  = 2;
+  localparam int          READ_LIST    = 3;
 
   // ==========================================================================
   // Ports
@@ -205,6 +206,8 @@ module tosb_tb;
   int           job_offer    [MAX_JOBS];
   int           job_accept   [MAX_JOBS];
   int           job_beats    [MAX_JOBS];
+  int           job_done     [MAX_JOBS];
+  int           job_stalls   [MAX_JOBS];
   int           jobs         = 0;
   int           desc_next    = 0;
   int           beat_job     = 0;
@@ -229,6 +232,7 @@ module tosb_tb;
   int           rd_span      [2];
   int           rd_step      [2];
   int           rd_pos       [2];
+  int           rd_list      [2][$];
   bit           acc_enable   = 1'b0;
   int           acc_rd_rate  = 0;
   int           acc_wr_rate  = 0;
@@ -239,6 +243,9 @@ module tosb_tb;
   int           drain_first  = 0;
   int           drain_count  = 1;
   bit           want_core_reset = 1'b1;
+  int           beat_from    = 0;
+  bit           rate_check   = 1'b0;
+  bit           done_barred  = 1'b0;
 
   // Next core inputs
   logic         next_core_rst_n   = 1'b0;
@@ -315,6 +322,9 @@ module tosb_tb;
   bit           reset_applied   = 1'b0;
   int           reset_assert    = 0;
   int           reset_release   = 0;
+  int           reset_delay     = 3;
+  int           dropped_job     = -1;
+  int           dropped_beat    = 0;
   int           recent_wr_row   [4];
   logic [7:0]   recent_wr_mask  [4];
 
@@ -348,9 +358,21 @@ module tosb_tb;
   int           bist_requests   = 0;
   real          peak_start_ns   = 0.0;
   real          peak_end_ns     = 0.0;
+  real          core_edge_ns    = 0.0;
   int           checked_words   = 0;
   int           checked_scales  = 0;
   int           checked_rows    = 0;
+
+  // Reads of one row, started by a completion or by a taken beat
+  int           watch_port      = 0;
+  int           watch_row       = 0;
+  int           watch_done_job  = -1;
+  int           watch_beat_job  = -1;
+  int           watch_beat      = 0;
+  int           watch_delay     = 0;
+  int           watch_countdown = 0;
+  int           watch_started   = -1;
+  int           watch_trigger   = -1;
 
   // APB and TAP
   bit           apb_checking    = 1'b0;
@@ -428,6 +450,8 @@ module tosb_tb;
     job_offer[j]   = -1;
     job_accept[j]  = -1;
     job_beats[j]   = 0;
+    job_done[j]    = -1;
+    job_stalls[j]  = 0;
     jobs++;
   endfunction
 
@@ -713,7 +737,10 @@ module tosb_tb;
                      (job_frame[j] == FRAME_OK) ? bytes_of(job_rows[j], job_fmt[j]) : 0));
     if (job_beats[j] < job_send[j] && job_frame[j] != FRAME_LATE)
       fail($sformatf("copy %0d completed after %0d of its %0d beats", j, job_beats[j], job_send[j]));
+    if (done_barred)
+      fail($sformatf("copy %0d completed while a bank of its region was read in every cycle", j));
     job_state[j] = JOB_DONE;
+    job_done[j]  = cycle;
     if (job_frame[j] == FRAME_OK && job_rows[j] == 32 && job_offer[j] >= 0) begin
       tile_count++;
       if (cycle - job_offer[j] > tile_worst)
@@ -733,7 +760,7 @@ module tosb_tb;
       fail("scan_out not low");
 
     // Ports closed while the core is in reset
-    if (in_core_reset && cycle >= reset_assert + 3 && (reset_applied || cycle <= reset_release + 2)) begin
+    if (in_core_reset && cycle >= reset_assert + reset_delay && (reset_applied || cycle <= reset_release + 2)) begin
       if (smem_ready !== 1'b0 || smem_desc_ready !== 1'b0 || arr_ready !== 1'b0 || arr_drain_ready !== 1'b0)
         fail($sformatf("ready high in core reset: smem=%b desc=%b arr=%b drain=%b", smem_ready, smem_desc_ready, arr_ready, arr_drain_ready));
       if (smem_done_valid !== 1'b0 || arr_a_rvalid !== 1'b0 || arr_b_rvalid !== 1'b0
@@ -824,10 +851,15 @@ module tosb_tb;
       done_queue.push_back(desc_next);
       desc_next++;
     end
+    // A beat taken in the cycle that asserts the core reset belongs to the
+    // copy that the reset drops, and it may still be written
     if (smem_valid && smem_ready === 1'b1) begin
       if (junk_now)
         fail("beat accepted with no descriptor active");
-      else begin
+      else if (beat_job >= desc_next && dropped_job >= 0) begin
+        apply_beat(dropped_job, dropped_beat, smem_data);
+        dropped_beat++;
+      end else begin
         apply_beat(beat_job, beat_index, smem_data);
         job_beats[beat_job]++;
         beat_index++;
@@ -847,6 +879,9 @@ module tosb_tb;
     reset_applied = 1'b1;
     in_core_reset = 1'b1;
     reset_assert  = cycle;
+
+    // scan_mode bypasses the synchronizer, so the reset acts at the first edge
+    reset_delay   = (scan_mode === 1'b1) ? 1 : 3;
     for (int p = 0; p < 2; p++) begin
       for (int s = 0; s < 8; s++)
         if (port_expect[p][s].kind == MUST)
@@ -864,6 +899,8 @@ module tosb_tb;
           acc_known[recent_wr_row[i]][l] = 1'b0;
 
     // Copies not yet accepted are given up
+    dropped_job  = (beat_job < desc_next) ? beat_job : -1;
+    dropped_beat = beat_index;
     for (int j = desc_next; j < jobs; j++)
       job_state[j] = JOB_ABORTED;
     desc_next  = jobs;
@@ -893,6 +930,14 @@ module tosb_tb;
     int a;
     valid = 1'b0;
     addr  = 10'(rand32());
+    if (rd_mode[port] == READ_LIST) begin
+      a = rd_list[port][rd_pos[port] % rd_list[port].size()];
+      rd_pos[port]++;
+      valid = a >= 0;
+      if (valid)
+        addr = 10'(a);
+      return;
+    end
     if (rd_mode[port] == READ_OFF || rand_below(100) >= rd_rate[port])
       return;
     valid = 1'b1;
@@ -935,7 +980,7 @@ module tosb_tb;
     next_smem_last  = 1'b0;
     next_junk       = 1'b0;
     next_smem_data  = beat_data;
-    if (beat_enable && !quiet && beat_job < desc_next) begin
+    if (beat_enable && !quiet && beat_job < desc_next && cycle >= beat_from) begin
       if (held || rand_below(100) < beat_rate) begin
         if (!beat_fresh) begin
           beat_data  = rand256();
@@ -1011,6 +1056,48 @@ module tosb_tb;
   endtask
 
   // ==========================================================================
+  // Directed reads of one row
+  // ==========================================================================
+  // A start in the current cycle drives the port at once, so the first read
+  // can fall in the cycle of the event that triggers it
+  function automatic void watch_reads_start(bit now);
+    rd_mode[watch_port] = READ_WALK;
+    rd_lo[watch_port]   = watch_row * 8;
+    rd_span[watch_port] = 8;
+    rd_step[watch_port] = 1;
+    rd_rate[watch_port] = 100;
+    rd_pos[watch_port]  = 0;
+    watch_started       = cycle + 1;
+    if (now) begin
+      if (watch_port == 0) begin
+        arr_a_valid = 1'b1;
+        arr_a_addr  = 10'(watch_row * 8);
+      end else begin
+        arr_b_valid = 1'b1;
+        arr_b_addr  = 10'(watch_row * 8);
+      end
+      rd_pos[watch_port] = 1;
+      watch_started      = cycle;
+    end
+  endfunction
+
+  function automatic void watch_step();
+    if (watch_done_job >= 0 && job_state[watch_done_job] == JOB_DONE) begin
+      watch_done_job = -1;
+      watch_reads_start(1'b1);
+    end
+    if (watch_beat_job >= 0 && smem_valid && smem_ready === 1'b1 && !junk_now
+        && beat_job == watch_beat_job && beat_index == watch_beat) begin
+      watch_beat_job = -1;
+      watch_trigger  = cycle;
+      if (watch_delay == 0)
+        watch_reads_start(1'b1);
+      else
+        watch_countdown = watch_delay;
+    end
+  endfunction
+
+  // ==========================================================================
   // One core cycle: check, account and plan
   // ==========================================================================
   function automatic void core_step();
@@ -1067,13 +1154,24 @@ module tosb_tb;
     prev_arr_ready = ready;
 
     // Transfers of this cycle
+    watch_step();
     accept_operands(ready);
     accept_drain();
     accept_accumulators(ready);
     if (arr_acc_wr_en && ready && acc_fill > 0)
       acc_fill--;
+    if (checking && rate_check && smem_valid && !junk_now && beat_index > 0 && smem_ready !== 1'b1) begin
+      if (beat_index > 3 || job_stalls[beat_job] > 0)
+        fail($sformatf("beat %0d of copy %0d not taken in the cycle it was offered", beat_index, beat_job));
+      job_stalls[beat_job]++;
+    end
     accept_copy_traffic();
 
+    if (watch_countdown > 0) begin
+      if (watch_countdown == 1)
+        watch_reads_start(1'b0);
+      watch_countdown--;
+    end
     plan_next();
   endfunction
 
@@ -1109,6 +1207,7 @@ module tosb_tb;
     forever begin
       @(posedge core_clk);
       cycle++;
+      core_edge_ns = $realtime;
       #(drive_ns);
       apply_core_inputs();
       #(sample_ns);
@@ -1203,6 +1302,44 @@ module tosb_tb;
         return;
     end
     fail($sformatf("%s: APB 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, addr, rdata, value, mask));
+  endtask
+
+  // A BIST start whose final edge samples apb_presetn high, with the reset
+  // falling 1 ps later. The final edge is chosen with no core_clk edge in
+  // that picosecond, so the core samples both changes at one edge.
+  task automatic apb_start_into_reset();
+    real period;
+    real phase;
+    period = core_high_ns + core_low_ns;
+    for (int i = 0; i < 20; i++) begin
+      @(posedge apb_pclk);
+      phase = $realtime + 10.0 - core_edge_ns;
+      phase = phase - period * $floor(phase / period);
+      if (phase > 0.002 && phase < period - 0.002)
+        break;
+    end
+    #1.0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = REG_CTRL;
+    apb_pwdata  = 32'h1;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    #3.0;
+    if (apb_pready !== 1'b1)
+      fail("APB write of BIST_CTRL before the reset: pready low in the access phase");
+    @(posedge apb_pclk);
+    #0.001;
+    apb_presetn = 1'b0;
+    #0.999;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    repeat (5) @(posedge apb_pclk);
+    #1.0;
+    apb_presetn = 1'b1;
   endtask
 
   task automatic apb_reset(input int edges);
@@ -1617,6 +1754,68 @@ module tosb_tb;
     cycles(20);
   endtask
 
+  // Stride 4 on port A and stride 8 on port B each hold one bank in every cycle
+  task automatic stride_phase();
+    read_walk(0, 1, 1024, 4, rand_below(256), 100);
+    read_walk(1, 6, 1024, 8, rand_below(128), 100);
+    cycles(10);
+    done_barred = 1'b1;
+    for (int n = 0; n < 4; n++)
+      add_job(n % 2, 20 * n + 5, 6 + n, n / 2, n);
+    cycles(400);
+    if (desc_next != jobs || beat_job == desc_next)
+      fail("stride walks: copies not waiting on the banks that the walks hold");
+    done_barred = 1'b0;
+    reads_off();
+    wait_copies(1000, "after the stride walks");
+    sweep();
+  endtask
+
+  // Address order from each start offset while one 4 KB tile is copied
+  task automatic offset_phase();
+    int j;
+    for (int o = 0; o < 16; o++) begin
+      reads_off();
+      cycles(LATENCY + 4);
+      j = jobs;
+      read_walk(o / 8, 0, 1024, 1, 8 * rand_below(128) + o % 8, 100);
+      read_walk(1 - o / 8, 0, 1024, 1, rand_below(1024), 100);
+      add_job(o / 8, rand_below(128), 32, o % 2, o);
+      wait_copies(600, "tile under address-order reads");
+      if (job_done[j] - job_offer[j] > TILE_BOUND)
+        fail($sformatf("port %s reading from word %0d: 4 KB copy took %0d cycles, bound %0d",
+                       (o / 8) ? "B" : "A", o % 8, job_done[j] - job_offer[j], TILE_BOUND));
+    end
+  endtask
+
+  // Three reads of one bank in every eight cycles never fill a hold buffer
+  // past the copy_ready rule, so beats are taken one a cycle
+  task automatic burst_reads(input int port, input int row);
+    rd_list[port].delete();
+    for (int b = 0; b < 4; b++) begin
+      rd_list[port].push_back(row * 8 + b);
+      rd_list[port].push_back(row * 8 + b + 4);
+      rd_list[port].push_back(row * 8 + b);
+      repeat (5)
+        rd_list[port].push_back(-1);
+    end
+    rd_mode[port] = READ_LIST;
+    rd_pos[port]  = 0;
+  endtask
+
+  task automatic burst_phase();
+    reads_off();
+    cycles(LATENCY + 4);
+    burst_reads(0, 127);
+    burst_reads(1, 127);
+    rate_check = 1'b1;
+    for (int n = 0; n < 8; n++)
+      add_job(n % 2, 12 * n, 32, (n / 2) % 2, n);
+    wait_copies(3000, "copies under read bursts");
+    rate_check = 1'b0;
+    reads_off();
+  endtask
+
   task automatic run_patterns();
     power_on(1'b1, 1'b1);
     acc_traffic(30, 30, 0, 128);
@@ -1648,6 +1847,10 @@ module tosb_tb;
     read_random(0, 0, 1024, 70);
     read_random(1, 0, 1024, 70);
     pattern_phase("random reads", 200, 1'b0);
+
+    stride_phase();
+    offset_phase();
+    burst_phase();
     sweep();
     quiet_traffic();
   endtask
@@ -1698,6 +1901,70 @@ module tosb_tb;
     quiet_traffic();
   endtask
 
+  // A one-row copy while its port reads that row in every cycle. The reads
+  // stop once its beats are taken, and the row is read again from the cycle
+  // of its smem_done_valid, when every word and scale byte must be new.
+  task automatic done_reads();
+    int j;
+    int port;
+    int row;
+    for (int n = 0; n < 16; n++) begin
+      port = n % 2;
+      row  = 100 + n;
+      reads_off();
+      cycles(LATENCY + 4);
+      read_walk(port, row * 8, 8, 1, n / 2, 100);
+      j = jobs;
+      add_job(port, row, 1, (n / 2) % 2, n);
+      while (beat_job <= j)
+        cycles(1);
+      cycles(n / 4);
+      reads_off();
+      watch_started  = -1;
+      watch_port     = port;
+      watch_row      = row;
+      watch_done_job = j;
+      wait_copies(200, "copy read from its completion");
+      cycles(8);
+      reads_off();
+      if (watch_started != job_done[j])
+        fail($sformatf("copy %0d: reads started in cycle %0d, completion in cycle %0d", j, watch_started, job_done[j]));
+    end
+  endtask
+
+  // A port parked on another row, then moved to the copied row at each cycle
+  // from 0 to 16 after the row's first element beat is taken
+  task automatic fetch_meets_write();
+    int j;
+    int port;
+    int row;
+    for (int n = 0; n < 34; n++) begin
+      port = n % 2;
+      row  = 20 + n / 2;
+      reads_off();
+      cycles(LATENCY + 4);
+      read_walk(port, (row + 64) % 128 * 8, 8, 1, 0, 100);
+      cycles(2);
+      reads_off();
+      cycles(LATENCY + 2);
+      j = jobs;
+      watch_started  = -1;
+      watch_port     = port;
+      watch_row      = row;
+      watch_beat_job = j;
+      watch_beat     = 1;
+      watch_delay    = n / 2;
+      add_job(port, row, 1, (n / 4) % 2, n);
+      wait_copies(200, "copy of the row that a port moves to");
+      for (int i = 0; i < 40 && (watch_started < 0 || cycle < watch_started + 8 || cycle < job_done[j] + 8); i++)
+        cycles(1);
+      reads_off();
+      if (watch_started != watch_trigger + watch_delay)
+        fail($sformatf("copy %0d: reads of row %0d started in cycle %0d, expected %0d cycles after cycle %0d",
+                       j, row, watch_started, watch_delay, watch_trigger));
+    end
+  endtask
+
   // Old or new per word and scale byte while rows are being read
   task automatic run_old_new();
     power_on(1'b1, 1'b1);
@@ -1730,6 +1997,8 @@ module tosb_tb;
     cycles(20);
     $display("old/new before completion: words %0d old %0d new, scale bytes %0d old %0d new",
              seen_old_word, seen_new_word, seen_old_scale, seen_new_scale);
+    done_reads();
+    fetch_meets_write();
     sweep();
     quiet_traffic();
   endtask
@@ -1825,6 +2094,7 @@ module tosb_tb;
     logic [3:0]  captured;
     bit          tdo;
     int          starts;
+    int          j;
 
     power_on(1'b1, 1'b1);
     feed_enable = 1'b1;
@@ -1942,6 +2212,48 @@ module tosb_tb;
     cycles(400);
     feed_enable = 1'b0;
     wait_copies(2000, "after the resets");
+
+    // Core reset while both intake entries hold beats behind a column walk
+    read_walk(0, 3, 1024, 8, 0, 100);
+    rd_mode[1] = READ_OFF;
+    j = jobs;
+    add_job(0, 40, 8, 0, 12);
+    for (int i = 0; i < 400 && !(beat_job == j && beat_index > 4 && smem_valid && smem_ready === 1'b0); i++)
+      cycles(1);
+    if (beat_job != j || smem_ready !== 1'b0)
+      fail("intake not held up by the column walk");
+    cycles(6);
+    core_reset_pulse(8);
+    reads_off();
+    add_job(0, 40, 8, 1, 13);
+    add_job(1, 40, 8, 0, 14);
+    wait_copies(1000, "copies after a core reset with beats in the intake");
+
+    // Core reset in capture mode, where scan_mode bypasses the synchronizer
+    read_random(0, 0, 1024, 80);
+    read_random(1, 0, 1024, 80);
+    feed_enable = 1'b1;
+    cycles(100);
+    scan_mode = 1'b1;
+    want_core_reset = 1'b1;
+    cycles(8);
+    scan_mode = 1'b0;
+    cycles(2);
+    want_core_reset = 1'b0;
+    for (int i = 0; i < 40 && in_core_reset; i++)
+      cycles(1);
+    if (in_core_reset)
+      give_up("arr_ready not high 40 cycles after the core reset in capture mode");
+    cycles(200);
+    feed_enable = 1'b0;
+    wait_copies(2000, "after the core reset in capture mode");
+
+    // Start written in the last APB cycle before apb_presetn falls. The
+    // toggle and the reset reach the core in one cycle, so it is ignored.
+    starts = bist_starts;
+    apb_start_into_reset();
+    cycles(300);
+    expect_no_bist(starts, "BIST_CTRL written just before apb_presetn fell");
     sweep();
     quiet_traffic();
   endtask
@@ -2087,6 +2399,35 @@ module tosb_tb;
     feed_enable = 1'b0;
     wait_copies(2000, "after BIST");
     quiet_traffic();
+    bist_held_beats();
+  endtask
+
+  // BIST waiting on a copy whose beats are held back. Each cycle of delay
+  // lengthens the run by exactly one cycle.
+  task automatic bist_held_beats();
+    int length [3];
+    int figure;
+    figure = bist_figure;
+    for (int d = 0; d < 3; d++) begin
+      beat_enable = 1'b0;
+      add_job(d % 2, 30 * d, 1, d % 2, d);
+      while (desc_next != jobs)
+        cycles(1);
+      cycles(4);
+      apb_write(REG_CTRL, 32'h1);
+      bist_requests++;
+      wait_bist_start(400, "BIST with beats held back");
+      beat_from   = bist_start + 10 + d;
+      beat_enable = 1'b1;
+      wait_bist_end("BIST with beats held back");
+      check_bist_apb(1'b1, '0, "BIST with beats held back");
+      length[d] = bist_low;
+      if (length[d] != length[0] + d)
+        fail($sformatf("BIST with the beats held %0d cycles longer ran %0d cycles, expected %0d", d, length[d], length[0] + d));
+      cycles(20);
+    end
+    $display("BIST with beats held back: %0d, %0d and %0d cycles", length[0], length[1], length[2]);
+    bist_figure = figure;
   endtask
 
   // BIST through the TAP, and one start from both sides
