@@ -1,0 +1,259 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan, power grid and placement of tosb
+# ----------------------------------------------------------------------------
+# Included from the top Makefile. Paths count from the project root. A stage
+# runs again only when the content of one of its inputs or settings changes:
+# its stamp holds their sha256 and is rewritten only when that differs.
+
+FLOW_HOME        ?= /opt/orfs/flow
+FLOW_DESIGN      := tosb
+FLOW_BUILD       ?= build/$(FLOW_DESIGN)
+FLOW_DESIGN_JSON ?= design.json
+FLOW_THREADS     ?= 6
+FLOW_STAMPS      := $(FLOW_BUILD)/stamps
+FLOW_LOGS        := $(FLOW_BUILD)/logs
+FLOW_REPORTS     := $(FLOW_BUILD)/reports
+FLOW_PYTHON      ?= python3
+FLOW_OPENROAD    ?= openroad
+FLOW_YOSYS       ?= yosys
+FLOW_KLAYOUT     ?= klayout
+
+# ============================================================================
+# Kit
+# ============================================================================
+FLOW_PLATFORM    := $(FLOW_HOME)/platforms/asap7
+FLOW_LIB_DIR     := $(FLOW_PLATFORM)/lib/NLDM
+FLOW_LEF_DIR     := $(FLOW_PLATFORM)/lef
+
+# LVT is the base Vt. SLVT joins only where timing needs it (at most 28% of
+# cells), by adding SLVT here.
+FLOW_VTS         ?= LVT
+
+flow_vt_tag       = $(patsubst %VT,%,$(1))
+flow_std_libs     = $(foreach vt,$(FLOW_VTS), \
+                      $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                      $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                      $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                      $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                      $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+FLOW_MACROS      := fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
+FLOW_MACRO_LIBS  := $(foreach macro,$(FLOW_MACROS),$(FLOW_LIB_DIR)/$(macro).lib)
+FLOW_MACRO_LEFS  := $(foreach macro,$(FLOW_MACROS),$(FLOW_LEF_DIR)/$(macro).lef)
+FLOW_TECH_LEF    := $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef
+FLOW_STD_LEFS     = $(foreach vt,$(FLOW_VTS),$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(call flow_vt_tag,$(vt))_1x_220121a.lef)
+FLOW_SLOW_LIBS    = $(strip $(call flow_std_libs,SS) $(FLOW_MACRO_LIBS))
+FLOW_FAST_LIBS    = $(strip $(call flow_std_libs,FF) $(FLOW_MACRO_LIBS))
+
+# The kit's own list of small cells, scan flops and clock gates (these two
+# enter only by instance), and every flop without a scan twin
+FLOW_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN*
+
+# ============================================================================
+# Sources
+# ============================================================================
+FLOW_RTL_FILES    = $(shell $(FLOW_PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FLOW_SDC         ?= constraints/tosb_flow.sdc
+FLOW_SDC_FILES    = $(FLOW_SDC) $(dir $(FLOW_SDC))tosb_common.sdc
+
+# ============================================================================
+# Settings by stage
+# ============================================================================
+# Synthesis
+FLOW_CLOCK_PS       := 941
+FLOW_ABC_SCRIPT     := $(FLOW_HOME)/scripts/abc_area.script
+FLOW_SLANG_ARGS     ?=
+
+# Floorplan
+FLOW_UTILIZATION    := 52
+FLOW_ASPECT         := 2.0
+FLOW_SIGNAL_LAYERS  := M2-M7
+
+# Placement
+FLOW_PLACE_DENSITY  := 0.62
+FLOW_MAX_FANOUT     := 24
+
+FLOW_SYNTH_SETTINGS = $(FLOW_VTS) $(FLOW_DONT_USE) $(FLOW_CLOCK_PS) $(FLOW_SLANG_ARGS)
+FLOW_PLAN_SETTINGS  = $(FLOW_UTILIZATION) $(FLOW_ASPECT) $(FLOW_SIGNAL_LAYERS)
+FLOW_PLACE_SETTINGS = $(FLOW_VTS) $(FLOW_DONT_USE) $(FLOW_SIGNAL_LAYERS) $(FLOW_PLACE_DENSITY) \
+                      $(FLOW_MAX_FANOUT) $(FLOW_THREADS) $(FLOW_SDC)
+
+# ============================================================================
+# Stage outputs
+# ============================================================================
+FLOW_NETLIST     := $(FLOW_BUILD)/1_synth.v
+FLOW_FLOORPLAN   := $(FLOW_BUILD)/2_floorplan.odb
+FLOW_PDN         := $(FLOW_BUILD)/3_pdn.odb
+FLOW_BUMPS       := $(FLOW_REPORTS)/bumps.toml
+FLOW_SCAN        := $(FLOW_BUILD)/4_1_scan.odb
+FLOW_GLOBAL      := $(FLOW_BUILD)/4_2_global.odb
+FLOW_PLACED      := $(FLOW_BUILD)/4_place.odb
+
+# Every stage sees the same description of the kit and the block
+flow_env = DESIGN='$(FLOW_DESIGN)' \
+           FLOW_HOME='$(FLOW_HOME)' \
+           BUILD_DIR='$(FLOW_BUILD)' \
+           REPORT_DIR='$(FLOW_REPORTS)' \
+           TECH_LEF='$(FLOW_TECH_LEF)' \
+           STD_LEFS='$(FLOW_STD_LEFS)' \
+           MACRO_LEFS='$(FLOW_MACRO_LEFS)' \
+           SLOW_LIBS='$(FLOW_SLOW_LIBS)' \
+           FAST_LIBS='$(FLOW_FAST_LIBS)' \
+           DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+           SDC_FILE='$(FLOW_SDC)' \
+           THREADS='$(FLOW_THREADS)' \
+           UTILIZATION='$(FLOW_UTILIZATION)' \
+           ASPECT='$(FLOW_ASPECT)' \
+           SIGNAL_LAYERS='$(FLOW_SIGNAL_LAYERS)' \
+           PLACE_DENSITY='$(FLOW_PLACE_DENSITY)' \
+           MAX_FANOUT='$(FLOW_MAX_FANOUT)'
+
+# Run a tool with its log, and show the log's end when it fails
+# (1: log name, 2: command)
+flow_run = @mkdir -p $(FLOW_LOGS) $(FLOW_REPORTS); \
+           echo "flow: $(1)"; \
+           start=$$(date +%s); \
+           if ! ( $(2) ) > $(FLOW_LOGS)/$(1).log 2>&1; then \
+             tail -40 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; \
+           fi; \
+           echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"
+
+# Content stamp (1: stamp, 2: input files, 3: settings)
+flow_stamp = @$(FLOW_PYTHON) flow/stamp.py $(1) $(2) -- $(3)
+
+# Layout picture of a DEF (1: DEF, 2: PNG)
+flow_image = $(call flow_run,$(notdir $(basename $(2)))_image,$(FLOW_KLAYOUT) -zz -r flow/image.py \
+               -rd tech='$(FLOW_PLATFORM)/KLayout/asap7.lyt' \
+               -rd lefs='$(FLOW_TECH_LEF) $(FLOW_STD_LEFS) $(FLOW_MACRO_LEFS)' \
+               -rd def='$(1)' -rd out='$(2)')
+
+.PHONY: flow-force synth floorplan pdn scan place flow-ci floorplan-check flow-clean
+flow-force:
+
+.PRECIOUS: $(FLOW_STAMPS)/%_image
+
+# ============================================================================
+# 1. Synthesis
+# ============================================================================
+$(FLOW_STAMPS)/1_synth: flow-force
+	@test -n "$(FLOW_RTL_FILES)" || { echo "flow: no RTL files in $(FLOW_DESIGN_JSON)"; exit 1; }
+	$(call flow_stamp,$@,$(FLOW_RTL_FILES) flow/synth.tcl flow/cell_count.py $(FLOW_ABC_SCRIPT) \
+	  $(FLOW_SLOW_LIBS),$(FLOW_SYNTH_SETTINGS))
+
+$(FLOW_NETLIST): $(FLOW_STAMPS)/1_synth
+	@mkdir -p $(FLOW_BUILD)/synth
+	$(call flow_run,1_synth,env $(flow_env) \
+	  SYNTH_DIR='$(FLOW_BUILD)/synth' \
+	  SYNTH_NETLIST='$@' \
+	  SYNTH_STD_LIBS='$(strip $(call flow_std_libs,SS))' \
+	  MACRO_LIBS='$(FLOW_MACRO_LIBS)' \
+	  MACRO_NAMES='$(FLOW_MACROS)' \
+	  RTL_FILES='$(FLOW_RTL_FILES)' \
+	  SYNTH_SLANG_ARGS='$(FLOW_SLANG_ARGS)' \
+	  ABC_SCRIPT='$(FLOW_ABC_SCRIPT)' \
+	  CLOCK_PERIOD_PS='$(FLOW_CLOCK_PS)' \
+	  ABC_DRIVER_CELL='BUFx2_ASAP7_75t_L' \
+	  ABC_LOAD_FF='3.898' \
+	  TIEHI_CELL='TIEHIx1_ASAP7_75t_L H' \
+	  TIELO_CELL='TIELOx1_ASAP7_75t_L L' \
+	  MIN_BUF_CELL='BUFx2_ASAP7_75t_L A Y' \
+	  YOSYS_MAX_THREADS=$(FLOW_THREADS) \
+	  $(FLOW_YOSYS) -c flow/synth.tcl)
+	@ln -sf ../1_synth.v $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
+	@$(FLOW_PYTHON) flow/cell_count.py --netlist $@ --stat $(FLOW_BUILD)/synth/stat.rpt \
+	  > $(FLOW_REPORTS)/1_synth_cells.rpt
+	@sed -n '1,/^$$/p' $(FLOW_REPORTS)/1_synth_cells.rpt
+
+synth: $(FLOW_NETLIST)
+
+# ============================================================================
+# 2. Floorplan
+# ============================================================================
+$(FLOW_STAMPS)/2_floorplan: $(FLOW_NETLIST) flow-force
+	$(call flow_stamp,$@,$(FLOW_NETLIST) flow/floorplan.py flow/common.py \
+	  $(FLOW_TECH_LEF) $(FLOW_STD_LEFS) $(FLOW_MACRO_LEFS),$(FLOW_PLAN_SETTINGS))
+
+$(FLOW_FLOORPLAN): $(FLOW_STAMPS)/2_floorplan
+	$(call flow_run,2_floorplan,env $(flow_env) NETLIST='$(FLOW_NETLIST)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/floorplan.py)
+
+floorplan: $(FLOW_FLOORPLAN) $(FLOW_REPORTS)/2_floorplan.png
+
+# ============================================================================
+# 3. Power grid and bumps
+# ============================================================================
+$(FLOW_STAMPS)/3_pdn: $(FLOW_FLOORPLAN) flow-force
+	$(call flow_stamp,$@,$(FLOW_FLOORPLAN) flow/pdn.tcl,)
+
+$(FLOW_PDN): $(FLOW_STAMPS)/3_pdn
+	$(call flow_run,3_pdn,env $(flow_env) INPUT='$(FLOW_FLOORPLAN)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/pdn.tcl)
+
+$(FLOW_STAMPS)/3_bumps: $(FLOW_PDN) flow-force
+	$(call flow_stamp,$@,$(FLOW_PDN) flow/bumps.py flow/common.py,)
+
+$(FLOW_BUMPS): $(FLOW_STAMPS)/3_bumps
+	$(call flow_run,3_bumps,env $(flow_env) INPUT='$(FLOW_PDN)' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/bumps.py)
+	@grep "^bumps:" $(FLOW_LOGS)/3_bumps.log
+
+pdn: $(FLOW_PDN) $(FLOW_BUMPS)
+
+# ============================================================================
+# 4. Scan swap and placement
+# ============================================================================
+$(FLOW_STAMPS)/4_1_scan: $(FLOW_PDN) flow-force
+	$(call flow_stamp,$@,$(FLOW_PDN) flow/scan_swap.py flow/common.py,)
+
+$(FLOW_SCAN): $(FLOW_STAMPS)/4_1_scan
+	$(call flow_run,4_1_scan,env $(flow_env) INPUT='$(FLOW_PDN)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/scan_swap.py)
+
+scan: $(FLOW_SCAN)
+
+$(FLOW_STAMPS)/4_2_global: $(FLOW_SCAN) flow-force
+	$(call flow_stamp,$@,$(FLOW_SCAN) $(FLOW_SDC_FILES) flow/global_place.tcl flow/scan_nets.tcl flow/common.tcl \
+	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_PLACE_SETTINGS))
+
+$(FLOW_GLOBAL): $(FLOW_STAMPS)/4_2_global
+	$(call flow_run,4_2_global,env $(flow_env) INPUT='$(FLOW_SCAN)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/global_place.tcl)
+
+$(FLOW_STAMPS)/4_place: $(FLOW_GLOBAL) flow-force
+	$(call flow_stamp,$@,$(FLOW_GLOBAL) $(FLOW_SDC_FILES) flow/place.tcl flow/common.tcl \
+	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_PLACE_SETTINGS))
+
+$(FLOW_PLACED): $(FLOW_STAMPS)/4_place
+	$(call flow_run,4_place,env $(flow_env) INPUT='$(FLOW_GLOBAL)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/place.tcl)
+	@cat $(FLOW_REPORTS)/4_place_cells.rpt
+	@sed -n 2p $(FLOW_REPORTS)/4_place_setup.rpt
+	@sed -n 2p $(FLOW_REPORTS)/4_place_hold.rpt
+
+place: $(FLOW_PLACED) $(FLOW_BUMPS) $(FLOW_REPORTS)/4_place.png
+
+# ============================================================================
+# Pictures
+# ============================================================================
+# Each stage that writes a DEF beside its database can be drawn
+$(FLOW_STAMPS)/%_image: $(FLOW_BUILD)/%.odb flow-force
+	$(call flow_stamp,$@,$(FLOW_BUILD)/$*.def flow/image.py,)
+
+$(FLOW_REPORTS)/%.png: $(FLOW_STAMPS)/%_image
+	$(call flow_image,$(FLOW_BUILD)/$*.def,$@)
+
+# ============================================================================
+# Checks
+# ============================================================================
+floorplan-check: $(FLOW_PLACED)
+	$(call flow_run,floorplan_check,env $(flow_env) FLOORPLAN='$(FLOW_FLOORPLAN)' PLACED='$(FLOW_PLACED)' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit scripts/check_floorplan.py)
+	@grep -E "^(PASS|FAIL|info|check_floorplan)" $(FLOW_LOGS)/floorplan_check.log
+
+# Synthesis through global placement, which stops on an unconstrained
+# endpoint, a constraint that matches nothing, an illegal macro or an
+# unconnected supply pin
+flow-ci: $(FLOW_GLOBAL)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

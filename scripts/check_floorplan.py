@@ -1,0 +1,440 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.py  Floorplan and scan targets of the placed block
+# ----------------------------------------------------------------------------
+import bisect
+import os
+import re
+import sys
+
+import odb
+
+# ============================================================================
+# Targets
+# ============================================================================
+UTILIZATION      = 52.0
+UTILIZATION_TOL  = 0.5
+ASPECT           = 2.0
+ASPECT_TOL       = 0.01
+TOP_SIGNAL_LAYER = "M7"
+M7_OFFSET        = 0.016
+M7_PITCH         = 0.064
+M7_RESERVED      = 2
+TAP_REACH        = 30.0
+MIN_HALO         = 1.0
+CENTRE_TOL       = 5.0
+
+SIDES = [
+    (r"arr_", "east"),
+    (r"smem_", "west"),
+    (r"core_(clk|rst_n)$", "west"),
+    (r"apb_", "south"),
+    (r"tap_", "south"),
+    (r"scan_", "south"),
+]
+
+failures = []
+
+
+def result(ok, text):
+    print(f"{'PASS' if ok else 'FAIL'}  {text}")
+    if not ok:
+        failures.append(text)
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+def area(master):
+    return master.getWidth() * master.getHeight()
+
+
+floorplan = load(os.environ["FLOORPLAN"])
+placed = load(os.environ["PLACED"])
+print(f"floorplan {os.environ['FLOORPLAN']}")
+print(f"placed    {os.environ['PLACED']}")
+
+# ============================================================================
+# Flow settings
+# ============================================================================
+setting = float(os.environ["UTILIZATION"])
+result(setting == UTILIZATION, f"flow utilization setting {setting:g}% (target {UTILIZATION:g}%)")
+setting = float(os.environ["ASPECT"])
+result(setting == ASPECT, f"flow aspect setting {setting:g} (target {ASPECT:g})")
+top = os.environ["SIGNAL_LAYERS"].split("-")[-1]
+result(top == TOP_SIGNAL_LAYER, f"flow signal layers {os.environ['SIGNAL_LAYERS']} (top {TOP_SIGNAL_LAYER})")
+
+# ============================================================================
+# Outline and utilization at the floorplan
+# ============================================================================
+die = floorplan.getDieArea()
+core = floorplan.getCoreArea()
+width, height = um(floorplan, die.dx()), um(floorplan, die.dy())
+result(height > width and abs(height / width - ASPECT) <= ASPECT_TOL * ASPECT,
+       f"outline {width:.3f} x {height:.3f} um, height/width {height / width:.4f} "
+       f"(target {ASPECT:g}, long edge east)")
+
+core_area = core.dx() * core.dy()
+insts = list(floorplan.getInsts())
+macro_area = sum(area(inst.getMaster()) for inst in insts if inst.getMaster().isBlock())
+tap_area = sum(area(inst.getMaster()) for inst in insts
+               if inst.getMaster().getType() == "CORE_WELLTAP")
+cell_area = sum(area(inst.getMaster()) for inst in insts
+                if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP")
+utilization = 100.0 * (cell_area + macro_area) / core_area
+result(abs(utilization - UTILIZATION) <= UTILIZATION_TOL,
+       f"utilization at the floorplan {utilization:.2f}% of {core_area / 1e6:.1f} um2 "
+       f"(cells and macros, target {UTILIZATION:g} +- {UTILIZATION_TOL:g}%; "
+       f"{100.0 * (cell_area + macro_area + tap_area) / core_area:.2f}% with taps)")
+
+placed_area = sum(area(inst.getMaster()) for inst in placed.getInsts())
+print(f"info  utilization of the placed database {100.0 * placed_area / core_area:.2f}% "
+      f"(cells, taps and macros)")
+
+# ============================================================================
+# Pins
+# ============================================================================
+def side_of(block, box):
+    die = block.getDieArea()
+    if box.xMax() == die.xMax():
+        return "east"
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.yMax() == die.yMax():
+        return "north"
+    return "inside"
+
+
+wrong_side = []
+positions = {}
+pin_count = {}
+signal_terms = [term for term in placed.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
+for term in signal_terms:
+    name = term.getName()
+    expected = next((side for pattern, side in SIDES if re.match(pattern, name)), None)
+    pins = list(term.getBPins())
+    if not pins:
+        wrong_side.append(f"{name} (no pin)")
+        continue
+    box = pins[0].getBBox()
+    side = side_of(placed, box)
+    pin_count[side] = pin_count.get(side, 0) + 1
+    if side != expected:
+        wrong_side.append(f"{name} on {side}, wants {expected}")
+    along = (box.yMin() + box.yMax()) / 2 if side in ("east", "west") else (box.xMin() + box.xMax()) / 2
+    positions[name] = (side, along)
+counts = ", ".join(f"{side} {count}" for side, count in sorted(pin_count.items()))
+result(not wrong_side, f"pin sides ({counts}){': ' + '; '.join(wrong_side[:5]) if wrong_side else ''}")
+
+buses = {}
+for name, (side, along) in positions.items():
+    match = re.match(r"(.+)\[(\d+)\]$", name)
+    if match:
+        buses.setdefault(match.group(1), []).append((int(match.group(2)), along))
+unordered = [bus for bus, bits in buses.items()
+             if [along for _, along in sorted(bits)] != sorted(along for _, along in bits)]
+result(not unordered, f"{len(buses)} buses ordered by bit along their edge"
+       f"{': ' + ', '.join(unordered[:5]) if unordered else ''}")
+
+centre = (placed.getDieArea().yMin() + placed.getDieArea().yMax()) / 2
+for name in ("core_clk", "core_rst_n"):
+    offset = um(placed, abs(positions[name][1] - centre)) if name in positions else float("inf")
+    result(offset <= CENTRE_TOL, f"{name} {offset:.2f} um from the centre of the west edge "
+           f"(at most {CENTRE_TOL:g})")
+
+# ============================================================================
+# Macros
+# ============================================================================
+def pin_centre(inst, pin):
+    box = inst.findITerm(pin).getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def pin_edge(inst):
+    """Side of the macro that holds its pins, from where its clock pin lands."""
+    box = inst.getBBox()
+    x, _ = pin_centre(inst, "clk" if inst.findITerm("clk") else "rclk")
+    return "west" if x - box.xMin() < box.xMax() - x else "east"
+
+
+def read_end(inst):
+    box = inst.getBBox()
+    pin = "rd_out[0]" if inst.findITerm("rd_out[0]") else "rdata_out[0]"
+    _, y = pin_centre(inst, pin)
+    return "south" if y - box.yMin() < box.yMax() - y else "north"
+
+
+macros = {clean(inst.getName()): inst for inst in placed.getInsts() if inst.getMaster().isBlock()}
+banks = [macros.get(f"g_elem[{index}].u_mem.u_macro") for index in range(8)]
+tiles = [macros.get(f"g_scale[{index}].u_mem.u_macro") for index in range(2)]
+files = [macros.get(f"g_acc[{index}].u_mem.u_macro") for index in range(4)]
+result(all(banks + tiles + files) and len(macros) == 14, f"{len(macros)} macros found by name (14 planned)")
+
+if all(banks + tiles + files):
+    middle = (placed.getCoreArea().yMin() + placed.getCoreArea().yMax()) / 2
+    problems = []
+    for index, bank in enumerate(banks):
+        row = "south" if index < 4 else "north"
+        box = bank.getBBox()
+        if (box.yMax() <= middle) != (row == "south"):
+            problems.append(f"bank {index} not in the {row} row")
+        facing = "north" if row == "south" else "south"
+        if read_end(bank) != facing:
+            problems.append(f"bank {index} read data faces {read_end(bank)}")
+        wanted = "east" if index % 2 == 0 else "west"
+        if pin_edge(bank) != wanted:
+            problems.append(f"bank {index} pins face {pin_edge(bank)}")
+        if index >= 4 and bank.getBBox().xMin() != banks[index - 4].getBBox().xMin():
+            problems.append(f"bank {index} not above bank {index - 4}")
+    for first in (0, 2, 4, 6):
+        gap = um(placed, banks[first + 1].getBBox().xMin() - banks[first].getBBox().xMax())
+        if gap <= 0:
+            problems.append(f"banks {first} and {first + 1} share no channel")
+    result(not problems, "element banks: rows by region, mirrored pairs facing a shared channel, "
+           f"read data toward the centre{': ' + '; '.join(problems) if problems else ''}")
+
+    problems = []
+    east = placed.getDieArea().xMax()
+    for index, tile in enumerate(tiles):
+        if pin_edge(tile) != "west":
+            problems.append(f"tile {index} pins face {pin_edge(tile)}")
+        if tile.getBBox().xMax() < max(bank.getBBox().xMax() for bank in banks):
+            problems.append(f"tile {index} not at the east end")
+        lower = banks[3].getBBox().yMax()
+        upper = banks[7].getBBox().yMin()
+        if not (lower <= tile.getBBox().yMin() and tile.getBBox().yMax() <= upper):
+            problems.append(f"tile {index} outside the centre channel")
+    if tiles[0].getBBox().yMax() > tiles[1].getBBox().yMin():
+        problems.append("tile 0 not south of tile 1")
+    result(not problems, "scale tiles at the east end of the centre channel, pins west"
+           f"{': ' + '; '.join(problems) if problems else ''}")
+
+    problems = []
+    for index, stored in enumerate(files):
+        box = stored.getBBox()
+        if pin_edge(stored) != "east":
+            problems.append(f"file {index} pins face {pin_edge(stored)}")
+        if box.xMin() < max(bank.getBBox().xMax() for bank in banks):
+            problems.append(f"file {index} not east of the banks")
+        if index > 0 and box.yMin() < files[index - 1].getBBox().yMax():
+            problems.append(f"file {index} not north of file {index - 1}")
+    channel = um(placed, east - max(stored.getBBox().xMax() for stored in files))
+    result(not problems, f"accumulator files stacked along the east edge, pins east, "
+           f"{channel:.2f} um pin channel{': ' + '; '.join(problems) if problems else ''}")
+
+# Halos, keep-outs and cells inside them
+missing = []
+least = MIN_HALO * placed.getDbUnitsPerMicron()
+for name, inst in macros.items():
+    halo = inst.getHalo()
+    if halo is None or min(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) < least:
+        missing.append(name)
+result(not missing, f"halos of at least {MIN_HALO:g} um on every macro"
+       f"{': ' + ', '.join(missing[:4]) if missing else ''}")
+
+blockages = list(placed.getBlockages())
+result(len(blockages) >= 8, f"{len(blockages)} placement blockages at the bank channel mouths (8 planned)")
+
+keep_out = []
+for inst in macros.values():
+    halo = inst.getHalo()
+    box = inst.getBBox()
+    keep_out.append((box.xMin() - halo.xMin(), box.yMin() - halo.yMin(),
+                     box.xMax() + halo.xMax(), box.yMax() + halo.yMax()))
+intruders = []
+for inst in placed.getInsts():
+    if inst.getMaster().isBlock() or not inst.isPlaced():
+        continue
+    box = inst.getBBox()
+    for x1, y1, x2, y2 in keep_out:
+        if box.xMin() < x2 and x1 < box.xMax() and box.yMin() < y2 and y1 < box.yMax():
+            intruders.append(clean(inst.getName()))
+            break
+result(not intruders, f"{len(intruders)} cells inside a macro or its halo"
+       f"{': ' + ', '.join(intruders[:4]) if intruders else ''}")
+
+# ============================================================================
+# Taps
+# ============================================================================
+taps_by_row = {}
+for inst in placed.getInsts():
+    if inst.getMaster().getType() == "CORE_WELLTAP":
+        box = inst.getBBox()
+        taps_by_row.setdefault(box.yMin(), []).append((box.xMin() + box.xMax()) / 2)
+for xs in taps_by_row.values():
+    xs.sort()
+reach = TAP_REACH * placed.getDbUnitsPerMicron()
+far = 0
+rows = list(placed.getRows())
+worst = 0.0
+for row in rows:
+    box = row.getBBox()
+    xs = taps_by_row.get(box.yMin(), [])
+    if not xs:
+        far += 1
+        continue
+    gaps = [xs[0] - box.xMin(), box.xMax() - xs[-1]]
+    gaps += [(right - left) / 2 for left, right in zip(xs, xs[1:])]
+    worst = max(worst, max(gaps))
+    if max(gaps) > reach:
+        far += 1
+result(far == 0, f"every site of {len(rows)} rows within {TAP_REACH:g} um of a tap in its row "
+       f"(farthest {um(placed, worst):.2f} um, {far} rows beyond)")
+
+# ============================================================================
+# Layers
+# ============================================================================
+tech = placed.getTech()
+top_level = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+max_level = placed.getMaxRoutingLayer()
+result(max_level == top_level, f"database top signal routing layer level {max_level} "
+       f"({TOP_SIGNAL_LAYER} is {top_level})")
+
+def wire_points(net):
+    """Layer and point of every step of a net's routed wire."""
+    wire = net.getWire()
+    if wire is None:
+        return
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            yield decoder.getLayer(), decoder.getPoint()
+
+
+high = []
+for term in signal_terms:
+    for pin in term.getBPins():
+        for box in pin.getBoxes():
+            if box.getTechLayer().getRoutingLevel() > top_level:
+                high.append(f"pin {term.getName()} on {box.getTechLayer().getName()}")
+for net in placed.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    for layer, _ in wire_points(net):
+        if layer.getRoutingLevel() > top_level:
+            high.append(f"net {clean(net.getName())} on {layer.getName()}")
+            break
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia() and box.getTechLayer().getRoutingLevel() > top_level:
+                high.append(f"net {clean(net.getName())} on {box.getTechLayer().getName()}")
+result(not high, f"no signal pin or wire above {TOP_SIGNAL_LAYER}"
+       f"{': ' + ', '.join(high[:4]) if high else ''}")
+
+# ============================================================================
+# Reserved M7 tracks
+# ============================================================================
+dbu = placed.getDbUnitsPerMicron()
+m7 = tech.findLayer("M7")
+grid = placed.findTrackGrid(m7)
+die = placed.getDieArea()
+lattice = list(range(int(round(M7_OFFSET * dbu)), die.xMax(), int(round(M7_PITCH * dbu))))
+reserved = [x for index, x in enumerate(lattice) if index % 3 == M7_RESERVED]
+in_grid = set(grid.getGridX())
+result(not (set(reserved) & in_grid) and len(in_grid) == len(lattice) - len(reserved),
+       f"M7 track grid holds {len(in_grid)} of {len(lattice)} tracks, none of the {len(reserved)} reserved")
+
+half = m7.getWidth() // 2
+covered = set()
+for obstruction in placed.getObstructions():
+    box = obstruction.getBBox()
+    if box.getTechLayer().getName() != "M7":
+        continue
+    if box.yMin() <= die.yMin() and box.yMax() >= die.yMax():
+        for x in reserved[bisect.bisect_left(reserved, box.xMin() + half):
+                          bisect.bisect_right(reserved, box.xMax() - half)]:
+            covered.add(x)
+result(len(covered) == len(reserved), f"{len(covered)} of {len(reserved)} reserved M7 tracks "
+       f"under a full-height routing obstruction")
+
+spacing = m7.getSpacing()
+
+
+def touches_reserved(x1, x2):
+    index = bisect.bisect_left(reserved, x1 - half - spacing + 1)
+    return index < len(reserved) and reserved[index] - half - spacing < x2
+
+
+offenders = []
+for net in placed.getNets():
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getBlockVia() or box.getTechVia()
+                x, _ = box.getViaXY()
+                spans = [(x + shape.xMin(), x + shape.xMax()) for shape in via.getBoxes()
+                         if shape.getTechLayer() == m7]
+            else:
+                spans = [(box.xMin(), box.xMax())] if box.getTechLayer() == m7 else []
+            for x1, x2 in spans:
+                if touches_reserved(x1, x2):
+                    offenders.append(f"{net.getName()} at x {um(placed, x1):.3f}")
+    for layer, (x, _) in wire_points(net):
+        if layer == m7 and touches_reserved(x - half, x + half):
+            offenders.append(f"{clean(net.getName())} at x {um(placed, x):.3f}")
+for term in placed.getBTerms():
+    for pin in term.getBPins():
+        for box in pin.getBoxes():
+            if box.getTechLayer() == m7 and touches_reserved(box.xMin(), box.xMax()):
+                offenders.append(f"pin {term.getName()}")
+result(not offenders, f"no supply or signal shape within spacing of a reserved M7 track"
+       f"{': ' + '; '.join(offenders[:4]) if offenders else ''}")
+
+# ============================================================================
+# Scan
+# ============================================================================
+def driver_port(net, depth=0):
+    """The top port behind a net, through buffers."""
+    for term in net.getBTerms():
+        return term.getName()
+    if depth > 40:
+        return None
+    for term in net.getITerms():
+        if term.isOutputSignal():
+            master = term.getInst().getMaster().getName()
+            if master.startswith("BUF"):
+                return driver_port(term.getInst().findITerm("A").getNet(), depth + 1)
+    return None
+
+
+flops = []
+for inst in placed.getInsts():
+    master = inst.getMaster()
+    if master.isSequential() and not master.isBlock() and not master.getName().startswith("ICG"):
+        flops.append(inst)
+tap_flops = [inst for inst in flops if inst.getMaster().getName().startswith("DFFASRHQN")]
+plain = [clean(inst.getName()) for inst in flops
+         if not inst.getMaster().getName().startswith(("SDFH", "DFFASRHQN"))]
+result(not plain, f"{len(flops) - len(tap_flops) - len(plain)} scan flops, {len(tap_flops)} TAP flops "
+       f"off the chains, {len(plain)} other flops{': ' + ', '.join(plain[:4]) if plain else ''}")
+
+loose = []
+for inst in flops:
+    if not inst.getMaster().getName().startswith("SDFH"):
+        continue
+    enable = inst.findITerm("SE").getNet()
+    scan_in = inst.findITerm("SI").getNet()
+    if enable is None or driver_port(enable) != "scan_en" or scan_in is None:
+        loose.append(clean(inst.getName()))
+result(not loose, f"every scan flop has SE from scan_en and a driven SI"
+       f"{': ' + ', '.join(loose[:4]) if loose else ''}")
+
+print()
+print(f"check_floorplan: {len(failures)} failed")
+sys.exit(1 if failures else 0)
