@@ -4,7 +4,7 @@
 package tosb_pkg;
 
   // Sizing
-  localparam int HOLD_DEPTH      = 2;
+  localparam int HOLD_DEPTH      = 4;
 
   // Element banks
   localparam int BANKS           = 8;
