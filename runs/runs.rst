@@ -1,0 +1,27 @@
+=========================
+tosb Implementation Runs
+=========================
+
+1. Run Table
+============
+
+Each row is one run of the flow at the commit named, with the repair SDC
+(``scan_en`` free). Setup is at SS and hold at FF, both with 5% OCV and the
+specified uncertainty. Before the clock tree the clocks are ideal and wires
+are estimated from placement. Area is standard-cell area without taps.
+
+=====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
+Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflow    DRC        Area (um2)  Cells
+=====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
+1      ac5f592   placement    2           +3.9 / 0       -13.1 / -2325   not routed  not run    4,995       28,744
+2      dfb41ec   placement    4           +80.3 / 0      -21.7 / -373    not routed  not run    6,229       35,071
+=====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
+
+Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
+are repaired after the tree.
+
+2. Records
+==========
+
+- ``001_trial_placement.rst``: first synthesis and placement at depth 2.
+- ``002_hold_depth.rst``: the sizing parameter set to 4.

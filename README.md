@@ -1,0 +1,69 @@
+# tosb: tensor operand staging buffer
+
+`tosb` is the operand staging buffer of a training GPU's streaming
+multiprocessor, built in ASAP7 for a 1.0625 GHz (941 ps) core clock. It sits
+between shared memory and the matrix array. Asynchronous copies of block-scaled
+FP8 (E4M3) and FP4 (E2M1) tiles land in eight 256 x 128 element banks and two
+128 x 64 scale tiles, while the array reads one A and one B operand word with
+its scale byte every cycle, exactly five cycles after the request. Four
+128 x 64 register files hold the array's FP32 accumulators with one 256-bit
+read, one 256-bit write and a drain per cycle. A March C- memory BIST on all
+14 macros, started through a 1149.1 TAP or APB, and 16 scan chains make the
+block testable. The block is one flat level, so its sign-off timing is
+already flat.
+
+![Placed block, HOLD_DEPTH 4 (run 2)](runs/place_depth4.png)
+
+## Targets and results
+
+Figures come from commit dfb41ec unless a row names another run. The bench
+figures are from `signoff run signoff/tosb.toml --only lock,design,bench`;
+the layout figures from run 2 in `runs/runs.rst` (placement only, clocks
+ideal, wires estimated).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +80.3 ps after placement | run 2 |
+| Hold at FF | slack >= 0 | -21.7 ps before the clock tree (macro inputs) | run 2 |
+| 4 KB tile landing under full-rate reads | <= 160 cycles | 140 cycles | bench `workload` |
+| Operand and accumulator read latency | 5 cycles | 5 cycles | bench `workload` |
+| BIST on all 14 macros | < 40,000 cycles | 5,662 cycles | bench `bist_apb` |
+| Outline | 2:1, long edge east | 134.1 x 268.1 um die | run 2 |
+| Starting utilization | 52% | 52.0% at the floorplan, 55.6% placed | run 2 |
+| SLVT share | <= 28% of cells | 0% (LVT only) | run 2 |
+| Size | about 50,000 cells (plan) | 35,071 placed cells, 6,860 taps | run 2 |
+| Scan | 16 chains within 3%, lockup latches | not yet stitched | open |
+| Static IR drop | <= 2.4% at the workload | not yet run | open |
+| All four modes at SS and FF | closed | early run only (constraints, taps) | open |
+
+## Status
+
+Closed: the full-size RTL and its testbench pass `signoff` on lock, design,
+bench and coverage; mutants are caught above the bars at commit 16ad6ff (27
+of 30, 19 of 20 in control logic); the specification, interface, review
+table and integration notes are in `doc/`; the ordering models pass; the flow
+places the block with setup met at SS before the clock tree.
+
+Open: scan stitching, clock trees, routing, GDS and the whole sign-off run.
+The block is not signed off. Every open item with its figure is listed in
+`signoff/pending`.
+
+## Using the repository
+
+| Command | What it does |
+|---|---|
+| `make test` | The CI test: reference-model self-test, `signoff` on lock, design, bench, mutants and coverage, the flow through detailed placement, `signoff --early` on the placed database and the floorplan check |
+| `make place` | Synthesis, floorplan, power grid, scan swap and placement into `build/tosb/` |
+| `make model` | The Murphi ordering models (needs the `rumur` package; outside CI) |
+| `make signoff` | The whole sign-off run |
+
+`build/` holds every result and can be a link to a cache folder. Each flow
+stage is redone only when its inputs' content changes.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off;
+only SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the ASAP7 platform
+of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, and `rumur` for the
+ordering models.
