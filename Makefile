@@ -27,6 +27,7 @@ model-test:
 # ============================================================================
 -include flow/flow.mk
 -include model/model.mk
+include scripts/checks.mk
 
 early: $(BUILD)/tosb/4_place.odb
 	signoff run $(CONFIG) --early $(BUILD)/tosb/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
@@ -39,5 +40,5 @@ test: model-test function early floorplan-check
 # ============================================================================
 # Sign-off
 # ============================================================================
-signoff:
+signoff: final views
 	signoff run $(CONFIG) -j 8

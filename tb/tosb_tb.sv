@@ -1788,19 +1788,53 @@ module tosb_tb;
     end
   endtask
 
-  // Three reads of one bank in every eight cycles never fill a hold buffer
-  // past the copy_ready rule, so beats are taken one a cycle
+  // A bank gets a copy word at most every other cycle, so a burst of
+  // 2*HOLD_DEPTH-1 reads fills its hold buffer to HOLD_DEPTH only in its
+  // last cycle, and copy_ready still takes every beat when it is offered.
+  // One idle cycle makes the period odd, so the bursts meet the copy words
+  // in both phases and fill the buffer in about every other round.
   task automatic burst_reads(input int port, input int row);
     rd_list[port].delete();
-    for (int b = 0; b < 4; b++) begin
-      rd_list[port].push_back(row * 8 + b);
-      rd_list[port].push_back(row * 8 + b + 4);
-      rd_list[port].push_back(row * 8 + b);
-      repeat (5)
-        rd_list[port].push_back(-1);
-    end
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 2 * HOLD_DEPTH - 1; i++)
+        rd_list[port].push_back(row * 8 + b + 4 * (i % 2));
+    rd_list[port].push_back(-1);
     rd_mode[port] = READ_LIST;
     rd_pos[port]  = 0;
+  endtask
+
+  // One bank read in every cycle while a copy to its region waits. The
+  // bank's hold buffer fills and the intake must stop there, since no word
+  // may be dropped, and every word reads new after the completion.
+  task automatic hold_phase();
+    int j;
+    int port;
+    int bank;
+    int rows;
+    int first;
+    rows = 2 * HOLD_DEPTH + 2;
+    for (int n = 0; n < 8; n++) begin
+      port  = n / 4;
+      bank  = n % 4;
+      first = 14 * n;
+      reads_off();
+      cycles(LATENCY + 4);
+      read_walk(port, 127 * 8 + bank, 8, 4, 0, 100);
+      cycles(4);
+      done_barred = 1'b1;
+      j = jobs;
+      add_job(port, first, rows, n % 2, n);
+      cycles(40 * HOLD_DEPTH + 100);
+      if (beat_job != j || job_beats[j] == 0)
+        fail($sformatf("copy %0d: %0d of %0d beats taken while bank %0d was read in every cycle",
+                       j, job_beats[j], job_send[j], 4 * port + bank));
+      done_barred = 1'b0;
+      reads_off();
+      wait_copies(400, "copy behind a held bank");
+      read_walk(port, first * 8, rows * 8, 1, 0, 100);
+      cycles(rows * 8);
+      reads_off();
+    end
   endtask
 
   task automatic burst_phase();
@@ -1849,6 +1883,7 @@ module tosb_tb;
     pattern_phase("random reads", 200, 1'b0);
 
     stride_phase();
+    hold_phase();
     offset_phase();
     burst_phase();
     sweep();
