@@ -8,6 +8,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_trace  # noqa: E402
+
 # ============================================================================
 # Targets
 # ============================================================================
@@ -22,6 +25,8 @@ M7_RESERVED      = 2
 TAP_REACH        = 30.0
 MIN_HALO         = 1.0
 CENTRE_TOL       = 5.0
+SLVT_SHARE       = 28.0
+CHAIN_SPREAD     = 3.0
 
 SIDES = [
     (r"arr_", "east"),
@@ -302,19 +307,38 @@ max_level = placed.getMaxRoutingLayer()
 result(max_level == top_level, f"database top signal routing layer level {max_level} "
        f"({TOP_SIGNAL_LAYER} is {top_level})")
 
-def wire_points(net):
-    """Layer and point of every step of a net's routed wire."""
+def wire_shapes(net):
+    """Layer and x span of every segment and via of a net's routed wire."""
     wire = net.getWire()
     if wire is None:
         return
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
+    layer = None
+    last = None
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
             return
-        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            yield decoder.getLayer(), decoder.getPoint()
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = decoder.getLayer()
+            last = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            half = layer.getWidth() // 2
+            if last is None:
+                yield layer, point[0] - half, point[0] + half
+            else:
+                yield layer, min(last[0], point[0]) - half, max(last[0], point[0]) + half
+            last = point
+        elif opcode in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            if last is not None:
+                for shape in via.getBoxes():
+                    if shape.getTechLayer() is not None:
+                        yield shape.getTechLayer(), last[0] + shape.xMin(), last[0] + shape.xMax()
+            bottom, top = via.getBottomLayer(), via.getTopLayer()
+            layer = top if layer == bottom else bottom
 
 
 high = []
@@ -326,7 +350,7 @@ for term in signal_terms:
 for net in placed.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue
-    for layer, _ in wire_points(net):
+    for layer, _, _ in wire_shapes(net):
         if layer.getRoutingLevel() > top_level:
             high.append(f"net {clean(net.getName())} on {layer.getName()}")
             break
@@ -385,15 +409,29 @@ for net in placed.getNets():
             for x1, x2 in spans:
                 if touches_reserved(x1, x2):
                     offenders.append(f"{net.getName()} at x {um(placed, x1):.3f}")
-    for layer, (x, _) in wire_points(net):
-        if layer == m7 and touches_reserved(x - half, x + half):
-            offenders.append(f"{clean(net.getName())} at x {um(placed, x):.3f}")
+    for layer, x1, x2 in wire_shapes(net):
+        if layer == m7 and touches_reserved(x1, x2):
+            offenders.append(f"{clean(net.getName())} at x {um(placed, x1):.3f}")
+            break
 for term in placed.getBTerms():
     for pin in term.getBPins():
         for box in pin.getBoxes():
             if box.getTechLayer() == m7 and touches_reserved(box.xMin(), box.xMax()):
                 offenders.append(f"pin {term.getName()}")
-result(not offenders, f"no supply or signal shape within spacing of a reserved M7 track"
+for inst in macros.values():
+    transform = inst.getTransform()
+    master = inst.getMaster()
+    shapes = [box for box in master.getObstructions() if box.getTechLayer() == m7]
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            shapes += [box for box in mpin.getGeometry() if box.getTechLayer() == m7]
+    for box in shapes:
+        rect = box.getBox()
+        transform.apply(rect)
+        if touches_reserved(rect.xMin(), rect.xMax()):
+            offenders.append(f"macro {clean(inst.getName())} {master.getName()}")
+            break
+result(not offenders, f"no supply, signal, pin or macro shape within spacing of a reserved M7 track"
        f"{': ' + '; '.join(offenders[:4]) if offenders else ''}")
 
 # ============================================================================
@@ -419,10 +457,12 @@ for inst in placed.getInsts():
     if master.isSequential() and not master.isBlock() and not master.getName().startswith("ICG"):
         flops.append(inst)
 tap_flops = [inst for inst in flops if inst.getMaster().getName().startswith("DFFASRHQN")]
+lockups = [inst for inst in flops if scan_trace.is_lockup(inst)]
 plain = [clean(inst.getName()) for inst in flops
-         if not inst.getMaster().getName().startswith(("SDFH", "DFFASRHQN"))]
-result(not plain, f"{len(flops) - len(tap_flops) - len(plain)} scan flops, {len(tap_flops)} TAP flops "
-       f"off the chains, {len(plain)} other flops{': ' + ', '.join(plain[:4]) if plain else ''}")
+         if not inst.getMaster().getName().startswith(("SDFH", "DFFASRHQN")) and not scan_trace.is_lockup(inst)]
+result(not plain, f"{len(flops) - len(tap_flops) - len(lockups) - len(plain)} scan flops, {len(tap_flops)} TAP flops "
+       f"off the chains, {len(lockups)} lockup latches, {len(plain)} other flops"
+       f"{': ' + ', '.join(plain[:4]) if plain else ''}")
 
 loose = []
 for inst in flops:
@@ -434,6 +474,84 @@ for inst in flops:
         loose.append(clean(inst.getName()))
 result(not loose, f"every scan flop has SE from scan_en and a driven SI"
        f"{': ' + ', '.join(loose[:4]) if loose else ''}")
+
+# Chains traced from scan_in to scan_out through buffers and lockup latches
+chains = []
+broken = []
+for index in range(scan_trace.CHAINS):
+    chain, error = scan_trace.trace_chain(placed, index)
+    if error:
+        broken.append(f"chain {index}: {error}")
+    else:
+        chains.append((index, chain))
+result(not broken, f"{len(chains)} of {scan_trace.CHAINS} chains traced from scan_in[i] to scan_out[i]"
+       f"{': ' + '; '.join(broken[:3]) if broken else ''}")
+
+if chains:
+    misrouted = [f"chain {index} ends at {chain['scan_out']}" for index, chain in chains
+                 if chain["scan_out"] != f"scan_out[{index}]"]
+    lengths = {index: sum(element["kind"] == "flop" for element in chain["elements"]) for index, chain in chains}
+    on_chains = sum(lengths.values())
+    scan_flops = len(flops) - len(tap_flops) - len(lockups) - len(plain)
+    result(not misrouted and on_chains == scan_flops,
+           f"chains hold {on_chains} of {scan_flops} scan flops, each ends at its own scan_out"
+           f"{': ' + '; '.join(misrouted[:3]) if misrouted else ''}")
+    shortest, longest = min(lengths.values()), max(lengths.values())
+    spread = 100.0 * (longest - shortest) / shortest if shortest else float("inf")
+    result(len(chains) == scan_trace.CHAINS and spread <= CHAIN_SPREAD,
+           f"{len(chains)} chain lengths {shortest} to {longest} flops, longest {spread:.2f}% over the shortest "
+           f"(at most {CHAIN_SPREAD:g}%)")
+
+    # A hop between clock domains needs a lockup latch on the launching clock
+    hops = []
+    missing = []
+    for index, chain in chains:
+        pending = None
+        last = None
+        for element in chain["elements"]:
+            if element["clock"] is None:
+                missing.append(f"chain {index}: {clean(element['name'])} has no clock from a port")
+            if element["kind"] == "lockup":
+                pending = element
+                continue
+            if last is not None and element["clock"] != last["clock"]:
+                hops.append(index)
+                if pending is None or pending["clock"] != last["clock"]:
+                    missing.append(f"chain {index}: {last['clock']} to {element['clock']} "
+                                   f"at {clean(element['name'])} without a lockup latch on {last['clock']}")
+            elif pending is not None:
+                missing.append(f"chain {index}: lockup latch {clean(pending['name'])} inside one domain")
+            pending = None
+            last = element
+    result(not missing, f"{len(hops)} clock-domain hops on the chains, each through a lockup latch "
+           f"clocked by the launching domain{': ' + '; '.join(missing[:3]) if missing else ''}")
+    for index, chain in chains:
+        domains = []
+        for element in chain["elements"]:
+            if element["kind"] == "flop" and (not domains or domains[-1] != element["clock"]):
+                domains.append(element["clock"])
+        print(f"info  chain {index:2d}  {lengths[index]:5d} flops  "
+              f"{sum(element['kind'] == 'lockup' for element in chain['elements'])} lockup latches  "
+              f"{'inverting' if chain['inverted'] else 'not inverting'}  {' > '.join(domains)}")
+
+# ============================================================================
+# Threshold voltage mix
+# ============================================================================
+FLAVOUR  = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
+PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
+flavours = {}
+for inst in placed.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or not master.getType().startswith("CORE") or PHYSICAL.match(master.getName()):
+        continue
+    match = FLAVOUR.search(master.getName())
+    flavour = match.group(1) if match else "other"
+    flavours[flavour] = flavours.get(flavour, 0) + 1
+total = sum(flavours.values())
+share = 100.0 * flavours.get("SL", 0) / total if total else 0.0
+mix = ", ".join(f"{name} {count}" for name, count in sorted(flavours.items()))
+result(total > 0 and share <= SLVT_SHARE and set(flavours) <= {"L", "SL"},
+       f"SLVT on {share:.2f}% of {total} standard cells (at most {SLVT_SHARE:g}%; {mix})")
 
 print()
 print(f"check_floorplan: {len(failures)} failed")

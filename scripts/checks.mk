@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Project checks beside the sign-off command
+# ----------------------------------------------------------------------------
+# Included from the top Makefile after flow/flow.mk, whose stage outputs and
+# kit settings it uses. Paths count from the project root.
+
+CHECK_BUILD     := build/checks
+CHECK_LOGS      := $(CHECK_BUILD)/logs
+CHECK_FINAL     := $(FLOW_BUILD)/final
+CHECK_CHAINS    := $(FLOW_REPORTS)/scan_chains.json
+CHECK_CLOCK_SDC := constraints/tosb_func.sdc
+
+# The routed block once it exists, else the placed one
+CHECK_DB           ?= $(if $(wildcard $(CHECK_FINAL)/tosb.odb),$(CHECK_FINAL)/tosb.odb,$(FLOW_PLACED))
+CHECK_SCAN_NETLIST ?= $(if $(wildcard $(CHECK_FINAL)/tosb.v),$(CHECK_FINAL)/tosb.v,$(CHECK_BUILD)/scan_shift/tosb.v)
+CHECK_SPEF_SLOW    ?= $(firstword $(wildcard $(CHECK_FINAL)/*slow*.spef $(CHECK_FINAL)/*SS*.spef))
+CHECK_SPEF_FAST    ?= $(firstword $(wildcard $(CHECK_FINAL)/*fast*.spef $(CHECK_FINAL)/*FF*.spef))
+
+# Run a check with its log (1: log name, 2: command)
+check_run = @mkdir -p $(CHECK_LOGS); set -o pipefail; \
+            echo "check: $(1)"; \
+            ( $(2) ) 2>&1 | grep -v -e '^\[WARNING' -e '^\[INFO' -e 'swig/python detected' | tee $(CHECK_LOGS)/$(1).log
+
+.PHONY: own-checks check-four-state check-scan-shift check-layout check-clocks own-check-cases
+
+own-checks: check-four-state check-scan-shift check-layout check-clocks
+
+# ============================================================================
+# Four-state reset simulation
+# ============================================================================
+check-four-state: $(FLOW_NETLIST)
+	$(call check_run,four_state_rtl,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) scripts/four_state.py \
+	  --work $(CHECK_BUILD)/four_state/rtl)
+	$(call check_run,four_state_synth,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) scripts/four_state.py \
+	  --netlist $(FLOW_NETLIST) --work $(CHECK_BUILD)/four_state/synth)
+
+# ============================================================================
+# Scan shift simulation
+# ============================================================================
+$(CHECK_BUILD)/scan_shift/tosb.v: $(FLOW_PLACED)
+	$(call check_run,scan_netlist,env INPUT='$(FLOW_PLACED)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit scripts/write_netlist.py)
+
+check-scan-shift: $(CHECK_SCAN_NETLIST)
+	$(call check_run,scan_shift,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) scripts/scan_shift.py \
+	  --netlist $(CHECK_SCAN_NETLIST) --chains $(CHECK_CHAINS) --work $(CHECK_BUILD)/scan_shift)
+
+# ============================================================================
+# Layout targets
+# ============================================================================
+check-layout: $(CHECK_DB)
+	$(call check_run,layout,env $(flow_env) FLOORPLAN='$(FLOW_FLOORPLAN)' PLACED='$(CHECK_DB)' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit scripts/check_floorplan.py)
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+# A routed block is measured with its extracted parasitics at both corners.
+check-clocks: $(CHECK_DB)
+	@if [ "$(CHECK_DB)" != "$(FLOW_PLACED)" ] && [ -z "$(CHECK_SPEF_SLOW)" -o -z "$(CHECK_SPEF_FAST)" ]; then \
+	  echo "FAIL  clocks: $(CHECK_DB) has no SPEF for both corners in $(CHECK_FINAL)"; exit 1; fi
+	$(call check_run,clocks_slow,env FLOW_HOME='$(FLOW_HOME)' INPUT='$(CHECK_DB)' CORNER=slow \
+	  LIBS='$(FLOW_SLOW_LIBS)' SDC='$(CHECK_CLOCK_SDC)' SPEF='$(CHECK_SPEF_SLOW)' \
+	  $(FLOW_OPENROAD) -no_splash -exit scripts/check_clocks.tcl)
+	$(call check_run,clocks_fast,env FLOW_HOME='$(FLOW_HOME)' INPUT='$(CHECK_DB)' CORNER=fast \
+	  LIBS='$(FLOW_FAST_LIBS)' SDC='$(CHECK_CLOCK_SDC)' SPEF='$(CHECK_SPEF_FAST)' \
+	  $(FLOW_OPENROAD) -no_splash -exit scripts/check_clocks.tcl)
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+# Each case breaks one input and passes only when the check fails on it
+own-check-cases: $(CHECK_SCAN_NETLIST) $(CHECK_DB)
+	$(call check_run,case_four_state,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) tests/cases/four_state_drain_active.py)
+	$(call check_run,case_scan_short,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) tests/cases/scan_shift_short_chain.py \
+	  --netlist $(CHECK_SCAN_NETLIST) --chains $(CHECK_CHAINS))
+	$(call check_run,case_scan_swapped,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) tests/cases/scan_shift_swapped_si.py \
+	  --netlist $(CHECK_SCAN_NETLIST) --chains $(CHECK_CHAINS))
+	$(call check_run,case_layout,env $(flow_env) FLOORPLAN='$(FLOW_FLOORPLAN)' INPUT='$(CHECK_DB)' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit tests/cases/layout_scan_vt.py)
+	$(call check_run,case_clocks,env FLOW_HOME='$(FLOW_HOME)' INPUT='$(CHECK_DB)' CORNER=slow \
+	  LIBS='$(FLOW_SLOW_LIBS)' SDC='tests/cases/no_tap_clock.sdc' SPEF='$(CHECK_SPEF_SLOW)' \
+	  $(FLOW_OPENROAD) -no_splash -exit scripts/check_clocks.tcl && exit 1 || echo "CASE PASS: clock check failed")
