@@ -91,13 +91,14 @@ module tosb_apb_regs
   // ==========================================================================
   // BIST start
   // ==========================================================================
-  // The toggle has no reset, so an APB reset never looks like a start to
-  // the core
-  assign write_start = presetn && pready && psel && penable && pwrite
-                       && (word == WORD_BIST_CTRL) && pwdata[0];
+  assign write_start = pready && psel && penable && pwrite && (word == WORD_BIST_CTRL) && pwdata[0];
 
+  // Clearing the toggle in reset can flip it. The core ignores that change,
+  // because it masks this side's requests until after it sees presetn rise.
   always_ff @(posedge pclk) begin
-    if (write_start)
+    if (!presetn)
+      start_toggle <= 1'b0;
+    else if (write_start)
       start_toggle <= !start_toggle;
   end
 

@@ -66,8 +66,6 @@ module tosb_bist_ctrl
           test_run <= 1'b1;
         end
       end else if (start) begin
-        // Written as an if so that an unknown toggle in a four-state
-        // simulation starts nothing
         guard        <= QUIESCE_GUARD;
         bist_request <= 1'b1;
         test_clear   <= 1'b1;

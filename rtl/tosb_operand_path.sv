@@ -55,6 +55,7 @@ module tosb_operand_path
   // Port 0 is A (region A, banks 0-3, tile 0), port 1 is B
   logic [1:0]                        port_valid;
   logic [1:0][PORT_ADDR_W-1:0]       port_addr;
+  logic [1:0][1:0]                   port_bank;
   logic [1:0]                        request_valid;
   logic [1:0][PORT_ADDR_W-1:0]       request_addr;
   logic [BANKS-1:0]                  bank_read;
@@ -89,6 +90,7 @@ module tosb_operand_path
   // ==========================================================================
   assign port_valid = {b_valid, a_valid};
   assign port_addr  = {b_addr, a_addr};
+  assign port_bank  = {b_addr[1:0], a_addr[1:0]};
 
   // The bank select is decoded ahead of the register to keep the grant short
   always_ff @(posedge clk) begin
@@ -99,7 +101,7 @@ module tosb_operand_path
       for (int p = 0; p < 2; p++) begin
         request_valid[p] <= accept && port_valid[p];
         for (int w = 0; w < 4; w++)
-          bank_read[4*p + w] <= accept && port_valid[p] && port_addr[p][1:0] == 2'(w);
+          bank_read[4*p + w] <= accept && port_valid[p] && port_bank[p] == 2'(w);
       end
     end
   end

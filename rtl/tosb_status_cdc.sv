@@ -8,6 +8,7 @@ module tosb_status_cdc #(
   input  logic             source_clk,
   input  logic [WIDTH-1:0] source_status,
   input  logic             target_clk,
+  input  logic             target_reset_n,
   output logic [WIDTH-1:0] target_status
 );
 
@@ -41,12 +42,11 @@ module tosb_status_cdc #(
     snapshot <= source_status;
   end
 
-  // The request toggle has no reset. A reset of it could withdraw a request
-  // that the target has half seen, and the next snapshot would then change
-  // under the target's capture edge.
+  // The request has no reset, because a reset could withdraw a request that
+  // the target has half seen. Following the inverse acknowledge is the same
+  // as toggling at each load, and gives it a known value after power-up.
   always_ff @(posedge source_clk) begin
-    if (snapshot_load)
-      request <= !request;
+    request <= !acknowledge_synced;
   end
 
   // ==========================================================================
@@ -62,8 +62,15 @@ module tosb_status_cdc #(
     .q   (request_synced)
   );
 
+  // The target reset gives the handshake its first known value. The source
+  // takes the forced acknowledge as an ordinary one, and its one snapshot
+  // load lands within 4 core cycles, before the next target edge, so every
+  // copy made in reset sees a stable snapshot.
   always_ff @(posedge target_clk) begin
-    acknowledge <= request_synced;
+    if (!target_reset_n)
+      acknowledge <= 1'b0;
+    else
+      acknowledge <= request_synced;
   end
 
   assign copy_load = (request_synced != acknowledge);

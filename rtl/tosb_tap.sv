@@ -158,10 +158,14 @@ module tosb_tap
     bit_shift <= bit_shift_next;
   end
 
-  // BIST start on Update-DR of BIST_CTRL. The toggle has no reset, so a TAP
-  // reset never looks like a start to the core.
+  // BIST start on Update-DR of BIST_CTRL. The toggle is cleared while trst_n
+  // is sampled low, not in Test-Logic-Reset, because the core masks only
+  // trst_n. A clear in Test-Logic-Reset after the release (TCK stopped in
+  // reset, or a reset by TMS) would look like a start.
   always_ff @(posedge tck) begin
-    if (state == UPDATE_DR && ir == IR_BIST_CTRL && bit_shift)
+    if (!trst_n)
+      start_toggle <= 1'b0;
+    else if (state == UPDATE_DR && ir == IR_BIST_CTRL && bit_shift)
       start_toggle <= !start_toggle;
   end
 

@@ -147,23 +147,25 @@ module tosb_test
   assign core_status = {frame_errors, cycles, test_fail, pass, done, bist_request};
 
   tosb_status_cdc #(
-    .WIDTH (STATUS_W)
+    .WIDTH          (STATUS_W)
   ) u_apb_status (
-    .scan_en       (scan_en),
-    .source_clk    (core_clk),
-    .source_status (core_status),
-    .target_clk    (apb_pclk),
-    .target_status (apb_status)
+    .scan_en        (scan_en),
+    .source_clk     (core_clk),
+    .source_status  (core_status),
+    .target_clk     (apb_pclk),
+    .target_reset_n (apb_presetn),
+    .target_status  (apb_status)
   );
 
   tosb_status_cdc #(
-    .WIDTH (STATUS_TAP_W)
+    .WIDTH          (STATUS_TAP_W)
   ) u_tap_status (
-    .scan_en       (scan_en),
-    .source_clk    (core_clk),
-    .source_status (core_status[STATUS_TAP_W-1:0]),
-    .target_clk    (tap_tck),
-    .target_status (tap_status)
+    .scan_en        (scan_en),
+    .source_clk     (core_clk),
+    .source_status  (core_status[STATUS_TAP_W-1:0]),
+    .target_clk     (tap_tck),
+    .target_reset_n (tap_trst_n),
+    .target_status  (tap_status)
   );
 
   // ==========================================================================

@@ -20,11 +20,6 @@ TIMEOUT = 600
 # Icarus 13 can't take a loop variable as the index of a packed array's
 # outer dimension followed by a part select. The one such expression is
 # rewritten in a run-time copy, with the same value for w in 0 to 3.
-REWRITES = [
-    ("rtl/tosb_operand_path.sv", "port_addr[p][1:0] == 2'(w)", "port_addr[p] % 4 == w"),
-]
-
-
 def fail(text):
     print(f"FAIL  four-state: {text}")
     sys.exit(1)
@@ -60,16 +55,6 @@ else:
     if unknown:
         fail(f"replaced files not in design.json: {', '.join(sorted(unknown))}")
     design = [replacements.get(path, path) for path in design]
-    for original, text, replacement in REWRITES:
-        index = design.index(original) if original in design else None
-        if index is None:
-            continue
-        content = pathlib.Path(design[index]).read_text()
-        if text in content:
-            copy = work / pathlib.Path(original).name
-            copy.write_text(content.replace(text, replacement))
-            design[index] = str(copy)
-            print(f"note: {original} simulated from a copy with '{text}' written as '{replacement}'")
     cells = cell_models.write_icg(work / "cells")
     print(f"RTL      {len(design)} files from design.json")
 for original, copy in replacements.items():
