@@ -87,6 +87,7 @@ FLOW_PDN         := $(FLOW_BUILD)/3_pdn.odb
 FLOW_BUMPS       := $(FLOW_REPORTS)/bumps.toml
 FLOW_SCAN        := $(FLOW_BUILD)/4_1_scan.odb
 FLOW_GLOBAL      := $(FLOW_BUILD)/4_2_global.odb
+FLOW_STITCH      := $(FLOW_BUILD)/4_3_stitch.odb
 FLOW_PLACED      := $(FLOW_BUILD)/4_place.odb
 
 # Every stage sees the same description of the kit and the block
@@ -219,18 +220,173 @@ $(FLOW_GLOBAL): $(FLOW_STAMPS)/4_2_global
 	$(call flow_run,4_2_global,env $(flow_env) INPUT='$(FLOW_SCAN)' OUTPUT='$@' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/global_place.tcl)
 
-$(FLOW_STAMPS)/4_place: $(FLOW_GLOBAL) flow-force
-	$(call flow_stamp,$@,$(FLOW_GLOBAL) $(FLOW_SDC_FILES) flow/place.tcl flow/common.tcl \
+# Chains are stitched by location once global placement has put the flops down
+$(FLOW_STAMPS)/4_3_stitch: $(FLOW_GLOBAL) flow-force
+	$(call flow_stamp,$@,$(FLOW_GLOBAL) flow/scan_stitch.py flow/common.py,)
+
+$(FLOW_STITCH): $(FLOW_STAMPS)/4_3_stitch
+	$(call flow_run,4_3_stitch,env $(flow_env) INPUT='$(FLOW_GLOBAL)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/scan_stitch.py)
+	@sed -n '2,/^$$/p' $(FLOW_REPORTS)/4_3_stitch.rpt
+
+$(FLOW_STAMPS)/4_place: $(FLOW_STITCH) flow-force
+	$(call flow_stamp,$@,$(FLOW_STITCH) $(FLOW_SDC_FILES) flow/place.tcl flow/common.tcl \
 	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_PLACE_SETTINGS))
 
 $(FLOW_PLACED): $(FLOW_STAMPS)/4_place
-	$(call flow_run,4_place,env $(flow_env) INPUT='$(FLOW_GLOBAL)' OUTPUT='$@' \
+	$(call flow_run,4_place,env $(flow_env) INPUT='$(FLOW_STITCH)' OUTPUT='$@' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/place.tcl)
 	@cat $(FLOW_REPORTS)/4_place_cells.rpt
 	@sed -n 2p $(FLOW_REPORTS)/4_place_setup.rpt
 	@sed -n 2p $(FLOW_REPORTS)/4_place_hold.rpt
 
 place: $(FLOW_PLACED) $(FLOW_BUMPS) $(FLOW_REPORTS)/4_place.png
+
+# ============================================================================
+# Settings after placement
+# ============================================================================
+# Routing runs on its own thread count. Margins are in ps: the hold margin
+# covers the 4 to 6 ps by which flat timing at the top reads worse, and the
+# macro clock lead is how far ahead of its launching flops each macro is
+# clocked (see flow/cts.tcl).
+FLOW_ROUTE_THREADS  ?= 8
+FLOW_SETUP_MARGIN   := 0
+FLOW_HOLD_MARGIN    := 10
+FLOW_MACRO_LEAD     := 15
+FLOW_ROUTE_ADJUST   := 0.25
+FLOW_ROUTE_PASSES   := 64
+FLOW_MODES          := func shift capture bist
+FLOW_CORNERS        := slow fast
+FLOW_RCX_RULES      := $(FLOW_PLATFORM)/rcx_patterns.rules
+FLOW_STD_GDS         = $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(call flow_vt_tag,$(vt))_220121a.gds)
+
+FLOW_REPAIR_SETTINGS = $(FLOW_VTS) $(FLOW_DONT_USE) $(FLOW_SIGNAL_LAYERS) $(FLOW_MAX_FANOUT) $(FLOW_SDC) \
+                       $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN)
+FLOW_CTS_SETTINGS    = $(FLOW_REPAIR_SETTINGS) $(FLOW_MACRO_LEAD)
+FLOW_GROUTE_SETTINGS = $(FLOW_REPAIR_SETTINGS) $(FLOW_ROUTE_ADJUST)
+FLOW_ROUTE_SETTINGS  = $(FLOW_SIGNAL_LAYERS) $(FLOW_ROUTE_PASSES)
+
+FLOW_CTS         := $(FLOW_BUILD)/5_cts.odb
+FLOW_GROUTE      := $(FLOW_BUILD)/6_groute.odb
+FLOW_ROUTED      := $(FLOW_BUILD)/7_route.odb
+FLOW_FINAL_DIR   := $(FLOW_BUILD)/final
+FLOW_FINAL       := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN).odb
+FLOW_GDS         := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN).gds
+FLOW_VIEWS       := $(FLOW_FINAL_DIR)/views
+FLOW_VIEW_LIBS   := $(foreach mode,$(FLOW_MODES),$(foreach corner,$(FLOW_CORNERS), \
+                      $(FLOW_VIEWS)/$(FLOW_DESIGN)_$(mode)_$(corner).lib))
+
+# Stage reports shown at the end of each stage (1: stage)
+flow_summary = @cat $(FLOW_REPORTS)/$(1)_cells.rpt; \
+               sed -n 2p $(FLOW_REPORTS)/$(1)_setup.rpt; \
+               sed -n 2,3p $(FLOW_REPORTS)/$(1)_hold.rpt
+
+.PHONY: cts groute route final views
+
+# ============================================================================
+# 5. Clock trees
+# ============================================================================
+$(FLOW_STAMPS)/5_cts: $(FLOW_PLACED) flow-force
+	$(call flow_stamp,$@,$(FLOW_PLACED) $(FLOW_SDC_FILES) flow/cts.tcl flow/report.tcl flow/common.tcl \
+	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_CTS_SETTINGS))
+
+$(FLOW_CTS): $(FLOW_STAMPS)/5_cts
+	$(call flow_run,5_cts,env $(flow_env) INPUT='$(FLOW_PLACED)' OUTPUT='$@' \
+	  SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(FLOW_HOLD_MARGIN)' MACRO_LEAD='$(FLOW_MACRO_LEAD)' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl)
+	$(call flow_summary,5_cts)
+	@cat $(FLOW_REPORTS)/5_cts_hold_buffers.rpt
+
+cts: $(FLOW_CTS) $(FLOW_REPORTS)/5_cts.png
+
+# ============================================================================
+# 6. Global route
+# ============================================================================
+$(FLOW_STAMPS)/6_groute: $(FLOW_CTS) flow-force
+	$(call flow_stamp,$@,$(FLOW_CTS) $(FLOW_SDC_FILES) flow/groute.tcl flow/report.tcl flow/common.tcl \
+	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_GROUTE_SETTINGS))
+
+$(FLOW_GROUTE): $(FLOW_STAMPS)/6_groute
+	$(call flow_run,6_groute,env $(flow_env) INPUT='$(FLOW_CTS)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
+	  SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(FLOW_HOLD_MARGIN)' ROUTE_ADJUSTMENT='$(FLOW_ROUTE_ADJUST)' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/groute.tcl)
+	$(call flow_summary,6_groute)
+	@grep -E "^\[INFO GRT-0(096|101)\]|overflow" $(FLOW_LOGS)/6_groute.log | tail -4
+
+groute: $(FLOW_GROUTE)
+
+# ============================================================================
+# 7. Detailed route and fill
+# ============================================================================
+$(FLOW_STAMPS)/7_route: $(FLOW_GROUTE) flow-force
+	$(call flow_stamp,$@,$(FLOW_GROUTE) $(FLOW_SDC_FILES) flow/route.tcl flow/report.tcl flow/common.tcl,$(FLOW_ROUTE_SETTINGS))
+
+$(FLOW_ROUTED): $(FLOW_STAMPS)/7_route
+	$(call flow_run,7_route,env $(flow_env) INPUT='$(FLOW_GROUTE)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
+	  ROUTE_ITERATIONS='$(FLOW_ROUTE_PASSES)' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/route.tcl)
+	@cat $(FLOW_REPORTS)/7_route_cells.rpt
+	@grep -E "DRT-0199|Total wire length|Total number of vias" $(FLOW_LOGS)/7_route.log | tail -3
+
+route: $(FLOW_ROUTED) $(FLOW_REPORTS)/7_route.png
+
+# ============================================================================
+# 8. Final database, GDS and hand-off views
+# ============================================================================
+$(FLOW_STAMPS)/8_final: $(FLOW_ROUTED) flow-force
+	$(call flow_stamp,$@,$(FLOW_ROUTED) $(FLOW_SDC_FILES) flow/final.tcl flow/report.tcl flow/common.tcl \
+	  $(FLOW_RCX_RULES) $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_CORNERS))
+
+$(FLOW_FINAL): $(FLOW_STAMPS)/8_final
+	@mkdir -p $(FLOW_FINAL_DIR) $(FLOW_VIEWS)
+	$(call flow_run,8_final,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' RCX_RULES='$(FLOW_RCX_RULES)' \
+	  CORNERS='$(FLOW_CORNERS)' VIEW_DIR='$(FLOW_VIEWS)' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/final.tcl)
+	@sed -n 2,3p $(FLOW_REPORTS)/8_final_setup.rpt
+	@sed -n 2,3p $(FLOW_REPORTS)/8_final_hold.rpt
+
+# The GDS is streamed from the final DEF with the platform's layer map, the
+# cells as instances of the platform's GDS. The kit has no layout for the
+# fake memories, so they stay empty cells of their LEF outline.
+$(FLOW_STAMPS)/8_gds: $(FLOW_FINAL) flow-force
+	$(call flow_stamp,$@,$(FLOW_FINAL_DIR)/$(FLOW_DESIGN).def $(FLOW_STD_GDS) \
+	  $(FLOW_PLATFORM)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,)
+
+$(FLOW_GDS): $(FLOW_STAMPS)/8_gds
+	$(call flow_run,8_gds,$(FLOW_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_FINAL_DIR)/klayout.lyt \
+	    --lef-files $(FLOW_TECH_LEF) $(FLOW_STD_LEFS) $(FLOW_MACRO_LEFS) --reference-dir $(FLOW_FINAL_DIR) \
+	  && GDS_ALLOW_EMPTY='fake.*' $(FLOW_KLAYOUT) -zz -rd design_name=$(FLOW_DESIGN) \
+	    -rd in_def=$(FLOW_FINAL_DIR)/$(FLOW_DESIGN).def -rd in_files='$(FLOW_STD_GDS)' -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_FINAL_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+	@grep -E "ERROR|WARNING|No orphan|All LEF" $(FLOW_LOGS)/8_gds.log | sort | uniq -c
+
+final: $(FLOW_FINAL) $(FLOW_GDS) $(FLOW_REPORTS)/7_route.png
+
+# Timing models for each mode and corner, each from a session with only
+# that corner's libraries, read from copies of the mode SDCs without
+# set_driving_cell (write_timing_model would count the clock port's driver
+# into every arc)
+$(FLOW_VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(FLOW_STAMPS)/view_%: $(FLOW_FINAL) $(FLOW_VIEWS)/sdc/tosb_common.sdc $(FLOW_VIEWS)/sdc/tosb_func.sdc \
+                       $(FLOW_VIEWS)/sdc/tosb_shift.sdc $(FLOW_VIEWS)/sdc/tosb_capture.sdc \
+                       $(FLOW_VIEWS)/sdc/tosb_bist.sdc flow-force
+	$(call flow_stamp,$@,$(FLOW_FINAL) $(wildcard $(FLOW_VIEWS)/sdc/*.sdc) flow/views.tcl \
+	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$*)
+
+.PRECIOUS: $(FLOW_STAMPS)/view_%
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_STAMPS)/view_%
+	$(call flow_run,view_$*,env $(flow_env) INPUT='$(FLOW_FINAL)' VIEW_DIR='$(FLOW_VIEWS)' \
+	  MODE='$(word 1,$(subst _, ,$*))' CORNER='$(word 2,$(subst _, ,$*))' \
+	  SPEF='$(FLOW_FINAL_DIR)/$(FLOW_DESIGN)_$(word 2,$(subst _, ,$*)).spef' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads 1 flow/views.tcl)
+	@grep "^views:" $(FLOW_LOGS)/view_$*.log
+
+views: $(FLOW_VIEW_LIBS)
 
 # ============================================================================
 # Pictures

@@ -23,10 +23,11 @@ proc location_groups {terms group_size} {
   return $groups
 }
 
-# A new cell on a new net of the same name, driving one group from its centre
+# A new cell driving one group from its centre. The net takes an _net suffix,
+# because Verilog forbids a net and an instance of one name.
 proc drive_group {name master output group} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$inst findITerm $output] connect $net
   set sum_x 0

@@ -72,7 +72,12 @@ output_ns = [0.0, 0.470]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flops are swapped for scan flops and stitched into chains after placement"
+reason = "the flops are swapped for scan flops before placement and stitched into 16 chains after global placement, with lockup latches between clock domains, and each scan_out is taken from its chain's last flop in place of the RTL's tie"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes between core_clk and apb_pclk or tap_tck, each clocked by the launching flop's clock so that the next domain samples the bit half a period later. Only scan inputs read them."
 
 # ------------------------------------------------------------------------
 # Crossings
@@ -98,12 +103,12 @@ reason = "the core ignores start requests while the APB or TAP side is in reset,
 [[crossing]]
 scheme = "other"
 from   = ["tap_trst_n"]
-reason = "TRST clears the TAP controller and IR asynchronously, as 1149.1 requires, and TMS is held high while it is released, so the controller stays in Test-Logic-Reset"
+reason = "TRST clears the TAP controller and IR asynchronously, as 1149.1 requires, and TMS is held high while it is released, so the controller stays in Test-Logic-Reset. The TAP's start toggle and status acknowledge take it as a synchronous clear, sampled by TCK like any input"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_test.*apb_start_toggle", "u_test.*tap_start_toggle"]
-reason = "each BIST start request is a toggle from a flop without reset, taken into core_clk by two flops"
+reason = "each BIST start request is a toggle, cleared by its own domain's reset and taken into core_clk by three flops, one more than the reset mask, so that a reset never reads as a start"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -119,3 +124,16 @@ reason = "the target returns the request toggle as its acknowledge, taken into c
 scheme = "qualified"
 from   = ["u_test.u_apb_status.snapshot", "u_test.u_tap_status.snapshot"]
 reason = "the snapshot is held from its request until the acknowledge, and the target loads it through a clock gate that the synchronized request enables"
+
+# ------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[18]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "no register has a field at these read-data bits, and the ID holds 0 there"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "accesses are word aligned, and the only writable field is BIST_CTRL.START at bit 0"
