@@ -91,18 +91,19 @@ row replaces a fix, the earlier row says so.
      - high
      - The TAP controller and IR reset asynchronously and stay off the
        chains. The core ignores APB and TAP requests while their synchronized
-       resets are asserted, and the start toggle comes from a flop without
-       reset.
+       resets are asserted. Each start toggle is cleared by its own domain's
+       reset, and the core takes it one flop later than that side's reset
+       mask, which it holds seven cycles past the release (commit a0c8a50).
      - ``stopped_clocks`` (also in the gate-level runs from an all-ones
-       start), ``resets``
-       (IDCODE loaded from the first TCK edge)
+       start), ``resets`` (IDCODE loaded from the first TCK edge, a start
+       written just before an APB reset)
    * - LM-3
      - TDO launched on the falling edge against a 10 ns output delay from the
        rising edge had negative slack wherever it was placed.
      - high
      - TDO comes from a rising-edge register and the chip-level TAP retimes
-       it. Shift-mode port budgets are the project's own, 4.0 ns of the
-       10 ns period.
+       it. Shift-mode port budgets are the project's own, 5.0 ns of the
+       10 ns period on every port.
      - Sign-off setup on ``tap_tdo``, ``tap_tdi`` and ``tap_tms`` in every
        mode at SS
    * - LM-4
@@ -147,9 +148,9 @@ row replaces a fix, the earlier row says so.
      - With the bump grid's phase left free, one rail could get 10 bumps
        against 18 on the other.
      - medium
-     - The phase is fixed for every instance so that a half turn about the
-       block centre maps one rail's grid onto the other's, which gives equal
-       counts. IR is signed off at that phase.
+     - The phase is fixed for every instance. The flow takes the phase that
+       gives both rails the same number of whole pads over the block (10 each
+       for the die of commit e341bfd), and IR is signed off at that phase.
      - Sign-off IR on both rails at the stated phase
    * - BG-5
      - Placement adds about 10,000 hold and scan buffers, while the whole
@@ -157,7 +158,8 @@ row replaces a fix, the earlier row says so.
      - medium
      - Cells are counted after synthesis and after placement, with buffers on
        their own line. The depth follows the sizing rule, and a remaining gap
-       corrects the planned size.
+       corrects the planned size. Depth 4 placed 35,071 cells (run 2), so the
+       size is corrected to about 35,000.
      - Run records of both counts, and ``workload`` (``tile_cycles``) at the
        chosen depth
    * - R2-1

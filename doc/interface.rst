@@ -144,7 +144,7 @@ The scan ports are listed in the following table.
 Port            Dir  Width  Description
 ==============  ===  =====  ====================================================
 ``scan_in``     in   16     chain inputs
-``scan_out``    out  16     chain outputs, low until the chains are stitched
+``scan_out``    out  16     chain outputs, from each chain's last flop
 ``scan_en``     in   1      shift enable, and test enable of the clock gates
 ``scan_mode``   in   1      bypasses the reset synchronizers
 ==============  ===  =====  ====================================================
@@ -361,10 +361,10 @@ left reset and 10 cycles of the reading clock have passed.
 A status read soon after a start can therefore still show the previous run's
 ``DONE``. After writing ``START``, software polls ``BIST_STATUS`` until
 ``BUSY`` reads 1 and then until it reads 0, and only then reads ``DONE``,
-``PASS``, ``BIST_FAIL`` and ``BIST_CYCLES``. The core takes an APB start
-within four ``core_clk`` cycles of the write's final edge, so ``BUSY`` reads 1
-in a read whose setup phase starts 11 or more ``apb_pclk`` cycles after that
-edge, until the run ends.
+``PASS``, ``BIST_FAIL`` and ``BIST_CYCLES``. ``BUSY`` rises in the core
+within five ``core_clk`` cycles of the write's final edge, less than one
+``apb_pclk`` cycle, so it reads 1 in a read whose setup phase starts 11 or more
+``apb_pclk`` cycles after that edge, until the run ends.
 
 6.2 TAP
 -------
@@ -458,17 +458,25 @@ transfer completes, and the core ignores start requests from the APB.
 ``apb_pready`` is high from the first edge at which ``apb_presetn`` is
 sampled high, so a transfer whose setup phase follows that edge completes,
 and a start written in it starts BIST. A write whose final edge samples
-``apb_presetn`` low is not performed. A running BIST continues.
+``apb_presetn`` low is not performed. A start written in the last transfer
+before ``apb_presetn`` falls can be ignored too, because the reset reaches the
+core's mask one flop ahead of the start. A running BIST continues.
 
 8.3 TAP reset
 -------------
 
 ``tap_trst_n`` puts the controller in Test-Logic-Reset and the IR at IDCODE at
 once. ``tap_tdo`` has no reset and is 0 from the first rising edge of
-``tap_tck`` in or after the reset. The core ignores start requests from the
-TAP while it is low. The controller acts on the first rising edge of ``tap_tck`` after
-the release, so IDCODE can be loaded from that edge. A running BIST and the
-core continue.
+``tap_tck`` in or after the reset. The controller acts on the first rising edge
+of ``tap_tck`` after the release, so IDCODE can be loaded from that edge. A
+running BIST and the core continue.
+
+The core ignores start requests from the TAP while ``tap_trst_n`` is low and
+for about ten ``core_clk`` cycles after its release. A rising ``tap_tck`` edge
+that samples ``tap_trst_n`` low clears the TAP's start toggle, which the core
+must not take as a start, so the core must see every low pulse.
+``tap_trst_n`` must therefore be low for at least two ``core_clk`` cycles
+(1.9 ns), so that at least one core edge samples it clear of metastability.
 
 9. Requests that meet
 =====================

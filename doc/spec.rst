@@ -27,9 +27,10 @@ Scale storage                  2 tiles of 128 x 64 bits
 Accumulators                   4 files of 128 x 64 bits (one 128 x 256-bit array)
 Operand and accumulator reads  exactly 5 cycles from request to data
 Copy bound                     4 KB tile in 160 cycles (192 allowed at depth 1)
-Sizing parameter               ``HOLD_DEPTH``, 1 to 4, planned 2
-Size                           about 50,000 placed cells and 14 macros (planned)
-Outline                        about 138 x 277 um, long edge east (planned)
+Sizing parameter               ``HOLD_DEPTH``, 1 to 4, set to 4
+Size                           about 35,000 placed cells (42,000 with taps)
+Macros                         14
+Outline                        134.082 x 268.110 um, long edge east
 =============================  ==================================================
 
 2. Function
@@ -125,9 +126,8 @@ macros it stops new copies, array requests and drains, and lets those already
 accepted finish. The BIST request stays high until the macros are released.
 It waits three cycles before it trusts the units' idle flags, so that every
 request taken while the readies were still high shows in them. Memory contents
-are lost. Every core and APB flop and every TAP flop outside the controller and
-IR is a scan flop on one of 16 chains. ``scan_mode`` holds the TAP controller
-and IR in reset, because they are off the chains.
+are lost. Every flop except those of the TAP controller and IR is a scan flop
+on one of 16 chains (section 8.6).
 
 3. Address map
 ==============
@@ -269,16 +269,28 @@ specification.
 --------------------------
 
 All crossings use ``tosb_sync`` and ``tosb_reset_sync``. A BIST start request
-crosses into the core as a toggle, launched from a flop that has no reset. The
-core keeps a copy of the toggle's last value, and that copy follows the toggle
-while the core or the source side is in reset. A reset of either side
-therefore never creates a start, and a stopped ``tap_tck`` or ``apb_pclk`` can
-start nothing. Status crosses from the core to the APB and TCK domains as a
-snapshot through a request and acknowledge handshake that the core repeats
-without end. Its request toggle has no reset either, so that no reset can
-create or withdraw an event that the other side has half seen. The APB and TAP read the last snapshot at once, so no access
-waits on the core, and the core never waits on either side. After a reset of
-either side the handshake resumes by itself.
+crosses into the core as a toggle. Each toggle is cleared by its own domain's
+reset, at every edge of its clock that samples that reset low
+(``apb_presetn`` or ``tap_trst_n``). The TAP toggle is not cleared in
+Test-Logic-Reset, because the core masks only ``tap_trst_n``. Clearing a toggle
+can flip it, so the core masks each side's requests with that side's reset,
+taken through two flops, and takes the toggle through three. The mask
+therefore acts no later than the toggle at the start of a reset, even when
+metastability delays the reset by a cycle. The mask is held seven core cycles
+past the synchronized release, because the TAP toggle can flip as late as the
+release itself. The core's copy of the toggle's last value follows the toggle
+in every cycle, so a change that arrives while the core or the source side is
+in reset is consumed without a start, and a stopped ``tap_tck`` or
+``apb_pclk`` can start nothing.
+
+Status crosses from the core to the APB and TCK domains as a snapshot through a
+request and acknowledge handshake that the core repeats without end. The
+request has no reset, so that no reset can withdraw a request that the target
+has half seen. The acknowledge is cleared by the target's reset
+(``apb_presetn`` or ``tap_trst_n``), which gives the handshake a known state.
+The APB and TAP read the last snapshot at once, so no access waits on the
+core, and the core never waits on either side. After a reset of either side
+the handshake resumes by itself.
 
 5.4 Modes
 ---------
@@ -299,67 +311,90 @@ An ASAP7 clock gate whose SE is held at 1 passes no clock edge in OpenSTA. The
 shift SDC therefore holds the SE pins of the scan flops at 1 and leaves the SE
 pins of the clock gates free, and the shift sign-off fails on any scan flop
 that it finds unclocked. The flow repairs with ``scan_en`` free, so that D and
-SI paths are repaired for hold together. In shift mode every port budget is
-4.0 ns, which leaves about 6 ns of the 10 ns period inside the block.
+SI paths are repaired for hold together.
 
 6. Floorplan
 ============
 
-The outline is a 2:1 rectangle with the long edge east, sized at 52%
-utilization of cells and macros over the core. The plan's estimate is about
-138 um (east to west) by 277 um (south to north), derived in section 8.1, and
-the outline is fixed from synthesis at RTL freeze. The arrangement is sketched
-below, not to scale. Coordinates are set by the floorplan script and are not
-fixed yet.
+The outline is a 2:1 rectangle with the long edge east, sized by the floorplan
+script at 52% utilization of cells and macros over the core (section 8.1). At
+``HOLD_DEPTH`` 4 (commit e341bfd) the die is 134.082 um (east to west) by
+268.110 um (south to north), and the core, 1.08 um inside it on every side, is
+131.922 x 265.950 um. The arrangement is sketched below, not to scale.
 
 ::
 
-              north: no pins
-   y=277 +----------------------------------------------+
-         | arbiters of B4 to B7 at their control pins   |
-         | [B4](ch)[B5][B6](ch)[B7]           [acc0]    |
-    west |   read-data pins face south        [acc1]    |  east
-   smem_ | ==== centre channel: requests, ==== [T1]     |  arr_
-  intake | ==== crossbar, write-data bus  ==== [T0]     |
-  unpack |   read-data pins face north        [acc2]    |
-         | [B0](ch)[B1][B2](ch)[B3]           [acc3]    |
-         | arbiters of B0 to B3, MBIST, APB, TAP        |
-     y=0 +----------------------------------------------+
-              south: apb_, tap_, scan_
+                 north: no pins
+   y=268.1 +---------------------------------------------------+
+           |  north strip                                      |
+           |  [B4](ch)[B5]  [B6](ch)[B7]  [acc3]               |
+    west   |  ===== centre channel ==[T1] [acc2]  pin channel  |  east
+    smem_  |  =====                ==[T0] [acc1]               |  arr_
+    core_  |  [B0](ch)[B1]  [B2](ch)[B3]  [acc0]               |
+           |  south strip                                      |
+       y=0 +---------------------------------------------------+
+                 south: apb_, tap_, scan_
 
 The eight element banks form two rows of four. Banks 0 to 3 (region A, port A)
 form the south row and banks 4 to 7 (region B, port B) the north row. In each
-row two mirrored pairs face a shared vertical pin channel, which holds their
-hold buffers and write multiplexers (``ch`` in the sketch). Every bank is oriented so that its
-read-data pins face the centre channel, where each port's crossbar gathers 512
-bits into one 136-bit output. The control pins then lie at the outer end,
-beside the bank's arbiter, and about 35 request wires per pair cross the
-84 um bank height inside the grant loop. If trial placement shows the loop
-failing, the mirror image (control pins at the centre) is the alternative. The
-planned placement of the macros is given in the following table.
+row two mirrored pairs face a shared vertical channel (``ch`` in the sketch),
+14.14 um wide, which holds their hold buffers and write multiplexers. Every
+bank turns its read-data pins towards the centre channel, where each port's
+crossbar gathers 512 bits into one 136-bit output, so the control pins lie at
+the outer end. A strip 9.4 um wide is left west of the banks for the intake
+beside the ``smem_`` pins. The scale tiles are stacked at the east end of the
+centre channel with their pins west, each turned so that its read data faces
+the middle of the channel. The accumulator files are stacked on the east side
+of the banks with their pins east, into a pin channel of 14.66 um in front of
+the ``arr_`` pins. The macros are placed as shown in the following table
+(lower-left corners in block coordinates, orientations as in the DEF).
 
-=====================  ==============================  ===========  =====================
-Macros                 Place                           Orientation  Pins face
-=====================  ==============================  ===========  =====================
-B0, B2                 south row, west of each pair    R180         pair channel (east)
-B1, B3                 south row, east of each pair    MX           pair channel (west)
-B4, B6                 north row, west of each pair    MY           pair channel (east)
-B5, B7                 north row, east of each pair    R0           pair channel (west)
-T0, T1 (scale)         east end of the centre channel  R0           west, into the channel
-acc0 to acc3           east edge, one pin channel in   MY           east pin channel
-=====================  ==============================  ===========  =====================
+=====================  ============================  ===========  ====================
+Macros                 Lower-left corner (um)        Orientation  Pins face
+=====================  ============================  ===========  ====================
+B0, B2                 (10.505, 25.224),             R180         pair channel (east)
+                       (60.243, 25.224)
+B1, B3                 (41.363, 25.224),             MX           pair channel (west)
+                       (91.101, 25.224)
+B4, B6                 (10.505, 158.928),            MY           pair channel (east)
+                       (60.243, 158.928)
+B5, B7                 (41.363, 158.928),            R0           pair channel (west)
+                       (91.101, 158.928)
+T0                     (91.101, 111.384)             MX           west, into the channel
+T1                     (91.101, 135.168)             R0           west, into the channel
+acc0 to acc3           x 109.981, y 63.648, 99.408,  MY           east pin channel
+                       135.168, 170.928
+=====================  ============================  ===========  ====================
 
-Scale tile 0 sits on the south side of the centre channel next to port A's
-path, and tile 1 on the north side. Intake and unpack sit west of the banks
-beside the ``smem_`` pins. MBIST, the APB slave, the TAP and the crossings sit
-in the south strip beside their pins. The north edge has no pins.
+Every macro has a 1.08 um halo. Soft placement blockages 4 um deep cover the
+eight mouths of the bank channels, where their wires turn into the centre
+channel and the strips, so that the placer does not pack logic there. The rest
+of the logic is placed freely.
+
+The pins are placed by interface, as listed in the following table. Each bus is
+ordered by bit along its edge.
+
+=====  =====  =====  ===========================================================
+Edge   Layer  Pins   Order
+=====  =====  =====  ===========================================================
+east   M4     852    south to north: port A with ``arr_ready``, accumulator
+                     read, drain, accumulator write, port B
+west   M4     303    south to north: ``smem_data[127:0]``, ``smem_valid``,
+                     ``smem_ready`` and ``smem_last``, ``core_clk`` and
+                     ``core_rst_n`` at the centre of the edge,
+                     ``smem_data[255:128]``, descriptor, completion
+south  M5     122    west to east: APB, TAP, scan
+=====  =====  =====  ===========================================================
 
 One M7 track in three is reserved over the whole block for the cluster's
 shared-memory multicast bus and carries no signal or supply shape. M7 runs
-north to south at a 64 nm pitch, and the reserved tracks are those at
-``x = 0.016 + 0.192 k`` um from the block origin, about 720 of the 2,157 tracks
-across 138 um. Signals route on M2 to M7 on the other tracks, the grid uses M8
-and M9, and the macros block M1 to M4 only.
+north to south at a 64 nm pitch with its first track 16 nm from the west edge,
+and the reserved tracks are those at ``x = 0.144 + 0.192 k`` um from the block
+origin, 698 of the 2,095 tracks across the die. The floorplan script leaves
+them out of the M7 track grid, and after the power grid is built each one is
+covered by a full-height M7 routing obstruction. Signals route on M2 to M7 on
+the other tracks, the grid uses M1, M2 and M5 to M9, and the macros block M1
+to M4 only.
 
 7. Power grid
 =============
@@ -368,41 +403,49 @@ and M9, and the macros block M1 to M4 only.
 -------------
 
 M1 rails and M2 follow-pins feed the standard-cell rows. M5 straps cross the
-macros to reach their M4 supply pins, and M6 straps join M8 through M7 via
-stacks that stand on unreserved M7 tracks only. M8 and M9 form the mesh, and
-the M9 straps are the block's supply pins. Strap widths and pitches are set in
-the grid script.
+rows and the macros, whose M4 supply bars they join, and M6 straps join M8
+through single-track M7 straps. The M7 straps stand on the two unreserved
+track phases only, VSS on the tracks at ``x = 0.016 + 0.192 k`` um and VDD on
+those at ``x = 0.080 + 0.192 k`` um, one pair every 126 tracks. The M9 straps
+are the block's supply pins. The straps by layer are listed in the following
+table (flow script ``pdn.tcl``, commit e341bfd).
+
+=====  ==========  =========  ==========  ===========================================
+Layer  Direction   Width      Pitch       Use
+=====  ==========  =========  ==========  ===========================================
+M1     horizontal  0.018 um   0.54 um     cell rails (follow-pins)
+M2     horizontal  0.018 um   0.54 um     follow-pins over the M1 rails
+M5     vertical    0.12 um    5.4 um      rows to M6, drops onto the macros' M4 bars
+M6     horizontal  0.288 um   5.4 um      under M8, VSS and VDD half a pitch apart
+M7     vertical    0.032 um   8.064 um    one track per net, joins M6 to M8
+M8     horizontal  1.6 um     5.4 um      centred over M6
+M9     vertical    1.6 um     8.0 um      VDD and VSS every 4 um, supply pins
+=====  ==========  =========  ==========  ===========================================
 
 7.2 Bumps and their phase
 -------------------------
 
 Each rail is fed from its own bumps on a 50 um grid, and the VDD grid is offset
-from the VSS grid by 25 um in both directions. Each bump feeds the M9 straps
-under its 16 um pad. With the phase left free, one rail can get 10 bumps
-against 18 on the other. The phase is therefore fixed so that a half turn
-about the block centre maps the VSS grid onto the VDD grid. Any rule for
-counting a rail's bumps that is symmetric about the centre then gives both
-rails the same count.
+from the VSS grid by 25 um in both directions. With the phase left free, one
+rail can get many more pads over the block than the other. The flow script
+``bumps.py`` therefore tries every phase on a 0.5 um step and keeps, among
+those that give both rails the same number of pads lying wholly over the die,
+the one with the most pads and then the pattern nearest the centre. For the
+die of commit e341bfd the phase is given in the following table in block
+coordinates (origin at the south-west corner).
 
-For a half turn about the centre ``(cx, cy)`` to carry VSS onto VDD, the VSS
-phase ``p`` must satisfy ``2 (c - p) = 25 mod 50`` in each axis, which is
-``p = c - 12.5 mod 25``. For the planned outline of 138 x 277 um, with
-``c = (69.0, 138.5)``, the chosen phase is given in the following table in
-block coordinates (origin at the south-west corner).
+==========  =====================================  ==========================
+Rail        Pad centres (um)                       Whole pads over the block
+==========  =====================================  ==========================
+VSS         ``(4.5 + 50 i, 21.5 + 50 j)``          10
+VDD         ``(29.5 + 50 i, 46.5 + 50 j)``         10
+==========  =====================================  ==========================
 
-==========  =====================================  =============================
-Rail        Bump centres (um)                      Bumps per rail
-==========  =====================================  =============================
-VSS         ``(6.5 + 50 i, 1.0 + 50 j)``           18 on the block, 10 whole
-VDD         ``(31.5 + 50 i, 26.0 + 50 j)``         18 on the block, 10 whole
-==========  =====================================  =============================
-
-"On the block" counts the bumps whose centre lies over the outline, three
-columns by six rows per rail. "Whole" counts those whose whole pad lies over
-it, two columns by five rows. IR drop is signed off at this phase with a source
-on each M9 strap under each pad, clipped to the outline. The outline and so the
-phase are planned values until RTL freeze, when the phase is recomputed from
-the final centre by the same rule.
+Each 16 um pad covers two M9 straps of its own net. The script writes four
+source points on each of those straps, spread over the pad's height, for the
+IR analysis, which gives 80 source points per rail. A half turn about the
+block centre maps the VSS grid onto the VDD grid to within 0.11 um. The phase follows the die outline alone, and the outline is fixed at
+RTL freeze, so the phase is recomputed only if the outline changes.
 
 7.3 IR drop
 -----------
@@ -434,15 +477,22 @@ Macro                     Count  Size (um)        Area (um2)
 Total                     14                      13,082
 ========================  =====  ===============  ===========
 
-With the first estimate of 6,800 um2 of standard cells, the core area at 52%
-utilization is (13,082 + 6,800) / 0.52 = 38,234 um2. A 2:1 rectangle of that
-area is 138.3 um by 276.5 um, rounded to 138 x 277 um. Across the 138 um width,
-four banks take 66.9 um and an accumulator file 8.4 um, which leaves about
-63 um for the intake strip, two pair channels and the east pin channel. Along
-the 277 um height, two bank rows take 168 um, which leaves 109 um for the south
-strip, the centre channel (with the two stacked scale tiles, 43.2 um) and the
-north strip. The cell area estimate is replaced by the synthesized figure at
-RTL freeze.
+The floorplan script sizes the core from the synthesized netlist as (cell area
++ macro area) / 0.52, with the die twice as high as it is wide and 1.08 um
+between die and core, and rounds the core to whole sites and rows. At commit
+e341bfd the synthesized cells take 5,162.6 um2, so the core target is
+(5,162.6 + 13,081.7) / 0.52 = 35,085 um2. That gives a core of 2,443 sites by
+985 rows (131.922 x 265.950 um, 52.0%) and a die of 134.082 x 268.110 um.
+
+Across the core width, four banks, one accumulator file and two back-to-back
+halo gaps take 79.6 um. Of the 52.4 um left, each pair channel gets 27%
+(14.14 um), the east pin channel 28% (14.66 um) and the west intake strip the
+rest (9.43 um). Along the height, two bank rows take 168 um and the centre
+channel 49.68 um (two scale tiles with their halos, plus 4.32 um), which leaves
+24.1 um each for the south and north strips. The script reports the room
+for five hold buffers on every macro input that faces a channel, which is
+1,006 um2 for 101 um2 in each pair channel and 2,065 um2 for 213 um2 in the
+pin channel beside the files.
 
 8.2 Port timing budgets
 -----------------------
@@ -451,19 +501,21 @@ Each port's budget inside the block is the period less the delay outside and
 the 28 ps setup uncertainty, as derived in the following table for the
 functional, capture and BIST modes.
 
-==========  ========  =============  =========  ===========
-Ports       Edge      Period         Outside    Inside
-==========  ========  =============  =========  ===========
-``arr_``    east      941 ps         380 ps     533 ps
-``smem_``   west      941 ps         470 ps     443 ps
-``apb_``    south     5,000 ps       2,500 ps   2,472 ps
-``tap_``    south     20,000 ps      10,000 ps  9,972 ps
-==========  ========  =============  =========  ===========
+===========================  ======  =========  =========  ========
+Ports                        Edge    Period     Outside    Inside
+===========================  ======  =========  =========  ========
+``arr_``                     east    941 ps     380 ps     533 ps
+``smem_``                    west    941 ps     470 ps     443 ps
+``apb_``                     south   5,000 ps   2,500 ps   2,472 ps
+``tap_``                     south   20,000 ps  10,000 ps  9,972 ps
+``scan_in``, ``scan_out``    south   941 ps     470 ps     443 ps
+===========================  ======  =========  =========  ========
 
 Every input is registered at its first edge and every output comes from a
 register, so each budget covers one port-to-register path. ``tap_tdo`` is
 launched by a rising ``tap_tck`` edge and is required at the next rising edge,
-which gives the 10 ns inside.
+which gives the 10 ns inside. In scan shift every clock runs at 10 ns, and
+every port has 5.0 ns outside and the other 5.0 ns inside the block.
 
 8.3 Grant loop
 --------------
@@ -504,9 +556,9 @@ pipeline to the completion, which follows the final beat after at least four
 cycles. The intake's sequencer spends one cycle between two copies, so
 ``smem_ready`` falls for one cycle at each copy boundary even when the banks
 are free. The ``workload`` run of the testbench measures the bound as
-``tile_cycles``, which is 140 cycles at ``HOLD_DEPTH`` 2 (section 9.4). A
-bench of the operand path alone measured 135 to 139 cycles at depths 1 and 2,
-so depth 1 also meets 160 cycles and the 192-cycle allowance is not needed.
+``tile_cycles``, which is 140 cycles at every ``HOLD_DEPTH`` from 1 to 4 (run
+record 2). Depth 1 therefore also meets 160 cycles, and the 192-cycle
+allowance is not needed.
 
 With other read patterns data stays correct, but a copy advances only in free
 bank and scale-tile cycles. A column walk (stride 8) reads one bank in every
@@ -534,30 +586,63 @@ Total, start request to done (``BIST_CYCLES``)               5,129
 ===========================================================  ======
 
 The limit is 40,000. Copies, drains and array requests already accepted
-complete first, which measured 5,303 to 5,666 cycles under copy and drain
-traffic. At full beat rate, four outstanding copies of 128 rows add at most
+complete first. The testbench at commit a0c8a50 measured 5,129 cycles from an
+idle block and 5,553 to 5,672 cycles with copies, drains or array requests in
+flight. At full beat rate, four outstanding copies of 128 rows add at most
 4 x 544 = 2,176 cycles, which still leaves a margin of more than four times.
 
 8.6 Scan
 --------
 
-The 16 chains are ordered by placement after global placement, and the longest
-is within 3% of the shortest. Chain lengths follow from the placed flop count
-and are not fixed yet. Every flop is an ``SDFHx*`` scan flop, which has only a
-QN output, so a chain inverts. A ``DLLx1`` lockup latch is placed wherever a
-chain passes between clock domains, and no chain ends on a synchronizer's first
-stage.
+Every core and APB flop and every TAP flop outside the controller and IR is
+swapped for an ``SDFHx1`` scan flop before placement. After global placement
+the flow splits the flops into 16 regions of equal count and orders each
+region by a sweep in bands. The result of the last stitch, with the netlist
+before commit a0c8a50 (11,446 scan flops), is given in the following table.
+
+=========================================  ====================================
+Item                                       Result
+=========================================  ====================================
+Chains                                     16, 6 of 716 flops and 10 of 715
+Longest over shortest                      0.14% (limit 3%)
+Chains that cross a domain                 chain 1 (72 ``apb_pclk`` flops) and
+                                           chain 4 (59 ``tap_tck`` flops)
+Lockup latches                             4 ``DLLx1``, one where each of those
+                                           two stretches is entered and left
+Flops off the chains                       8 (TAP controller and IR)
+Estimated scan wire                        11,152 um
+=========================================  ====================================
+
+Each flop of another domain is placed in one contiguous stretch of its chain,
+and every chain starts and ends on a ``core_clk`` flop. A lockup latch is
+clocked by the flop that launches into it and is open in the low phase of
+that clock, so the next domain samples the bit half a period later. The TAP's
+data stages and its side of the crossings are ``tap_tck`` scan flops like any
+other, and only the eight asynchronously reset flops of the TAP controller and
+IR are off the chains, held in reset by ``scan_mode``. A synchronizer's first
+stage is stitched straight into its own second stage, so in every mode it
+feeds that stage and nothing else, and no chain ends on one.
+
+The scan flops have only a QN output, so every flop inverts the shifted bit.
+A chain of 715 flops gives the complement of ``scan_in`` at ``scan_out`` and
+a chain of 716 does not, while the lockup latches do not invert. The flow
+writes a chain description (``scan_chains.json``) with each chain's pins,
+length and inversion, and each element's name, place, clock and inversion
+from ``scan_in`` and to ``scan_out``, which is handed off with the block.
 
 8.7 Cell count
 --------------
 
-The block is planned at about 50,000 placed standard cells. The count is taken
-at the first synthesis and again at the first placement, with hold and scan
-buffers on their own line. Each step of ``HOLD_DEPTH`` moves about 1,100 flops
-and 2,300 cells. The depth is set within 1 to 4 to come nearest 50,000 placed
-cells, and a remaining gap corrects the planned size rather than adding or
-cutting logic. The requirements allow a 192-cycle tile bound at depth 1, but
-depth 1 is measured to meet 160 cycles as well (section 8.4).
+The block was planned at about 50,000 placed standard cells, with
+``HOLD_DEPTH`` set within 1 to 4 to come nearest that figure and any remaining
+gap correcting the planned size rather than adding or cutting logic. The
+counts after synthesis and after placement, with the buffers of placement on
+their own line, are in run records 1 and 2. Each step of ``HOLD_DEPTH`` adds
+about 1,270 flops and 3,200 placed cells. At depth 2 the block placed 28,744
+cells (run 1, commit ac5f592) and at depth 4 it placed 35,071 (run 2, commit
+dfb41ec), with 6,860 taps. Depth 4 is the largest allowed and the nearest to
+50,000, so ``HOLD_DEPTH`` is set to 4, and the planned size is corrected to
+about 35,000 placed cells, or about 42,000 with taps.
 
 9. Verification
 ===============
@@ -681,20 +766,27 @@ Run                 Contents
                     address order and the accumulators are read and written
                     in every cycle
 ``patterns``        lockstep reads, port B 4 words ahead of port A, column walks
-                    and stride 9 on each port, random reads
+                    and stride 9 on each port, random reads, stride 4 and 8
+                    walks and address order from every start offset (model
+                    cases), a bank read in every cycle and read bursts of
+                    ``2*HOLD_DEPTH-1`` that fill the hold buffers
 ``counts``          no beat without a descriptor, a full queue, 1 to 128 rows
                     in both formats with and without gaps, completion bytes
 ``old_new``         old or new per word and scale byte while copied rows are
-                    read, including the row that a port holds
+                    read, including the row that a port holds, reads from the
+                    cycle of the completion and a fetch that meets a scale
+                    write (model cases)
 ``accumulators``    same-row reads and writes, drains with and without reads,
                     one-row and back-to-back drains
 ``framing``         early and missing ``smem_last``, alone and back to back
-``resets``          each reset alone in mid-traffic, core reset during BIST,
-                    starts written during an APB or TAP reset
+``resets``          each reset alone in mid-traffic, core reset during BIST and
+                    under ``scan_mode``, starts written during an APB or TAP
+                    reset and in the last APB cycle before its reset
 ``stopped_clocks``  ``apb_pclk`` and ``tap_tck`` stopped in and out of reset,
                     BIST from the TAP with ``apb_pclk`` stopped
 ``bist_apb``        BIST during continuous copies and in mid-drain, a second
-                    start and an APB reset while it runs
+                    start and an APB reset while it runs, copy beats held
+                    back, each cycle of delay adding one cycle to the run
 ``bist_tap``        BIST from the TAP, and one start from APB and TAP at once
 ``bist_fault``      a stuck-at bit in each kind of macro, with its fail bits
 ==================  ============================================================
@@ -703,15 +795,45 @@ Run                 Contents
 --------------------
 
 The figures in the following table come from ``signoff run signoff/tosb.toml
---only lock,design,bench`` at commit 57975bd, with ``HOLD_DEPTH`` 2.
+--only lock,design,bench,mutants,coverage`` at commit a0c8a50, with
+``HOLD_DEPTH`` 4. Every listed check passed.
 
-================================  =========  =========  =========
-Figure                            Measured   Bound      Run
-================================  =========  =========  =========
-``bench_tile_cycles``             140        160        workload
-``bench_operand_latency_cycles``  5          exactly 5  workload
-``bench_bist_cycles``             5,662      40,000     bist_apb
-================================  =========  =========  =========
+================================  ================  =========  =============
+Figure                            Measured          Bound      Run or check
+================================  ================  =========  =============
+``bench_tile_cycles``             140               160        workload
+``bench_operand_latency_cycles``  5                 exactly 5  workload
+``bench_bist_cycles``             5,645             40,000     bist_apb
+Line coverage                     100% (539)        90%        coverage
+Branch coverage                   99.3% (286/288)   90%        coverage
+Mutants caught                    28 of 30          85%        mutants
+Control-logic mutants caught      19 of 20          70%        mutants
+================================  ================  =========  =============
+
+The two branches not covered are the exits from Capture-DR and Capture-IR
+with ``tap_tms`` high (``tosb_tap.sv`` lines 65 and 72), a scan of no bits.
+
+9.5 Project checks
+------------------
+
+Besides the sign-off run, the project has its own checks (``make
+own-checks``), listed in the following table. Each was seen to fail on a bad
+input in ``tests/cases``.
+
+======================  ==========================================================
+Check                   What it checks
+======================  ==========================================================
+``check-four-state``    Icarus reset run of the RTL and of the synthesized netlist
+                        from unknown state, failing on any unknown control output
+                        after reset
+``check-scan-shift``    a pattern shifted through every chain of a netlist written
+                        from the database, each ``scan_out`` compared with the
+                        chain description
+``check-layout``        the floorplan check with chain balance, lockup latches,
+                        SLVT share, routing layers and the reserved M7 tracks
+``check-clocks``        insertion delay and skew of each clock tree at both
+                        corners, and one clock on every register and macro
+======================  ==========================================================
 
 10. References
 ==============
