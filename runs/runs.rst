@@ -15,6 +15,7 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 1      ac5f592   placement    2           +3.9 / 0       -13.1 / -2325   not routed  not run    4,995       28,744
 2      dfb41ec   placement    4           +80.3 / 0      -21.7 / -373    not routed  not run    6,229       35,071
+3      e341bfd   placement    4           +45.8 / 0      -18.5 / -199    not routed  not run    6,211       34,653
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
@@ -25,3 +26,4 @@ are repaired after the tree.
 
 - ``001_trial_placement.rst``: first synthesis and placement at depth 2.
 - ``002_hold_depth.rst``: the sizing parameter set to 4.
+- ``003_scan_stitch.rst``: chains stitched by placement, start toggles reset.

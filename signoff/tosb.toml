@@ -137,3 +137,179 @@ reason = "no register has a field at these read-data bits, and the ID holds 0 th
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "accesses are word aligned, and the only writable field is BIST_CTRL.START at bit 0"
+
+# ------------------------------------------------------------------------
+# Power and static drop
+# ------------------------------------------------------------------------
+# The workload window is the bench's peak: full-rate copies while both
+# operand ports and the accumulators are used every cycle. The source points
+# below were written by flow/bumps.py for the 134.082 x 268.110 um outline:
+# four points on each M9 strap of its rail under each 16 um bump pad.
+[power]
+mode    = "func"
+from_ns = "peak_start_ns"
+to_ns   = "peak_end_ns"
+sources.VDD = [
+  ["M9", 22.08, 40.5],
+  ["M9", 22.08, 44.5],
+  ["M9", 22.08, 48.5],
+  ["M9", 22.08, 52.5],
+  ["M9", 30.08, 40.5],
+  ["M9", 30.08, 44.5],
+  ["M9", 30.08, 48.5],
+  ["M9", 30.08, 52.5],
+  ["M9", 22.08, 90.5],
+  ["M9", 22.08, 94.5],
+  ["M9", 22.08, 98.5],
+  ["M9", 22.08, 102.5],
+  ["M9", 30.08, 90.5],
+  ["M9", 30.08, 94.5],
+  ["M9", 30.08, 98.5],
+  ["M9", 30.08, 102.5],
+  ["M9", 22.08, 140.5],
+  ["M9", 22.08, 144.5],
+  ["M9", 22.08, 148.5],
+  ["M9", 22.08, 152.5],
+  ["M9", 30.08, 140.5],
+  ["M9", 30.08, 144.5],
+  ["M9", 30.08, 148.5],
+  ["M9", 30.08, 152.5],
+  ["M9", 22.08, 190.5],
+  ["M9", 22.08, 194.5],
+  ["M9", 22.08, 198.5],
+  ["M9", 22.08, 202.5],
+  ["M9", 30.08, 190.5],
+  ["M9", 30.08, 194.5],
+  ["M9", 30.08, 198.5],
+  ["M9", 30.08, 202.5],
+  ["M9", 22.08, 240.5],
+  ["M9", 22.08, 244.5],
+  ["M9", 22.08, 248.5],
+  ["M9", 22.08, 252.5],
+  ["M9", 30.08, 240.5],
+  ["M9", 30.08, 244.5],
+  ["M9", 30.08, 248.5],
+  ["M9", 30.08, 252.5],
+  ["M9", 78.08, 40.5],
+  ["M9", 78.08, 44.5],
+  ["M9", 78.08, 48.5],
+  ["M9", 78.08, 52.5],
+  ["M9", 86.08, 40.5],
+  ["M9", 86.08, 44.5],
+  ["M9", 86.08, 48.5],
+  ["M9", 86.08, 52.5],
+  ["M9", 78.08, 90.5],
+  ["M9", 78.08, 94.5],
+  ["M9", 78.08, 98.5],
+  ["M9", 78.08, 102.5],
+  ["M9", 86.08, 90.5],
+  ["M9", 86.08, 94.5],
+  ["M9", 86.08, 98.5],
+  ["M9", 86.08, 102.5],
+  ["M9", 78.08, 140.5],
+  ["M9", 78.08, 144.5],
+  ["M9", 78.08, 148.5],
+  ["M9", 78.08, 152.5],
+  ["M9", 86.08, 140.5],
+  ["M9", 86.08, 144.5],
+  ["M9", 86.08, 148.5],
+  ["M9", 86.08, 152.5],
+  ["M9", 78.08, 190.5],
+  ["M9", 78.08, 194.5],
+  ["M9", 78.08, 198.5],
+  ["M9", 78.08, 202.5],
+  ["M9", 86.08, 190.5],
+  ["M9", 86.08, 194.5],
+  ["M9", 86.08, 198.5],
+  ["M9", 86.08, 202.5],
+  ["M9", 78.08, 240.5],
+  ["M9", 78.08, 244.5],
+  ["M9", 78.08, 248.5],
+  ["M9", 78.08, 252.5],
+  ["M9", 86.08, 240.5],
+  ["M9", 86.08, 244.5],
+  ["M9", 86.08, 248.5],
+  ["M9", 86.08, 252.5],
+]
+sources.VSS = [
+  ["M9", 50.08, 15.5],
+  ["M9", 50.08, 19.5],
+  ["M9", 50.08, 23.5],
+  ["M9", 50.08, 27.5],
+  ["M9", 58.08, 15.5],
+  ["M9", 58.08, 19.5],
+  ["M9", 58.08, 23.5],
+  ["M9", 58.08, 27.5],
+  ["M9", 50.08, 65.5],
+  ["M9", 50.08, 69.5],
+  ["M9", 50.08, 73.5],
+  ["M9", 50.08, 77.5],
+  ["M9", 58.08, 65.5],
+  ["M9", 58.08, 69.5],
+  ["M9", 58.08, 73.5],
+  ["M9", 58.08, 77.5],
+  ["M9", 50.08, 115.5],
+  ["M9", 50.08, 119.5],
+  ["M9", 50.08, 123.5],
+  ["M9", 50.08, 127.5],
+  ["M9", 58.08, 115.5],
+  ["M9", 58.08, 119.5],
+  ["M9", 58.08, 123.5],
+  ["M9", 58.08, 127.5],
+  ["M9", 50.08, 165.5],
+  ["M9", 50.08, 169.5],
+  ["M9", 50.08, 173.5],
+  ["M9", 50.08, 177.5],
+  ["M9", 58.08, 165.5],
+  ["M9", 58.08, 169.5],
+  ["M9", 58.08, 173.5],
+  ["M9", 58.08, 177.5],
+  ["M9", 50.08, 215.5],
+  ["M9", 50.08, 219.5],
+  ["M9", 50.08, 223.5],
+  ["M9", 50.08, 227.5],
+  ["M9", 58.08, 215.5],
+  ["M9", 58.08, 219.5],
+  ["M9", 58.08, 223.5],
+  ["M9", 58.08, 227.5],
+  ["M9", 98.08, 15.5],
+  ["M9", 98.08, 19.5],
+  ["M9", 98.08, 23.5],
+  ["M9", 98.08, 27.5],
+  ["M9", 106.08, 15.5],
+  ["M9", 106.08, 19.5],
+  ["M9", 106.08, 23.5],
+  ["M9", 106.08, 27.5],
+  ["M9", 98.08, 65.5],
+  ["M9", 98.08, 69.5],
+  ["M9", 98.08, 73.5],
+  ["M9", 98.08, 77.5],
+  ["M9", 106.08, 65.5],
+  ["M9", 106.08, 69.5],
+  ["M9", 106.08, 73.5],
+  ["M9", 106.08, 77.5],
+  ["M9", 98.08, 115.5],
+  ["M9", 98.08, 119.5],
+  ["M9", 98.08, 123.5],
+  ["M9", 98.08, 127.5],
+  ["M9", 106.08, 115.5],
+  ["M9", 106.08, 119.5],
+  ["M9", 106.08, 123.5],
+  ["M9", 106.08, 127.5],
+  ["M9", 98.08, 165.5],
+  ["M9", 98.08, 169.5],
+  ["M9", 98.08, 173.5],
+  ["M9", 98.08, 177.5],
+  ["M9", 106.08, 165.5],
+  ["M9", 106.08, 169.5],
+  ["M9", 106.08, 173.5],
+  ["M9", 106.08, 177.5],
+  ["M9", 98.08, 215.5],
+  ["M9", 98.08, 219.5],
+  ["M9", 98.08, 223.5],
+  ["M9", 98.08, 227.5],
+  ["M9", 106.08, 215.5],
+  ["M9", 106.08, 219.5],
+  ["M9", 106.08, 223.5],
+  ["M9", 106.08, 227.5],
+]
