@@ -9,50 +9,56 @@ its scale byte every cycle, exactly five cycles after the request. Four
 128 x 64 register files hold the array's FP32 accumulators with one 256-bit
 read, one 256-bit write and a drain per cycle. A March C- memory BIST on all
 14 macros, started through a 1149.1 TAP or APB, and 16 scan chains make the
-block testable. The block is one flat level, so its sign-off timing is
-already flat.
+block testable.
 
-![Placed block, HOLD_DEPTH 4 (run 2)](runs/place_depth4.png)
+![Placed block at commit e341bfd (run 3)](runs/place.png)
 
 ## Targets and results
 
-Figures come from commit dfb41ec unless a row names another run. The bench
-figures are from `signoff run signoff/tosb.toml --only lock,design,bench`;
-the layout figures from run 2 in `runs/runs.rst` (placement only, clocks
-ideal, wires estimated).
+The bench figures come from `signoff run signoff/tosb.toml --only
+lock,design,bench,mutants,coverage` at commit a0c8a50, the layout figures
+from run 3 in `runs/runs.rst` (commit e341bfd: placement with the chains
+stitched, clocks ideal, wires estimated), and the own checks from
+`scripts/checks.mk` on that placement.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps, slack >= 0 | +80.3 ps after placement | run 2 |
-| Hold at FF | slack >= 0 | -21.7 ps before the clock tree (macro inputs) | run 2 |
+| Setup at SS with 5% OCV, `func` and `bist` | 941 ps, slack >= 0 | +46.6 ps after placement | run 3 |
+| Hold at FF | slack >= 0 | -18.5 ps before the clock tree (macro inputs) | run 3 |
 | 4 KB tile landing under full-rate reads | <= 160 cycles | 140 cycles | bench `workload` |
 | Operand and accumulator read latency | 5 cycles | 5 cycles | bench `workload` |
-| BIST on all 14 macros | < 40,000 cycles | 5,662 cycles | bench `bist_apb` |
-| Outline | 2:1, long edge east | 134.1 x 268.1 um die | run 2 |
-| Starting utilization | 52% | 52.0% at the floorplan, 55.6% placed | run 2 |
-| SLVT share | <= 28% of cells | 0% (LVT only) | run 2 |
-| Size | about 50,000 cells (plan) | 35,071 placed cells, 6,860 taps | run 2 |
-| Scan | 16 chains within 3%, lockup latches | not yet stitched | open |
+| BIST on all 14 macros | < 40,000 cycles | 5,645 cycles | bench `bist_apb` |
+| Outline | 2:1, long edge east | 134.1 x 268.1 um die | run 3 |
+| Starting utilization | 52% | 52.0% at the floorplan, 55.6% placed | run 3 |
+| SLVT share | <= 28% of cells | 0% (LVT only) | run 3 |
+| Size | about 50,000 cells (plan) | 34,653 placed cells and 6,860 taps; plan corrected | run 3 |
+| Scan | 16 chains within 3%, lockup latches | 715 to 716 flops (0.14%), 4 lockup latches, shift passes on the placed netlist | run 3 |
+| No unknown control output after reset | none | none on RTL and synthesized netlist (Icarus) | `check-four-state` |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | a0c8a50 |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches | a0c8a50 |
 | Static IR drop | <= 2.4% at the workload | not yet run | open |
-| All four modes at SS and FF | closed | early run only (constraints, taps) | open |
+| All four modes at SS and FF, routed | closed | early run only (constraints, taps) | open |
 
 ## Status
 
 Closed: the full-size RTL and its testbench pass `signoff` on lock, design,
-bench and coverage; mutants are caught above the bars at commit 16ad6ff (27
-of 30, 19 of 20 in control logic); the specification, interface, review
-table and integration notes are in `doc/`; the ordering models pass; the flow
-places the block with setup met at SS before the clock tree.
+bench, coverage and mutants; the specification, interface, review table and
+integration notes are in `doc/`; the ordering models pass; the flow places
+the block at the specified outline and utilization with 16 balanced chains,
+and setup is met at SS in `func` and `bist` before the clock tree; the
+project's four-state, scan-shift and layout checks pass on that placement.
 
-Open: scan stitching, clock trees, routing, GDS and the whole sign-off run.
-The block is not signed off. Every open item with its figure is listed in
-`signoff/pending`.
+Open: clock trees, routing, GDS and the whole sign-off run. The block is not
+signed off. Every open item with its figure is listed in `signoff/pending`.
+The block is one flat level, so sign-off timing is already flat and no flat
+timing script is needed.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | The CI test: reference-model self-test, `signoff` on lock, design, bench, mutants and coverage, the flow through detailed placement, `signoff --early` on the placed database and the floorplan check |
+| `make own-checks` | The project's own checks: four-state reset run, scan shift through every chain, layout targets and clock trees |
 | `make place` | Synthesis, floorplan, power grid, scan swap and placement into `build/tosb/` |
 | `make model` | The Murphi ordering models (needs the `rumur` package; outside CI) |
 | `make signoff` | The whole sign-off run |
