@@ -96,7 +96,7 @@ var
   wrote     : array [Target] of array [Row] of boolean;
 
 -- ============================================================================
--- Helpers
+-- Functions
 -- ============================================================================
 function depth(t : Target) : Fill;
 begin

@@ -12,7 +12,7 @@ import tosb_model as m  # noqa: E402
 
 
 # ============================================================================
-# Helpers
+# Common functions
 # ============================================================================
 def run_copy(intake, rows, fmt, base=0, group=3, last_at=None):
     """Feed one copy's beats; last_at moves smem_last to another beat."""

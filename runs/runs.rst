@@ -16,10 +16,12 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 1      ac5f592   placement    2           +3.9 / 0       -13.1 / -2325   not routed  not run    4,995       28,744
 2      dfb41ec   placement    4           +80.3 / 0      -21.7 / -373    not routed  not run    6,229       35,071
 3      e341bfd   placement    4           +45.8 / 0      -18.5 / -199    not routed  not run    6,211       34,653
+4      e341bfd   groute       4           +15.4 / 0      +4.6 / 0        1 track     not run    7,308       43,469
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
-are repaired after the tree.
+are repaired after the tree. Run 4 (groute: global route) is timed with propagated clocks and
+global-route parasitics, with the stage scripts of that run uncommitted.
 
 2. Records
 ==========
@@ -27,3 +29,4 @@ are repaired after the tree.
 - ``001_trial_placement.rst``: first synthesis and placement at depth 2.
 - ``002_hold_depth.rst``: the sizing parameter set to 4.
 - ``003_scan_stitch.rst``: chains stitched by placement, start toggles reset.
+- ``004_clock_tree_groute.rst``: clock trees and global route, first pass.

@@ -174,7 +174,7 @@ module four_state_tb;
   endtask
 
   // ==========================================================================
-  // Bus helpers
+  // Bus tasks
   // ==========================================================================
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
     @(negedge apb_pclk);

@@ -380,7 +380,7 @@ module tosb_tb;
   int           apb_accesses    = 0;
 
   // ==========================================================================
-  // Helpers
+  // Common tasks
   // ==========================================================================
   function automatic void fail(string text);
     errors++;
@@ -1519,7 +1519,7 @@ module tosb_tb;
   endtask
 
   // ==========================================================================
-  // Sequence helpers
+  // Sequence tasks
   // ==========================================================================
   task automatic cycles(input int count);
     repeat (count) @(posedge core_clk);
