@@ -65,3 +65,17 @@ Utilization rose from 55.6% to 58.7%.
 The first detailed route ended its first pass with 11,322 violations
 (``DRT-0199``) and was started again. That run had not ended when this record
 was written, so no routed database, GDS or sign-off run exists yet.
+
+4. Diagnosis for the Next Run
+=============================
+
+The picture of run 3's placement shows the channels between the mirrored bank
+pairs filled edge to edge with cells, while the west half of the centre
+channel is nearly empty. Each pair channel holds both banks' hold buffers
+(four entries of 136 bits at ``HOLD_DEPTH`` 4) and their write multiplexers,
+and its width was chosen when the depth was 2. The global-route overflow lies in
+the channel beside bank 0. Where the detailed-route violations lie was not
+read. The next floorplan
+must size the pair channels from the hold-buffer area at the chosen depth,
+taking the width from the empty part of the centre channel, and bring the
+``core_clk`` skew down before hold repair.
