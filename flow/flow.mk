@@ -251,7 +251,7 @@ place: $(FLOW_PLACED) $(FLOW_BUMPS) $(FLOW_REPORTS)/4_place.png
 # clocked (see flow/cts.tcl).
 FLOW_ROUTE_THREADS  ?= 8
 FLOW_SETUP_MARGIN   := 0
-FLOW_HOLD_MARGIN    := 10
+FLOW_HOLD_MARGIN    := 5
 FLOW_MACRO_LEAD     := 15
 FLOW_ROUTE_ADJUST   := 0.25
 FLOW_ROUTE_PASSES   := 64
@@ -372,10 +372,10 @@ $(FLOW_VIEWS)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	sed '/^set_driving_cell/d' $< > $@
 
-$(FLOW_STAMPS)/view_%: $(FLOW_FINAL) $(FLOW_VIEWS)/sdc/tosb_common.sdc $(FLOW_VIEWS)/sdc/tosb_func.sdc \
-                       $(FLOW_VIEWS)/sdc/tosb_shift.sdc $(FLOW_VIEWS)/sdc/tosb_capture.sdc \
-                       $(FLOW_VIEWS)/sdc/tosb_bist.sdc flow-force
-	$(call flow_stamp,$@,$(FLOW_FINAL) $(wildcard $(FLOW_VIEWS)/sdc/*.sdc) flow/views.tcl \
+FLOW_VIEW_SDCS   := $(foreach name,common $(FLOW_MODES),$(FLOW_VIEWS)/sdc/$(FLOW_DESIGN)_$(name).sdc)
+
+$(FLOW_STAMPS)/view_%: $(FLOW_FINAL) $(FLOW_VIEW_SDCS) flow-force
+	$(call flow_stamp,$@,$(FLOW_FINAL) $(FLOW_VIEW_SDCS) flow/views.tcl \
 	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$*)
 
 .PRECIOUS: $(FLOW_STAMPS)/view_%
