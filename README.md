@@ -55,6 +55,23 @@ still to come. The block is not signed off. Every open item with its figure is l
 The block is one flat level, so sign-off timing is already flat and no flat
 timing script is needed.
 
+## Known weaknesses
+
+- Two mutants survive the bench at a0c8a50: one in the APB status crossing
+  (`tosb_status_cdc.sv:69`) and one in scale tile 0's hold-buffer `spare`
+  (`tosb_hold_buffer.sv:102`). Both look equivalent at the ports, which was
+  reasoned from the RTL and not proved.
+- The ordering models run at hold depths 1 and 2, while the block uses 4. The
+  message model ends a copy with a missing `smem_last` at its final beat,
+  where the RTL waits for the dropped beat that carries it.
+- Nothing checks the minimum low time of `tap_trst_n` (about two core cycles)
+  that the start-toggle masking needs.
+- The `core_clk` tree of run 4 has 200 ps of skew, which costs 5,818 hold
+  buffers, and the bank-pair channels are too narrow for the hold buffers at
+  depth 4.
+- The gate-level runs that the review table names for LM-2 are signoff's
+  gatesim on the final netlist, which has not run yet.
+
 ## Using the repository
 
 | Command | What it does |
