@@ -57,9 +57,10 @@ timing script is needed.
 
 ## Known weaknesses
 
-- Two mutants survive the bench at a0c8a50: one in the APB status crossing
-  (`tosb_status_cdc.sv:69`) and one in scale tile 0's hold-buffer `spare`
-  (`tosb_hold_buffer.sv:102`). Both look equivalent at the ports, which was
+- Three mutants survive the bench at a0c8a50: one in the APB status crossing
+  (`tosb_status_cdc.sv:76`), one in scale tile 0's hold-buffer `spare`
+  (`tosb_hold_buffer.sv:102`) and one in scale tile 1's ready
+  (`tosb_scale_tile.sv:72`). They look equivalent at the ports, which was
   reasoned from the RTL and not proved.
 - The ordering models run at hold depths 1 and 2, while the block uses 4. The
   message model ends a copy with a missing `smem_last` at its final beat,
