@@ -17,6 +17,7 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 2      dfb41ec   placement    4           +80.3 / 0      -21.7 / -373    not routed  not run    6,229       35,071
 3      e341bfd   placement    4           +45.8 / 0      -18.5 / -199    not routed  not run    6,211       34,653
 4      e341bfd   groute       4           +15.4 / 0      +4.6 / 0        1 track     not run    7,308       43,469
+5      72016d6   routed       4           +35.7 / 0      -19.4 / -243    0           1,202      7,308       43,469
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
@@ -30,3 +31,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``002_hold_depth.rst``: the sizing parameter set to 4.
 - ``003_scan_stitch.rst``: chains stitched by placement, start toggles reset.
 - ``004_clock_tree_groute.rst``: clock trees and global route, first pass.
+- ``005_first_route.rst``: first routed block, two router passes, extracted timing.

@@ -48,10 +48,10 @@ the block at the specified outline and utilization with 16 balanced chains,
 and setup is met at SS in `func` and `bist` before the clock tree; the
 project's four-state, scan-shift and layout checks pass on that placement.
 
-Open: clock trees and global route have run once (run 4: setup +15.4 ps and
-hold +4.6 ps after global route, one-track overflow beside bank 0, crowded
-bank-pair channels); detailed routing, GDS and the whole sign-off run are
-still to come. The block is not signed off. Every open item with its figure is listed in `signoff/pending`.
+Open: a first routed GDS exists (run 5, two router passes only): setup is met
+after extraction (+35.7 ps), hold misses by 19.4 ps at FF, and the router left
+1,202 markers. Its sign-off run had not finished when it was recorded. The
+block is not signed off. Every open item with its figure is listed in `signoff/pending`.
 The block is one flat level, so sign-off timing is already flat and no flat
 timing script is needed.
 
