@@ -338,6 +338,7 @@ module tosb_tb;
   logic [7:0]   ready_history   = '0;
   logic [7:0]   desc_history    = '0;
   logic [7:0]   drain_history   = '0;
+  logic [15:0]  scan_out_early  = '0;
 
   // Statistics
   int           tile_worst      = 0;
@@ -756,8 +757,10 @@ module tosb_tb;
                      arr_acc_rd_valid, arr_drain_ready, arr_drain_data_valid));
     if (arr_drain_data_valid === 1'b1 && $isunknown(arr_drain_last))
       fail("arr_drain_last unknown with drain data");
-    if (scan_out !== '0)
-      fail("scan_out not low");
+    // Outside shift each scan_out follows the last core_clk flop of its chain,
+    // whose value is free, so only a change within the cycle is an error.
+    if (scan_out !== scan_out_early)
+      fail($sformatf("scan_out changed within the cycle: %h to %h", scan_out_early, scan_out));
 
     // Ports closed while the core is in reset
     if (in_core_reset && cycle >= reset_assert + reset_delay && (reset_applied || cycle <= reset_release + 2)) begin
@@ -1209,6 +1212,7 @@ module tosb_tb;
       cycle++;
       core_edge_ns = $realtime;
       #(drive_ns);
+      scan_out_early = scan_out;
       apply_core_inputs();
       #(sample_ns);
       core_step();
