@@ -40,5 +40,12 @@ test: model-test function early floorplan-check
 # ============================================================================
 # Sign-off
 # ============================================================================
+# The command's verdict and the project's own checks are both reported
+# before make fails on either.
+SIGNOFF_THREADS ?= 8
+
 signoff: final views
-	signoff run $(CONFIG) -j 8
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

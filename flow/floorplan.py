@@ -116,8 +116,8 @@ core_right, core_top = MARGIN + core_width, MARGIN + core_height
 # bank 2, bank 3 to the files) go to the two bank channels, the east pin
 # channel and the intake on the west side.
 spare_width = core_width - 4 * BANK_WIDTH - FILE_WIDTH - 2 * 2 * HALO
-bank_channel = 0.27 * spare_width
-pin_channel = 0.28 * spare_width
+bank_channel = 0.31 * spare_width
+pin_channel = 0.27 * spare_width
 intake_width = spare_width - 2 * bank_channel - pin_channel
 
 file_x = core_right - pin_channel - FILE_WIDTH

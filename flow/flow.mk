@@ -9,7 +9,7 @@ FLOW_HOME        ?= /opt/orfs/flow
 FLOW_DESIGN      := tosb
 FLOW_BUILD       ?= build/$(FLOW_DESIGN)
 FLOW_DESIGN_JSON ?= design.json
-FLOW_THREADS     ?= 6
+FLOW_THREADS     ?= 8
 FLOW_STAMPS      := $(FLOW_BUILD)/stamps
 FLOW_LOGS        := $(FLOW_BUILD)/logs
 FLOW_REPORTS     := $(FLOW_BUILD)/reports
@@ -70,7 +70,7 @@ FLOW_ASPECT         := 2.0
 FLOW_SIGNAL_LAYERS  := M2-M7
 
 # Placement
-FLOW_PLACE_DENSITY  := 0.62
+FLOW_PLACE_DENSITY  := 0.55
 FLOW_MAX_FANOUT     := 24
 
 FLOW_SYNTH_SETTINGS = $(FLOW_VTS) $(FLOW_DONT_USE) $(FLOW_CLOCK_PS) $(FLOW_SLANG_ARGS)
@@ -253,7 +253,7 @@ FLOW_ROUTE_THREADS  ?= 8
 FLOW_SETUP_MARGIN   := 0
 FLOW_HOLD_MARGIN    := 5
 FLOW_MACRO_LEAD     := 15
-FLOW_ROUTE_ADJUST   := 0.25
+FLOW_ROUTE_ADJUST   := M2 0.45 M3 0.35 M4-M7 0.20
 FLOW_ROUTE_PASSES   := 64
 FLOW_MODES          := func shift capture bist
 FLOW_CORNERS        := slow fast
@@ -269,6 +269,7 @@ FLOW_ROUTE_SETTINGS  = $(FLOW_SIGNAL_LAYERS) $(FLOW_ROUTE_PASSES)
 FLOW_CTS         := $(FLOW_BUILD)/5_cts.odb
 FLOW_GROUTE      := $(FLOW_BUILD)/6_groute.odb
 FLOW_ROUTED      := $(FLOW_BUILD)/7_route.odb
+FLOW_ECO         := $(FLOW_BUILD)/7_eco.odb
 FLOW_FINAL_DIR   := $(FLOW_BUILD)/final
 FLOW_FINAL       := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN).odb
 FLOW_GDS         := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN).gds
@@ -281,7 +282,7 @@ flow_summary = @cat $(FLOW_REPORTS)/$(1)_cells.rpt; \
                sed -n 2p $(FLOW_REPORTS)/$(1)_setup.rpt; \
                sed -n 2,3p $(FLOW_REPORTS)/$(1)_hold.rpt
 
-.PHONY: cts groute route final views
+.PHONY: cts groute route eco final views
 
 # ============================================================================
 # 5. Clock trees
@@ -331,15 +332,31 @@ $(FLOW_ROUTED): $(FLOW_STAMPS)/7_route
 route: $(FLOW_ROUTED) $(FLOW_REPORTS)/7_route.png
 
 # ============================================================================
+# 7. ECO on extracted parasitics
+# ============================================================================
+$(FLOW_STAMPS)/7_eco: $(FLOW_ROUTED) flow-force
+	$(call flow_stamp,$@,$(FLOW_ROUTED) $(FLOW_SDC_FILES) flow/eco.tcl flow/report.tcl flow/common.tcl \
+	  $(FLOW_RCX_RULES) $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_REPAIR_SETTINGS) $(FLOW_ROUTE_SETTINGS))
+
+$(FLOW_ECO): $(FLOW_STAMPS)/7_eco
+	$(call flow_run,7_eco,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
+	  HOLD_MARGIN='$(FLOW_HOLD_MARGIN)' RCX_RULES='$(FLOW_RCX_RULES)' ROUTE_ITERATIONS='$(FLOW_ROUTE_PASSES)' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/eco.tcl)
+	@sed -n 2,3p $(FLOW_REPORTS)/7_eco_before_hold.rpt
+	@grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco.log | tail -3
+
+eco: $(FLOW_ECO)
+
+# ============================================================================
 # 8. Final database, GDS and hand-off views
 # ============================================================================
-$(FLOW_STAMPS)/8_final: $(FLOW_ROUTED) flow-force
-	$(call flow_stamp,$@,$(FLOW_ROUTED) $(FLOW_SDC_FILES) flow/final.tcl flow/report.tcl flow/common.tcl \
+$(FLOW_STAMPS)/8_final: $(FLOW_ECO) flow-force
+	$(call flow_stamp,$@,$(FLOW_ECO) $(FLOW_SDC_FILES) flow/final.tcl flow/report.tcl flow/common.tcl \
 	  $(FLOW_RCX_RULES) $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_CORNERS))
 
 $(FLOW_FINAL): $(FLOW_STAMPS)/8_final
 	@mkdir -p $(FLOW_FINAL_DIR) $(FLOW_VIEWS)
-	$(call flow_run,8_final,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' RCX_RULES='$(FLOW_RCX_RULES)' \
+	$(call flow_run,8_final,env $(flow_env) INPUT='$(FLOW_ECO)' OUTPUT='$@' RCX_RULES='$(FLOW_RCX_RULES)' \
 	  CORNERS='$(FLOW_CORNERS)' VIEW_DIR='$(FLOW_VIEWS)' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/final.tcl)
 	@sed -n 2,3p $(FLOW_REPORTS)/8_final_setup.rpt

@@ -17,7 +17,13 @@ set reports $::env(REPORT_DIR)
 # Signals use M2 to M7 and clocks M4 to M7 (set_stage_settings). The
 # reserved M7 tracks are out of the track grid and under obstructions, so
 # the router sees only two thirds of M7.
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+# ROUTE_ADJUSTMENT is a list of layer (or range) and adjustment pairs. M2
+# and M3 carry every pin's access and the turns into the bank channels, so
+# they get more reserve than the layers above, which moves long wires up
+# and leaves the detailed router room on the pin layers.
+foreach {layers adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_groute_congestion.rpt \
