@@ -270,6 +270,11 @@ FLOW_CTS         := $(FLOW_BUILD)/5_cts.odb
 FLOW_GROUTE      := $(FLOW_BUILD)/6_groute.odb
 FLOW_ROUTED      := $(FLOW_BUILD)/7_route.odb
 FLOW_ECO         := $(FLOW_BUILD)/7_eco.odb
+
+# The ECO stage is left out of the chain. In its first run the touched nets
+# had no wires left after repair, and its detailed route started over on
+# every net of the block. The final database comes from detailed route.
+FLOW_FINAL_INPUT ?= $(FLOW_ROUTED)
 FLOW_FINAL_DIR   := $(FLOW_BUILD)/final
 FLOW_FINAL       := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN).odb
 FLOW_GDS         := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN).gds
@@ -350,13 +355,13 @@ eco: $(FLOW_ECO)
 # ============================================================================
 # 8. Final database, GDS and hand-off views
 # ============================================================================
-$(FLOW_STAMPS)/8_final: $(FLOW_ECO) flow-force
-	$(call flow_stamp,$@,$(FLOW_ECO) $(FLOW_SDC_FILES) flow/final.tcl flow/report.tcl flow/common.tcl \
+$(FLOW_STAMPS)/8_final: $(FLOW_FINAL_INPUT) flow-force
+	$(call flow_stamp,$@,$(FLOW_FINAL_INPUT) $(FLOW_SDC_FILES) flow/final.tcl flow/report.tcl flow/common.tcl \
 	  $(FLOW_RCX_RULES) $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_CORNERS))
 
 $(FLOW_FINAL): $(FLOW_STAMPS)/8_final
 	@mkdir -p $(FLOW_FINAL_DIR) $(FLOW_VIEWS)
-	$(call flow_run,8_final,env $(flow_env) INPUT='$(FLOW_ECO)' OUTPUT='$@' RCX_RULES='$(FLOW_RCX_RULES)' \
+	$(call flow_run,8_final,env $(flow_env) INPUT='$(FLOW_FINAL_INPUT)' OUTPUT='$@' RCX_RULES='$(FLOW_RCX_RULES)' \
 	  CORNERS='$(FLOW_CORNERS)' VIEW_DIR='$(FLOW_VIEWS)' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/final.tcl)
 	@sed -n 2,3p $(FLOW_REPORTS)/8_final_setup.rpt
