@@ -18,8 +18,11 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 3      e341bfd   placement    4           +45.8 / 0      -18.5 / -199    not routed  not run    6,211       34,653
 4      e341bfd   groute       4           +15.4 / 0      +4.6 / 0        1 track     not run    7,308       43,469
 5      72016d6   routed       4           +35.7 / 0      -19.4 / -243    0           1,202      7,308       43,469
+6      baab998   sign-off     4           +28.6 / 0      -6.1 / -11.9    0           9          7,302       43,407
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
+Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
+and its DRC count is that of the kit's deck on the windows it checked.
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
 are repaired after the tree. Run 4 (groute: global route) is timed with propagated clocks and
 global-route parasitics, with the stage scripts of that run uncommitted.
@@ -32,3 +35,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``003_scan_stitch.rst``: chains stitched by placement, start toggles reset.
 - ``004_clock_tree_groute.rst``: clock trees and global route, first pass.
 - ``005_first_route.rst``: first routed block, two router passes, extracted timing.
+- ``006_full_pass.rst``: converged route and the whole sign-off run in every mode.

@@ -134,6 +134,11 @@ names  = ["apb_prdata[18]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]"
 reason = "no register has a field at these read-data bits, and the ID holds 0 there"
 
 [[allow]]
+what   = "constant_output"
+names  = ["smem_done_bytes[0]", "smem_done_bytes[1]"]
+reason = "a completion counts 132 or 136 bytes a row, or 0 after a frame error, so the two low bits of the byte count are always 0"
+
+[[allow]]
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "accesses are word aligned, and the only writable field is BIST_CTRL.START at bit 0"

@@ -11,49 +11,53 @@ read, one 256-bit write and a drain per cycle. A March C- memory BIST on all
 14 macros, started through a 1149.1 TAP or APB, and 16 scan chains make the
 block testable.
 
-![Placed block at commit e341bfd (run 3)](runs/place.png)
+![Routed block of run 6 at commit baab998](runs/route.png)
 
 ## Targets and results
 
-The bench figures come from `signoff run signoff/tosb.toml --only
-lock,design,bench,mutants,coverage` at commit a0c8a50, the layout figures
-from run 3 in `runs/runs.rst` (commit e341bfd: placement with the chains
-stitched, clocks ideal, wires estimated), and the own checks from
-`scripts/checks.mk` on that placement.
+Every figure below comes from run 6 (`runs/006_full_pass.rst`): the block
+built by `make final views` at commit baab998 and judged by `signoff run
+signoff/tosb.toml --record`, whose figures are in `runs/signoff.csv`. The own
+checks are those of `make own-checks` on the same database.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS with 5% OCV, `func` and `bist` | 941 ps, slack >= 0 | +46.6 ps after placement | run 3 |
-| Hold at FF | slack >= 0 | -18.5 ps before the clock tree (macro inputs) | run 3 |
-| 4 KB tile landing under full-rate reads | <= 160 cycles | 140 cycles | bench `workload` |
-| Operand and accumulator read latency | 5 cycles | 5 cycles | bench `workload` |
-| BIST on all 14 macros | < 40,000 cycles | 5,645 cycles | bench `bist_apb` |
-| Outline | 2:1, long edge east | 134.1 x 268.1 um die | run 3 |
-| Starting utilization | 52% | 52.0% at the floorplan, 55.6% placed | run 3 |
-| SLVT share | <= 28% of cells | 0% (LVT only) | run 3 |
-| Size | about 50,000 cells (plan) | 34,653 placed cells and 6,860 taps; plan corrected | run 3 |
-| Scan | 16 chains within 3%, lockup latches | 715 to 716 flops (0.14%), 4 lockup latches, shift passes on the placed netlist | run 3 |
-| No unknown control output after reset | none | none on RTL and synthesized netlist (Icarus) | `check-four-state` |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | a0c8a50 |
-| Coverage | 90% lines and branches | 100% lines, 99.3% branches | a0c8a50 |
-| Static IR drop | <= 2.4% at the workload | not yet run | open |
-| All four modes at SS and FF, routed | closed | early run only (constraints, taps) | open |
+| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +28.6 ps (`smem_valid` to `smem_ready`) | met |
+| Hold at FF, every mode | slack >= 0 | -6.1 ps on 5 endpoints | open |
+| Clock-pin slew at TT | <= 60 ps | 145.9 ps on 56 of 11,466 pins | open |
+| Static IR drop at the workload | <= 2.4% | 3.45% (24.1 mV) on VDD | open |
+| DRC with the kit's deck | no class beyond a stock block's | 9 V7.M7.EN.1 markers | open |
+| LVS, routing, antennas, grid, placement | clean | clean | met |
+| 4 KB tile landing under full-rate reads | <= 160 cycles | 140 cycles | met |
+| Operand and accumulator read latency | 5 cycles | 5 cycles | met |
+| BIST on all 14 macros, RTL and final netlist | < 40,000 cycles | 5,645 cycles | met |
+| Outline | 2:1, long edge east | die 134.082 x 268.110 um | met |
+| Starting utilization | 52% | 52.0% at the floorplan, 58.7% routed | met |
+| SLVT share | <= 28% of cells | 0% (LVT only) | met |
+| Scan | 16 chains within 3%, lockup latches | 715 to 716 flops, 4 lockup latches, shift passes on the final netlist | met |
+| No unknown control output after reset | none | none on RTL and netlist (Icarus) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | met |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches | met |
+| Power at the workload | reported | 118.7 mW (macros at the locked figure) | estimate |
 
 ## Status
 
-Closed: the full-size RTL and its testbench pass `signoff` on lock, design,
-bench, coverage and mutants; the specification, interface, review table and
-integration notes are in `doc/`; the ordering models pass; the flow places
-the block at the specified outline and utilization with 16 balanced chains,
-and setup is met at SS in `func` and `bist` before the clock tree; the
-project's four-state, scan-shift and layout checks pass on that placement.
+The block is not signed off: run 6 ended SIGNOFF FAIL, and its open items
+are the four rows of `signoff/pending` (hold, clock slew, IR drop and V7
+enclosure). The other failures of that run were pending rows of run 5 that
+covered nothing, now removed, and the constant low bits of
+`smem_done_bytes`, now listed under `[[allow]]` with their reason.
 
-Open: a first routed GDS exists (run 5, two router passes only): setup is met
-after extraction (+35.7 ps), hold misses by 19.4 ps at FF, and the router left
-1,202 markers. Its sign-off run had not finished when it was recorded. The
-block is not signed off. Every open item with its figure is listed in `signoff/pending`.
-The block is one flat level, so sign-off timing is already flat and no flat
-timing script is needed.
+Closed: the RTL and its testbench, the specification, interface, review table
+and integration notes in `doc/`, the ordering models, synthesis, placement
+with 16 balanced scan chains, the clock trees, a converged detailed route with
+no router violation, the GDS, and the checks named met above. The block is
+one flat level, so sign-off timing is already flat and no flat-timing script
+is needed.
+
+RTL freeze is declared at commit a0c8a50, the last change to `rtl/`. The
+whole sign-off run of run 6 called for no RTL change, so from here on an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Known weaknesses
 
@@ -62,16 +66,18 @@ timing script is needed.
   (`tosb_hold_buffer.sv:102`) and one in scale tile 1's ready
   (`tosb_scale_tile.sv:72`). They look equivalent at the ports, which was
   reasoned from the RTL and not proved.
+- The bench no longer checks a value on `scan_out`, only that it never
+  changes within a core cycle, so a mutant of the RTL's tie would survive.
 - The ordering models run at hold depths 1 and 2, while the block uses 4. The
   message model ends a copy with a missing `smem_last` at its final beat,
   where the RTL waits for the dropped beat that carries it.
 - Nothing checks the minimum low time of `tap_trst_n` (about two core cycles)
   that the start-toggle masking needs.
-- The `core_clk` tree of run 4 has 200 ps of skew, which costs 5,818 hold
-  buffers, and the bank-pair channels are too narrow for the hold buffers at
-  depth 4.
-- The gate-level runs that the review table names for LM-2 are signoff's
-  gatesim on the final netlist, which has not run yet.
+- The ECO stage (`make eco`) is out of the chain: its detailed route redid
+  every net over the old wires and was stopped. Hold is therefore repaired only
+  on global-route parasitics.
+- The DRC deck ran on 76 of the die's 378 windows, so the V7 marker count is a
+  sample.
 
 ## Using the repository
 
@@ -81,7 +87,8 @@ timing script is needed.
 | `make own-checks` | The project's own checks: four-state reset run, scan shift through every chain, layout targets and clock trees |
 | `make place` | Synthesis, floorplan, power grid, scan swap and placement into `build/tosb/` |
 | `make model` | The Murphi ordering models (needs the `rumur` package; outside CI) |
-| `make signoff` | The whole sign-off run |
+| `make final views` | The flow to the final database, GDS and timing views |
+| `make signoff` | The flow, the whole sign-off run and the project's own checks |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
 stage is redone only when its inputs' content changes.
