@@ -52,10 +52,21 @@ puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off t
 # ============================================================================
 # Clock trees
 # ============================================================================
-# BUFx12 throughout, with clock wires estimated on M5 (set_stage_settings)
+# BUFx12 throughout, with clock wires estimated on M5 (set_stage_settings).
+# Leaf clusters are kept within 15 um: at the default diameter a leaf of
+# eight hold-buffer flops spread along a bank channel reached 146 ps of
+# clock slew at TT, against the kit's 60 ps.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -sink_clustering_max_diameter 15 -repair_clock_nets
+
+# Long clock wires
+# Upper nets of the register tree also reach a few flops directly, across
+# up to 110 um, and their clock slew at SS reached 205 ps against the kit's
+# 60 ps at TT. Clock wires are split at 50 um here, ahead of the branch
+# balance below, which then evens out the added delay.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 50
 
 # ============================================================================
 # Balance of the gated branches
@@ -350,6 +361,7 @@ foreach {term net_name} $macro_clock_pins {
     $inst_name [llength $launches] $early [$tree_net getName] $arrival $distance]
 }
 puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins on [dict size $macro_buffers] buffers off the register tree"
+
 
 detailed_placement
 estimate_parasitics -placement

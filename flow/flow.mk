@@ -246,12 +246,13 @@ place: $(FLOW_PLACED) $(FLOW_BUMPS) $(FLOW_REPORTS)/4_place.png
 # Settings after placement
 # ============================================================================
 # Routing runs on its own thread count. Margins are in ps: the hold margin
-# covers the 4 to 6 ps by which flat timing at the top reads worse, and the
-# macro clock lead is how far ahead of its launching flops each macro is
+# covers the 6 ps by which extracted hold at FF read worse than global-route
+# hold (run 6), and the 4 to 6 ps by which flat timing at the top reads
+# worse. The macro clock lead is how far ahead of its launching flops each macro is
 # clocked (see flow/cts.tcl).
 FLOW_ROUTE_THREADS  ?= 8
 FLOW_SETUP_MARGIN   := 0
-FLOW_HOLD_MARGIN    := 5
+FLOW_HOLD_MARGIN    := 12
 FLOW_MACRO_LEAD     := 15
 FLOW_ROUTE_ADJUST   := M2 0.45 M3 0.35 M4-M7 0.20
 FLOW_ROUTE_PASSES   := 64

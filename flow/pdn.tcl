@@ -38,13 +38,17 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0
 
 # M7 straps are single tracks on the two unreserved phases (VSS on phase 0,
 # VDD on phase 1) and never touch the reserved third phase. They start on
-# the first phase-0 track inside the core, every 126 tracks (8.064 um).
+# the first phase-0 track inside the core, every 42 tracks (2.688 um): each
+# M6 to M8 crossing has one via of each kind, so the strap count sets the
+# resistance between the bump straps and the macros' supply bars. The
+# straps run to the die's edge, because at the core's edge the last V7
+# lacked the deck's end enclosure (V7.M7.EN.1).
 set m7_offset 0.016
 set m7_pitch 0.064
 set m7_first [expr {int(ceil(($core_left + 0.5 - $m7_offset) / (3 * $m7_pitch))) * 3}]
 set m7_start [expr {$m7_offset + $m7_first * $m7_pitch - $core_left}]
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {126 * $m7_pitch}] \
-  -offset $m7_start
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {42 * $m7_pitch}] \
+  -offset $m7_start -extend_to_boundary
 
 # M9 alternates VDD and VSS every 4 um, so each 16 um bump pad covers two
 # straps of its own net wherever it lands.
