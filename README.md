@@ -48,6 +48,14 @@ enclosure). The other failures of that run were pending rows of run 5 that
 covered nothing, now removed, and the constant low bits of
 `smem_done_bytes`, now listed under `[[allow]]` with their reason.
 
+The flow at the head of the repository (commit 2210d07) carries the fixes
+that run 6 called for: denser M7 power straps that reach the die's edge, a
+12 ps hold margin and split clock wires. They were judged at global route
+only (run 7: no overflow, hold +11.6 ps, clock-pin slew at SS from 160 to
+50 ps with placement parasitics, setup -22.6 ps on the `smem_ready` register
+alone). Their detailed route and sign-off run have not been made, so the
+table above still gives run 6.
+
 Closed: the RTL and its testbench, the specification, interface, review table
 and integration notes in `doc/`, the ordering models, synthesis, placement
 with 16 balanced scan chains, the clock trees, a converged detailed route with
