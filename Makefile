@@ -59,10 +59,12 @@ test: model-test function early floorplan-check
 # The command's verdict, the project's own checks and the checks of the
 # hand-off views are all reported before make fails on any.
 SIGNOFF_THREADS ?= 8
+# Further arguments of the sign-off command, such as --record or --release
+SIGNOFF_ARGS ?=
 
 signoff: final views macro-views
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	exit $$status
