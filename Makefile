@@ -32,9 +32,10 @@ function: macro-views
 model-test:
 	python3 -m pytest -q model
 
-# A bad stimulus that the bench must fail on
+# A bad stimulus and mutated RTL that the bench must fail on
 bench-cases:
 	python3 tests/cases/bench_short_trst.py
+	python3 tests/cases/bench_rtl_mutants.py
 
 # ============================================================================
 # Flow stages

@@ -659,9 +659,7 @@ every bank keeps up, and the hold buffers take up the phase between reads and
 writes. The scale tile is read once in 8 cycles, against one scale write for
 every 4 element beats. The copy then takes about its beat count plus the
 pipeline to the completion, which follows the final beat after at least four
-cycles. The intake's sequencer spends one cycle between two copies, so
-``smem_ready`` falls for one cycle at each copy boundary even when the banks
-are free. The ``workload`` run of the testbench measures the bound as
+cycles. The ``workload`` run of the testbench measures the bound as
 ``tile_cycles``, which is 140 cycles at every ``HOLD_DEPTH`` from 1 to 4 (run
 record 2). Depth 1 therefore also meets 160 cycles, and the 192-cycle
 allowance is not needed.
@@ -670,6 +668,37 @@ With other read patterns data stays correct, but a copy advances only in free
 bank and scale-tile cycles. A column walk (stride 8) reads one bank in every
 cycle and a skewed walk (stride 9) reads the scale tile in every cycle, so a
 copy into that region waits until the reads stop.
+
+The intake holds up to two beats ahead of its sequencer. The sequencer takes
+the head beat in every cycle in which it runs and the banks take the beat's
+words, and after a beat with ``smem_last`` it stops for one cycle before it
+starts the next copy. ``smem_ready`` for cycle ``n+1`` is decided in cycle
+``n`` as if a beat came in cycle ``n`` whenever ``smem_ready`` is high in it.
+It is high in cycle ``n+1`` exactly when a transfer is still open after cycle
+``n`` (interface specification, section 3.6) and the intake would then hold
+at most one beat after cycle ``n``. A beat with ``smem_last`` therefore does
+not lower ``smem_ready`` by itself. With the banks free, a beat offered in
+every cycle and the next copy's descriptor taken before the cycle ``n`` in
+which a copy's final beat is taken, the port passes the copy boundary as
+shown in the following table.
+
+=========  ==============  ==========================================
+Cycle      ``smem_ready``  Beat taken
+=========  ==============  ==========================================
+``n``      1               final beat of the copy, with ``smem_last``
+``n+1``    1               scale beat of the next copy
+``n+2``    1               first element beat
+``n+3``    0               none, the sequencer stops in cycle ``n+2``
+``n+4``    1               second element beat
+=========  ==============  ==========================================
+
+The next copy's first two beats wait in the intake while the sequencer
+stops, so the boundary costs the port one cycle, as it costs the sequencer,
+and copies of ``B`` beats sent back to back at full rate take ``B+1`` cycles
+of the port each. The testbench checks ``smem_ready`` against this rule in
+every cycle in which it keeps the banks free: the ``workload`` run, the read
+bursts of the ``patterns`` run and back-to-back copies of 1 to 9 rows in the
+``counts`` run, some of them ending early or late.
 
 8.5 BIST duration
 -----------------
@@ -945,7 +974,9 @@ Run                 Contents
                     cases), a bank read in every cycle and read bursts of
                     ``2*HOLD_DEPTH-1`` that fill the hold buffers
 ``counts``          no beat without a descriptor, a full queue, 1 to 128 rows
-                    in both formats with and without gaps, completion bytes
+                    in both formats with and without gaps, completion bytes,
+                    and copies of 1 to 9 rows back to back with the banks
+                    free, under the ready rule of section 8.4
 ``old_new``         old or new per word and scale byte while copied rows are
                     read, including the row that a port holds, reads from the
                     cycle of the completion and a fetch that meets a scale

@@ -349,6 +349,19 @@ module tosb_tb;
   logic [7:0]   drain_history   = '0;
   logic [15:0]  scan_out_early  = '0;
 
+  // Intake ready rule
+  int           descs_taken     = 0;
+  int           lasts_taken     = 0;
+  bit           ready_known     = 1'b0;
+  bit           ready_open      = 1'b0;
+  bit           ready_expect    = 1'b0;
+  bit           ready_exact     = 1'b0;
+  bit           intake_held     [$];
+  bit           intake_running  = 1'b0;
+  int           intake_started  = 0;
+  int           intake_held_now = 0;
+  int           ready_checked   = 0;
+
   // Statistics
   int           tile_worst      = 0;
   int           tile_count      = 0;
@@ -761,6 +774,23 @@ module tosb_tb;
     end
   endfunction
 
+  // smem_ready follows the open transfers in every cycle. Where the bench
+  // keeps the banks free, the intake's two entries and its sequencer are
+  // modelled as well, and smem_ready must match cycle by cycle.
+  function automatic void check_intake_ready();
+    if (in_core_reset || !ready_known)
+      return;
+    if (smem_ready === 1'b1 && !ready_open)
+      fail($sformatf("smem_ready high with every transfer closed (%0d descriptors, %0d beats with smem_last)",
+                     descs_taken, lasts_taken));
+    if (ready_exact) begin
+      if (smem_ready !== ready_expect)
+        fail($sformatf("smem_ready=%b, expected %b (%0d beats held, sequencer %s)", smem_ready, ready_expect,
+                       intake_held_now, intake_running ? "running" : "stopped"));
+      ready_checked++;
+    end
+  endfunction
+
   function automatic void check_controls();
     if ($isunknown({smem_ready, smem_desc_ready, smem_done_valid, arr_ready, arr_a_rvalid, arr_b_rvalid,
                     arr_acc_rd_valid, arr_drain_ready, arr_drain_data_valid}))
@@ -887,6 +917,67 @@ module tosb_tb;
       end
     end
   endfunction
+
+  // Sets the expectation for the next cycle from this cycle's transfers.
+  // The sequencer takes the head beat in every cycle in which it runs, which
+  // holds only while the banks take every word.
+  function automatic void intake_step();
+    bit taken;
+    bit pop;
+    bit popped_last;
+    int fill;
+    if (in_core_reset) begin
+      descs_taken    = 0;
+      lasts_taken    = 0;
+      ready_known    = 1'b0;
+      intake_held.delete();
+      intake_running = 1'b0;
+      intake_started = 0;
+      return;
+    end
+    taken       = smem_valid && smem_ready === 1'b1;
+    pop         = intake_running && intake_held.size() > 0;
+    popped_last = 1'b0;
+    fill        = intake_held.size() + int'(smem_ready === 1'b1) - int'(pop);
+    if (pop)
+      popped_last = intake_held.pop_front();
+    if (taken) begin
+      intake_held.push_back(smem_last);
+      if (smem_last)
+        lasts_taken++;
+    end
+    ready_open      = descs_taken > lasts_taken;
+    ready_expect    = ready_open && fill <= 1;
+    intake_held_now = intake_held.size();
+
+    // Sequencer start and stop
+    if (!intake_running && descs_taken > intake_started) begin
+      intake_running = 1'b1;
+      intake_started++;
+    end else if (popped_last)
+      intake_running = 1'b0;
+
+    if (smem_desc_valid && smem_desc_ready === 1'b1)
+      descs_taken++;
+    ready_known = 1'b1;
+  endfunction
+
+  // The model starts from an empty intake, so every transfer must be closed
+  // and its beats taken by the sequencer
+  task automatic exact_ready_on(input string what);
+    int start;
+    start = cycle;
+    while (ready_open || !ready_known) begin
+      @(posedge core_clk);
+      if (cycle - start > 2000)
+        give_up($sformatf("%s: a transfer still open after 2000 cycles", what));
+    end
+    cycles(8);
+    intake_held.delete();
+    intake_running = 1'b0;
+    intake_started = descs_taken;
+    ready_exact    = 1'b1;
+  endtask
 
   // ==========================================================================
   // Core reset bookkeeping
@@ -1141,6 +1232,7 @@ module tosb_tb;
     // Outputs of this cycle
     if (checking) begin
       check_controls();
+      check_intake_ready();
       check_operand(0, arr_a_rvalid, arr_a_data, arr_a_scale);
       check_operand(1, arr_b_rvalid, arr_b_data, arr_b_scale);
       check_accumulators();
@@ -1182,6 +1274,7 @@ module tosb_tb;
         fail($sformatf("beat %0d of copy %0d not taken in the cycle it was offered", beat_index, beat_job));
       job_stalls[beat_job]++;
     end
+    intake_step();
     accept_copy_traffic();
 
     if (watch_countdown > 0) begin
@@ -1611,8 +1704,8 @@ module tosb_tb;
     end
     if (bist_figure >= 0)
       $display("FIGURE bist_cycles %0d", bist_figure);
-    $display("run %s: %0d core cycles, %0d copies, %0d words and %0d scale bytes checked, %0d accumulator reads checked, %0d drain rows, %0d APB accesses, %0d BIST runs",
-             test_name, cycle, jobs, checked_words, checked_scales, checked_rows, drain_rows_seen, apb_accesses, bist_starts);
+    $display("run %s: %0d core cycles, %0d copies, %0d words and %0d scale bytes checked, %0d accumulator reads checked, %0d drain rows, %0d APB accesses, %0d BIST runs, smem_ready matched in %0d cycles",
+             test_name, cycle, jobs, checked_words, checked_scales, checked_rows, drain_rows_seen, apb_accesses, bist_starts, ready_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1798,6 +1891,7 @@ module tosb_tb;
     read_walk(0, 0, 1024, 1, rand_below(1024), 100);
     read_walk(1, 0, 1024, 1, rand_below(1024), 100);
     acc_traffic(100, 100, 0, 128);
+    exact_ready_on("workload");
     cycles(20);
     for (int n = 0; n < 24; n++)
       add_job(n % 2, ((n / 2) * 40 + (n % 2) * 17) % 128, 32, (n / 2) % 2, n);
@@ -1806,6 +1900,7 @@ module tosb_tb;
     peak_start_ns = $realtime;
     wait_copies(6000, "workload");
     peak_end_ns = $realtime;
+    ready_exact = 1'b0;
     cycles(40);
     quiet_traffic();
     if (tile_count != 24)
@@ -1916,11 +2011,13 @@ module tosb_tb;
     cycles(LATENCY + 4);
     burst_reads(0, 127);
     burst_reads(1, 127);
+    exact_ready_on("read bursts");
     rate_check = 1'b1;
     for (int n = 0; n < 8; n++)
       add_job(n % 2, 12 * n, 32, (n / 2) % 2, n);
     wait_copies(3000, "copies under read bursts");
-    rate_check = 1'b0;
+    rate_check  = 1'b0;
+    ready_exact = 1'b0;
     reads_off();
   endtask
 
@@ -1968,6 +2065,7 @@ module tosb_tb;
   task automatic run_counts();
     int rows_list [14] = '{32, 33, 32, 33, 1, 1, 8, 9, 4, 5, 128, 128, 16, 31};
     bit fmt_list  [14] = '{0,  0,  1,  1,  0, 1, 0, 1, 1, 0, 0,   1,   0,  1};
+    int short_rates [3] = '{100, 85, 50};
     power_on(1'b1, 1'b1);
     read_random(0, 0, 1024, 60);
     read_random(1, 0, 1024, 60);
@@ -2001,6 +2099,26 @@ module tosb_tb;
       add_job(n % 2, rand_below(128), rows_list[n], fmt_list[n], n + 7);
     wait_copies(4000, "lengths with gaps");
     beat_rate = 100;
+    cycles(10);
+
+    // Short copies back to back with the banks free, at full beat rate and
+    // with gaps, some ending early or late
+    reads_off();
+    exact_ready_on("short copies");
+    foreach (short_rates[r]) begin
+      beat_rate = short_rates[r];
+      for (int n = 0; n < 12; n++)
+        add_job(n % 2, rand_below(128), 1 + rand_below(9), rand_below(2), n);
+      add_job(0, rand_below(128), 2, 0, 1, FRAME_EARLY, 0);
+      add_job(1, rand_below(128), 2, 1, 2, FRAME_EARLY, 0);
+      add_job(0, rand_below(128), 3, 1, 3, FRAME_EARLY, 6);
+      add_job(1, rand_below(128), 1, 0, 4, FRAME_LATE, 1);
+      add_job(0, rand_below(128), 2, 1, 5, FRAME_LATE, 3);
+      add_job(1, rand_below(128), 4, 0, 6);
+      wait_copies(3000, "short copies");
+    end
+    ready_exact = 1'b0;
+    beat_rate   = 100;
     cycles(10);
 
     junk_enable = 1'b1;
