@@ -771,6 +771,11 @@ writes a chain description (``scan_chains.json``) with each chain's pins,
 length and inversion, and each element's name, place, clock and inversion
 from ``scan_in`` and to ``scan_out``, which is handed off with the block.
 
+The RTL has no chains and ties every ``scan_out`` low. Stitching replaces the
+tie with each chain's last flop, so outside shift a ``scan_out`` of the
+netlist shows that flop's value or its complement, which the function leaves
+free.
+
 8.7 Cell count
 --------------
 
@@ -992,9 +997,10 @@ Run                 Contents
                     BIST start, neither of which may wait for the tail
 ``resets``          each reset alone in mid-traffic, core reset during BIST and
                     under ``scan_mode``, starts written during an APB or TAP
-                    reset and in the last APB cycle before its reset, and
+                    reset and in the last APB cycle before its reset,
                     ``tap_trst_n`` pulses of the minimum length around a
-                    ``tap_tck`` edge
+                    ``tap_tck`` edge, and a shift of zeros and then of ones
+                    through every chain
 ``stopped_clocks``  ``apb_pclk`` and ``tap_tck`` stopped in and out of reset,
                     BIST from the TAP with ``apb_pclk`` stopped
 ``bist_apb``        BIST during continuous copies and in mid-drain, a second

@@ -2600,6 +2600,39 @@ module tosb_tb;
     end
     sweep();
     quiet_traffic();
+    scan_flush();
+  endtask
+
+  // A constant shifted through every chain, first 0 and then 1. A stitched
+  // chain passes each to its scan_out, complemented or not, and the RTL
+  // without chains drives scan_out low, so no bit may be high after both.
+  // The clocks keep their own periods, and 128 tap_tck cycles (2.56 us)
+  // cover a chain holding all 59 tap_tck flops, all 72 apb_pclk flops and
+  // 716 core_clk flops. The run ends here, with every flop scrambled.
+  task automatic scan_flush();
+    logic [15:0] after_zeros;
+    logic [15:0] after_ones;
+    checking     = 1'b0;
+    apb_checking = 1'b0;
+    @(negedge core_clk);
+    tap_tms   = 1'b1;
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    scan_in   = '0;
+    repeat (128) @(posedge tap_tck);
+    @(negedge core_clk);
+    after_zeros = scan_out;
+    scan_in     = '1;
+    repeat (128) @(posedge tap_tck);
+    @(negedge core_clk);
+    after_ones = scan_out;
+    for (int i = 0; i < 16; i++) begin
+      if ($isunknown({after_zeros[i], after_ones[i]}))
+        fail($sformatf("scan_out[%0d] unknown after a shift of %s", i, $isunknown(after_zeros[i]) ? "zeros" : "ones"));
+      else if (after_zeros[i] && after_ones[i])
+        fail($sformatf("scan_out[%0d] high after shifts of zeros and of ones", i));
+    end
+    $display("scan_out %h after a shift of zeros, %h after a shift of ones", after_zeros, after_ones);
   endtask
 
   // Stopped TCK and PCLK under traffic

@@ -21,6 +21,13 @@ CASES = {
         "plusargs": ["+test=workload", "+period_ns=0.941"],
         "expected": "smem_ready=0, expected 1",
     },
+    "scan_out_tie": {
+        "file":     "rtl/tosb.sv",
+        "line":     "assign scan_out = '0;",
+        "mutant":   "assign scan_out = 16'h0100;",
+        "plusargs": ["+test=resets", "+period_ns=0.941"],
+        "expected": "scan_out[8] high after shifts of zeros and of ones",
+    },
 }
 MODELS  = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_128x64.sv",
            "tb/models/fakeregfile_128x64.sv"]
