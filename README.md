@@ -86,12 +86,25 @@ and `signoff run --release`, which were not run.
   (`tosb_hold_buffer.sv:102`) and in scale tile 1's ready
   (`tosb_scale_tile.sv:72`). `make mutant-proofs` proves them equal at the
   ports in two parts joined by two RTL lines (specification, section 9.4),
-  and the sign-off command still counts them. A third survives in the control
-  set since commit d6ed5ae (`tosb_intake_buffer.sv:145`, `frame_open_next`
-  stuck at 0), which adds a one-cycle ready gap after a beat with `smem_last`
-  that the throughput run does not catch.
-- The bench no longer checks a value on `scan_out`, only that it never
-  changes within a core cycle, so a mutant of the RTL's tie would survive.
+  and the sign-off command still counts them. A third, `frame_open_next`
+  stuck at 0 (`tosb_intake_buffer.sv:145`) since commit d6ed5ae, is now
+  caught, although it costs no throughput. It moves the one-cycle
+  `smem_ready` gap of a copy boundary from the third cycle after the beat
+  with `smem_last` to the first, and the `workload` run of the bench at
+  commit bca3779 took 3,409 cycles with 140-cycle tiles on the RTL and on
+  the mutant alike. The specification had not fixed that cycle, so its
+  section 8.4 now gives the ready rule as the RTL has it, and the bench
+  checks `smem_ready` against it in every cycle in which it keeps the banks
+  free. Elsewhere it checks only that `smem_ready` stays low while no
+  transfer is open, because bank stalls are not seen at the ports.
+- The bench checks a value on `scan_out` only in shift, at the end of the
+  `resets` run: after zeros and then ones are shifted through every chain, no
+  bit may be high both times. The RTL's low tie and a stitched chain pass it,
+  and a tie bit set high fails it. Outside shift a netlist's `scan_out` shows
+  its chain's last flop, whose value the function leaves free, so there the
+  bench still checks only that it never changes within a core cycle. The
+  check cannot tell a chain stuck low from the tie, which the scan shift
+  check covers on the netlist.
 - The ECO stage takes about 2 hours at 4 threads, most of it in a router pass
   that visits every worker, and steps the router with a development option.
 - The DRC deck ran on 76 of the die's 378 windows, so the marker count is a
