@@ -236,6 +236,11 @@ nothing from the top. The top keeps its cells and wires out of the whole
 outline except the reserved M7 tracks, and it reaches the pins from outside
 the edges on their own layers (M4 east and west, M5 south).
 
+The block's core lies 1.08 um inside the outline on every side, so its cells
+and rails end 1.08 um short of each edge. The top needs no keep-out margin of
+its own for spacing and may place its cells against the outline, as long as
+it leaves the routing tracks in front of each pin free to reach it.
+
 6. Resets
 =========
 
