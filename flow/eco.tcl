@@ -65,14 +65,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 set added 0
 set resized 0
 set locked {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placement_before $name]} {
     incr added
+    lappend changed $inst
     continue
   }
   if {[lindex [dict get $placement_before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
+    lappend changed $inst
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -84,6 +87,44 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Neighbours of the new cells
+# The router finds pin access only for the pins of nets without wires. A
+# repair pass that later rips up a net at an untouched neighbour of a new
+# cell then stops with DRT-1231, as on run 12 at acc_wdata[83]/SE after
+# 75 minutes. The nets of every cell within 1.5 um of a new or resized cell
+# in its row lose their wires too, so that the router takes them up.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(1.5 * $dbu)}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set cleared [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry x_min x_max neighbour
+    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} {
+      continue
+    }
+    foreach term [$neighbour getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared [$net getName]]} {
+        continue
+      }
+      dict set cleared [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "eco: [dict size $cleared] nets beside the changed cells taken up"
 
 # The incremental global route takes up the wires of every net whose pins
 # changed, and only those. Congestion is allowed, because otherwise it also
