@@ -48,3 +48,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``009_clock_structure.rst``: clock-gate copies, subtree balance, macro taps and chains walked by clock gate, judged at the tree and global route.
 - ``010_eco_stage.rst``: why the ECO stage rerouted the whole block, and the ECO stage on extracted parasitics.
 - ``011_clock_structure_pass.rst``: the clock structure and the new grid routed and signed off in every mode.
+- ``012_release_build.rst``: the release build from a clean checkout, with the fixed outline and the ECO stage, and three rejected trials at the clock tree.

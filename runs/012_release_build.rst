@@ -1,0 +1,94 @@
+=====================================================
+Run 12: Release Build from a Clean Checkout
+=====================================================
+
+Run 12 is the first build of the whole chain from an empty build folder: the
+fixed outline of commit 757a1cd, the clock structure of run 11 and the ECO
+stage of run 10 in ``make final``. A fresh clone of commit bca3779 with an
+empty ``build/`` ran ``make signoff SIGNOFF_THREADS=12
+SIGNOFF_ARGS=--record``. During detailed route the clone was fast-forwarded
+to commit a0c0cf5, which changes only the testbench, the specification's
+text, a test case and the README, so no input of a flow stage changed. The
+ECO stage then stopped (section 1), and the clone was fast-forwarded to
+commit 3ff8182 with its fix and started again as ``make signoff
+SIGNOFF_THREADS=12 SIGNOFF_ARGS="--release --record"
+FLOW_ROUTE_THREADS=13``. Only the ECO stage and the stages after it ran
+again.
+
+1. Figures
+==========
+
+Slack is in ps, from the flow's reports with the flow SDC. Hold buffers are
+the instances that hold repair added, counted in each database.
+
+=======================  ==========  ============  ===============  ==========
+Item                     Clock tree  Global route  Detailed route   ECO
+=======================  ==========  ============  ===============  ==========
+Setup WNS at SS          -5.9        +0.3          +11.6            running
+Hold WNS at FF           -2.3        -4.1          -7.5             running
+Hold WNS at SS           +12.8       +3.9          -14.5            running
+Hold buffers             2,096       2,481         2,481            running
+Standard cells           40,551      40,941        40,941           running
+=======================  ==========  ============  ===============  ==========
+
+Global route ended without overflow. Detailed route converged in six passes
+(10,685, 901, 482, 8, 4 and 0 violations) in 1 h 54 min on 11 threads. The
+ECO stage found 303 hold endpoints on the extracted parasitics, inserted 287
+hold buffers (worst hold +3.6 ps after repair, within its 6 ps margin on
+some endpoints only) and two slew buffers, and left 576 nets to route. Its
+router's first pass (workers of 35 gcells) ended with 1,307 violations in
+34 minutes. The first repair pass stopped at 90% after 38 minutes::
+
+    [ERROR DRT-1231] Pin acc_wdata\[83\]$_DFF_P_/SE does not have access point
+
+The router finds pin access only for the pins of nets that it routes, so a
+repair pass that rips up the net of an untouched cell beside a new one finds
+none. Commit 3ff8182 takes up the wires of every net of a cell within 1.5 um
+of a new or resized cell in its row as well, so that those pins get access
+in the first pass.
+The second ECO run is in progress.
+
+2. Trials at the Clock Tree
+===========================
+
+Three changes were tried on run 12's placed database (``4_place.odb``) with
+4 threads beside the route, each against the release build's own tree.
+
+The first kept the registers that capture an ``smem_`` or ``arr_`` input
+straight from its port (805 flops, reached through buffers and inverters
+only) up to 20 ps ahead of the other registers in the balance. It added 2,333
+hold buffers where the release build added 2,096. The port inputs still took
+one buffer each (256 on ``arr_acc_wr_data``, 220 on ``smem_data``), and the
+direct flop-to-flop transfers behind the early registers grew from 106 to
+328 buffers. An analysis of run 11's tree with its hold buffers removed
+explains the first part. The input delay counts from the reference
+register's early arrival and the capture from the register's late arrival,
+and no reconvergence credit is given across the reference pin, so an
+``arr_acc_wr_data`` bit read -52.2 ps (reference 269.6 ps early, capture
+325.4 ps late at FF). The same analysis put 793 of the 2,429 endpoints below
+the 4 ps margin on macro data inputs, mostly between -10 and 0 ps, with at
+least 94 ps of setup at the same pins. A larger macro lead would cover them,
+but the 60 ps skew limit over every sink leaves about 5 ps for it. The change
+was rejected.
+
+The second resized the drivers of the earliest and the latest ``apb_pclk``
+and ``tap_tck`` sinks one step at a time, keeping a step only where the
+spread shrank. No step was kept, because the two earliest APB leaves lie
+within 0.1 ps of each other (173.8 and 173.9 ps at SS).
+
+The third balanced ``apb_pclk`` and ``tap_tck`` in a 10 ps window with the
+BUFx2 chains of the ``core_clk`` balance. The APB spread grew from 13.0 to
+16.4 ps over four passes with 79 delay buffers, and the latest sink moved
+from 188.9 to 211.6 ps, since each 18 ps step overshoots the window. It was
+stopped.
+
+3. Sign-off Run
+===============
+
+The sign-off step has not started.
+
+4. Not Run
+==========
+
+The ECO stage of the restarted build, the final database, the views, the
+sign-off run and the project's own checks have not finished.

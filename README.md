@@ -77,8 +77,16 @@ finding: commit 7f4a3bd for the missing-`smem_last` rule (a failing bench
 run) and commit d6ed5ae for the `smem_ready` decision (a setup miss at
 global route).
 
-Release 1.0 has not been named: it needs `make signoff` from a clean checkout
-and `signoff run --release`, which were not run.
+Release 1.0 has not been named yet. Run 12, the release build, runs `make
+signoff` in a fresh clone with an empty build folder and `--release
+--record` for the sign-off step. It has reached the ECO stage with these
+figures from the flow's reports (flow SDC, extracted parasitics before the
+ECO): setup +11.6 ps at SS, hold -7.5 ps at FF and -14.5 ps at SS, global
+route without overflow, detailed route clean after six passes in 1 h 54 min,
+and 2,481 hold buffers. Its first ECO route stopped with DRT-1231 after 75
+minutes, and commit 3ff8182 reroutes the nets beside each changed cell for
+that. `runs/012_release_build.rst` keeps the record so far, with three
+rejected trials at the clock tree.
 
 ## Known weaknesses
 
