@@ -24,11 +24,11 @@ the instances that hold repair added, counted in each database.
 =======================  ==========  ============  ===============  ==========
 Item                     Clock tree  Global route  Detailed route   ECO
 =======================  ==========  ============  ===============  ==========
-Setup WNS at SS          -5.9        +0.3          +11.6            running
-Hold WNS at FF           -2.3        -4.1          -7.5             running
-Hold WNS at SS           +12.8       +3.9          -14.5            running
-Hold buffers             2,096       2,481         2,481            running
-Standard cells           40,551      40,941        40,941           running
+Setup WNS at SS          -5.9        +0.3          +11.6            not made
+Hold WNS at FF           -2.3        -4.1          -7.5             not made
+Hold WNS at SS           +12.8       +3.9          -14.5            not made
+Hold buffers             2,096       2,481         2,481            not made
+Standard cells           40,551      40,941        40,941           not made
 =======================  ==========  ============  ===============  ==========
 
 Global route ended without overflow. Detailed route converged in six passes
@@ -46,7 +46,18 @@ repair pass that rips up the net of an untouched cell beside a new one finds
 none. Commit 3ff8182 takes up the wires of every net of a cell within 1.5 um
 of a new or resized cell in its row as well, so that those pins get access
 in the first pass.
-The second ECO run is in progress.
+The second attempt took up 2,551 nets (the nets of every cell within 1.5 um
+of the 289 new cells). Its first pass ended with 2,100 violations, and the
+first repair pass stopped at 90% after 34 minutes with the same error at the
+same pin. A session that repeated the repair and legalization and then
+listed the cells around ``acc_wdata[83]`` found no new or moved cell within
+3 um of it. Its SE pin lies on ``scan_en_0_270_net``, one of the scan-enable
+distribution nets. The pin is probably reached because a repair pass rips up
+that net for a violation elsewhere on it, not because of a change beside
+it; this was not confirmed. The kit's notes
+advise destroying the wires of the failing pins' nets and routing again.
+That attempt was not made in this run: each ECO route costs more than an
+hour before its first repair pass ends.
 
 2. Trials at the Clock Tree
 ===========================
@@ -85,10 +96,11 @@ stopped.
 3. Sign-off Run
 ===============
 
-The sign-off step has not started.
+The sign-off runs are in progress.
 
 4. Not Run
 ==========
 
-The ECO stage of the restarted build, the final database, the views, the
-sign-off run and the project's own checks have not finished.
+The ECO stage's route did not finish, so the block has no post-route hold
+repair. The sign-off runs and the project's own checks were still running
+when this record was written.
