@@ -41,27 +41,28 @@ Pin            Edge     Period (func, capture,      Domain
 -------------------
 
 Each clock pin drives its own tree inside the block. The insertion delays of
-run 11 are given in the following table, as late arrivals from the pin at the
-register and macro clock pins in the functional mode, with extracted
-parasitics and the sign-off derates. They were measured by the project's
-clock-tree check (``make check-clocks``) on the database of run 11.
+run 12, the release build, are given in the following table, as late
+arrivals from the pin at the register and macro clock pins in the functional
+mode, with extracted parasitics and the sign-off derates. They were measured
+by the project's clock-tree check (``make check-clocks``) on the database of
+run 12.
 
 =============  ======  =======  =========  =========  =========
 Clock          Corner  Sinks    Min (ps)   Mean (ps)  Max (ps)
 =============  ======  =======  =========  =========  =========
-``core_clk``   SS      11,357   423.3      457.1      478.4
-``core_clk``   FF      11,357   253.4      269.7      292.2
-``apb_pclk``   SS      73       170.9      180.2      183.5
-``apb_pclk``   FF      73       98.5       104.0      106.2
-``tap_tck``    SS      68       144.0      147.1      149.5
-``tap_tck``    FF      68       83.0       84.2       85.3
+``core_clk``   SS      11,357   426.5      483.5      502.7
+``core_clk``   FF      11,357   256.5      282.9      298.5
+``apb_pclk``   SS      73       167.4      176.3      180.2
+``apb_pclk``   FF      73       97.3       102.1      105.0
+``tap_tck``    SS      68       143.4      146.7      148.8
+``tap_tck``    FF      68       83.2       84.0       84.9
 =============  ======  =======  =========  =========  =========
 
-The 18 macro clock pins of ``core_clk`` are clocked about 20 ps at SS ahead
-of the flops that launch into them (specification, section 5.5), between
-423.3 and 447.8 ps at SS. At FF they lie between 253.4 and 292.2 ps, within
-the spread of the registers. The timing models of the hand-off carry the same
-trees.
+The 18 macro clock pins of ``core_clk`` are clocked ahead of the flops that
+launch into them (specification, section 5.5), between 426.5 and 476.6 ps at
+SS and between 256.5 and 281.0 ps at FF. The spread of ``core_clk`` at SS,
+76.3 ps, is above the block's own 60 ps target and is an open item of this
+release. The timing models of the hand-off carry the same trees.
 
 2.3 Port budgets
 ----------------
@@ -123,14 +124,13 @@ against the rising edge of ``tap_tck``, for example by releasing it while
 -------------------------
 
 The peak workload is full-rate copies while the array reads operands and
-accumulators in every cycle. The run 6 sign-off gives 118.7 mW for it at the
-typical corner. The macros count at the specified 4.0 mW per 256 x 128 bank
-and 1.5 mW per 128 x 64 tile or file, 41.0 mW in all, which is an estimate,
-because the kit's fake memories have no power model of their own. The sign-off
-report also lists 53.7 mW of macro power from those memories' Liberty views
-within the 118.7 mW, so the figure may count the macros twice. Without that
-part the block draws 65.0 mW (24.0 mW of standard cells and 41.0 mW of
-macros). Until that is settled, the chip should budget 118.7 mW per instance.
+accumulators in every cycle. The sign-off run of run 12, the release build,
+gives 67.5 mW for it at the typical corner: 26.2 mW of standard cells (8.0 mW
+of it in the clock trees) and 41.3 mW of macros. The macros count at the
+specified 4.0 mW per 256 x 128 bank and 1.5 mW per 128 x 64 tile or file,
+which is an estimate, because the kit's fake memories have no power model of
+their own. Sign-off reads the macros' timing from views without power, so
+their power is counted once. The chip should budget 67.5 mW per instance.
 
 3.2 Bump grid and phase
 -----------------------
@@ -169,9 +169,8 @@ The block's IR limit is 3% static drop per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload itself. It is the whole on-die
 limit, because no chip-level grid lies between the bumps and the block's M9,
 so the block takes all of it. A chip that feeds the block through a grid of
-its own must take that grid's drop out of the same 3%. Run 6 measured 3.45%
-(24.1 mV) on VDD and 2.20% (15.4 mV) on VSS at the workload, so VDD is still
-open.
+its own must take that grid's drop out of the same 3%. Run 12 measured 1.39%
+(9.7 mV) on VDD and 1.07% (7.5 mV) on VSS at the workload.
 
 4. Pins by edge
 ===============

@@ -18,17 +18,19 @@ again.
 1. Figures
 ==========
 
-Slack is in ps, from the flow's reports with the flow SDC. Hold buffers are
+Slack is in ps. The stage columns come from the flow's reports with the flow
+SDC (extracted parasitics after detailed route), and the last column from the
+sign-off run on the detailed route (worst mode and corner). Hold buffers are
 the instances that hold repair added, counted in each database.
 
 =======================  ==========  ============  ===============  ==========
-Item                     Clock tree  Global route  Detailed route   ECO
+Item                     Clock tree  Global route  Detailed route   Sign-off
 =======================  ==========  ============  ===============  ==========
-Setup WNS at SS          -5.9        +0.3          +11.6            not made
-Hold WNS at FF           -2.3        -4.1          -7.5             not made
-Hold WNS at SS           +12.8       +3.9          -14.5            not made
-Hold buffers             2,096       2,481         2,481            not made
-Standard cells           40,551      40,941        40,941           not made
+Setup WNS at SS          -5.9        +0.3          +11.6            +12.7
+Hold WNS at FF           -2.3        -4.1          -7.5             -6.8
+Hold WNS at SS           +12.8       +3.9          -14.5            -13.4
+Hold buffers             2,096       2,481         2,481            2,481
+Standard cells           40,551      40,941        40,941           40,941
 =======================  ==========  ============  ===============  ==========
 
 Global route ended without overflow. Detailed route converged in six passes
@@ -96,11 +98,55 @@ stopped.
 3. Sign-off Run
 ===============
 
-The sign-off runs are in progress.
+The recording run (``--record``) passed lock, size, structure, design,
+bench, coverage, crossings, placement, equiv, grid, rtl, lvs, parasitics,
+corners, gatesim, power, macros, ir, routing, drc, exceptions, clocks,
+constrained, sdc, mutants and goals. The die is 35,948.7 um2, so the goals
+check passes on the fixed outline. Two items are left::
+
+    slack       hold/func/SS  -13.4 ps  smem_data[8] to u_intake.u_buffer.entry_data[264]/D, 3 endpoints
+                hold/func/TT   -7.6 ps  same path, 2 endpoints
+                hold/func/FF   -6.8 ps  same path, 5 endpoints
+    electrical  slew/func/SS  0.395 ns  place5118/A and place5120/A, at most 0.32 ns
+
+The slack item was open under its pending row. The slew item had no row when
+that run started and failed; its row was added for the release run. Both are
+what the ECO stage repairs: on this database it found the same hold
+endpoints and buffered the slow net before its route stopped.
+
+Other figures of the recording run: setup +12.7 ps at SS (``smem_valid`` to
+an intake clock-gate enable), clock-pin slew 37.3 ps at TT, static drop
+1.39% (9.7 mV) on VDD and 1.07% on VSS, no DRC marker in the 76 windows
+checked, workload power 67.5 mW, mutants 29 of 30 and 19 of 20 in control,
+lines 100% and branches 99.3%.
+
+The release run (``--release``, in ``build/signoff/release``) ended
+SIGNOFF FAIL, 27 checks passed (``record`` compared 20 of 20 figures with the recording run) and ``slack`` and ``electrical`` failed, since the release bars fail every open item..
+
+The project's own checks on the same database passed the four-state runs,
+the scan shift through all 16 chains, BIST through APB (5,159 core cycles)
+and the TAP (6,497) with the faulty-bank case failing on bank 5, and the
+layout targets. The clock-tree check failed::
+
+    tree      sinks      count       min       max      mean      skew
+    core_clk  macro         18     426.5     476.6     450.9      50.1
+    core_clk  all        11357     426.5     502.7     483.5      76.3
+    apb_pclk  all           73     167.4     180.2     176.3      12.8
+    tap_tck   all           68     143.4     148.8     146.7       5.4
+
+In run 11 the same structure read 55.2 ps. The tree's last balance read the
+registers between 488.0 and 517.7 ps with placement parasitics, and the
+routed registers reach 502.7 ps against macros from 426.5 ps. Why the routed
+spread is wider than the balance's was not traced. The view checks passed:
+1,277 pins, 698 reserved tracks open, and no port's slack through a model
+more than 2.3 ps from flat timing.
 
 4. Not Run
 ==========
 
-The ECO stage's route did not finish, so the block has no post-route hold
-repair. The sign-off runs and the project's own checks were still running
-when this record was written.
+The ECO stage did not finish, so the block has no post-route hold or slew
+repair, and ``make signoff`` from a clean checkout stops in that stage. A
+third ECO attempt, which would destroy the wires of the net on the failing
+pin as the kit's notes advise, was not made. The fast-corner clock-tree
+check ran by hand after the slow one had failed, and its figures are those
+of the integration notes.

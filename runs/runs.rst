@@ -24,6 +24,7 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 9      8acff9e   groute       4           -26.7 / -26.7  -9.7 / -105.9   0           not run    7,128       40,627
 10     17e37f5   ECO, final   4           +31.2 / 0      +3.0 / 0        not read    0          7,329       43,670
 11     f3bf8b5   sign-off     4           +6.3 / 0       -10.7 / -20.2   0           0          7,121       41,041
+12     d536ea3   sign-off     4           +12.7 / 0      -13.4 / -17.4   0           0          7,119       40,941
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
@@ -48,4 +49,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``009_clock_structure.rst``: clock-gate copies, subtree balance, macro taps and chains walked by clock gate, judged at the tree and global route.
 - ``010_eco_stage.rst``: why the ECO stage rerouted the whole block, and the ECO stage on extracted parasitics.
 - ``011_clock_structure_pass.rst``: the clock structure and the new grid routed and signed off in every mode.
-- ``012_release_build.rst``: the release build from a clean checkout, with the fixed outline and the ECO stage, and three rejected trials at the clock tree.
+- ``012_release_build.rst``: the release build from a clean checkout with the fixed outline, whose ECO route stopped on DRT-1231, signed off from the detailed route, and three rejected trials at the clock tree.

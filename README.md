@@ -11,82 +11,91 @@ read, one 256-bit write and a drain per cycle. A March C- memory BIST on all
 14 macros, started through a 1149.1 TAP or APB, and 16 scan chains make the
 block testable.
 
-![Routed block of run 11 at commit f3bf8b5](runs/route.png)
+**Release 1.0 is commit d536ea3, and it is not signed off.** It goes out from
+the best routed database, the detailed route of run 12, because the post-route
+ECO stage that repairs hold on extracted parasitics stopped twice in its
+incremental route. Its sign-off run ends SIGNOFF FAIL on hold misses of up to
+13.4 ps on port inputs and one net over the slew limit. Every miss stands in
+`signoff/pending` with its figure and cause.
+
+![Routed block of run 12, the release build](runs/route.png)
 
 ## Targets and results
 
-Every figure below comes from run 11 (`runs/011_clock_structure_pass.rst`):
-the block built by `make groute` and `make final views` with the RTL of commit
-d6ed5ae and the stage scripts of commit f3bf8b5, and judged by `signoff run
-signoff/tosb.toml -j 12 --record`, whose figures are in `runs/signoff.csv`.
-The own checks are those of `make own-checks` on the same database. The ECO
-stage, merged afterwards, was not run on it.
+Every figure below comes from run 12 (`runs/012_release_build.rst`), the
+release build. A fresh clone with an empty build folder ran `make signoff`,
+which stopped in the ECO stage. The final database, GDS and views were then
+made from the detailed route, and the sign-off command judged them at commit
+d536ea3:
+
+    make build/tosb/final/tosb.odb build/tosb/final/tosb.gds views macro-views \
+      FLOW_FINAL_INPUT=build/tosb/7_route.odb
+    signoff run signoff/tosb.toml -j 12 --record
+    signoff run signoff/tosb.toml -j 12 --release --out build/signoff/release
+    make own-checks view-checks FLOW_FINAL_INPUT=build/tosb/7_route.odb
+
+The recorded figures are in `runs/signoff.csv`. The sign-off command takes
+`--record` and `--release` only in separate runs.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +6.3 ps | met |
-| Hold at SS, TT and FF, every mode | slack >= 0 | -10.7 ps on 3 endpoints at SS, -6.6 ps on 19 at FF | open |
-| `core_clk` skew at SS, every sink | <= 60 ps | 55.2 ps (423.3 to 478.4 ps) | met |
-| Clock-pin slew at TT | <= 60 ps | 38.9 ps, no pin over | met |
-| `apb_pclk` and `tap_tck` skew | run 6's 11.6 and 5.0 ps or better | 12.6 and 5.5 ps | open |
-| Hold buffers | under 2,000 | 2,704 | open |
-| Static IR drop, each rail | 3% at 1.25 times the workload's power, so 2.4% at the workload | 1.27% (8.9 mV) on VDD, 1.18% on VSS | met |
+| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +12.7 ps | met |
+| Hold at SS, TT and FF, every mode | slack >= 0 | -13.4 ps on 3 endpoints at SS, -7.6 ps on 2 at TT, -6.8 ps on 5 at FF | open |
+| Slew, capacitance and fanout | kit limits | 2 pins of one net at 0.395 ns against 0.32 ns at SS | open |
+| `core_clk` skew at SS, every sink | <= 60 ps | 76.3 ps (426.5 to 502.7 ps) | open |
+| Clock-pin slew at TT | <= 60 ps | 37.3 ps, no pin over | met |
+| `apb_pclk` and `tap_tck` skew | run 6's 11.6 and 5.0 ps or better | 12.8 and 5.4 ps | open |
+| Hold buffers | under 2,000 | 2,481 | open |
+| Static IR drop, each rail | 3% at 1.25 times the workload's power, so 2.4% at the workload | 1.39% (9.7 mV) on VDD, 1.07% on VSS | met |
 | DRC with the kit's deck | no class beyond a stock block's | none (76 of 378 windows) | met |
-| LVS, routing, grid, placement, electrical | clean | clean | met |
-| Outline | the frozen die, 35,948 to 35,949 um2 | 35,999 um2 | open |
+| LVS, routing, grid, placement | clean | clean | met |
+| Outline | the frozen die, 35,948 to 35,949 um2 | 35,948.7 um2 (134.082 x 268.110 um) | met |
 | 4 KB tile landing under full-rate reads | <= 160 cycles | 140 cycles | met |
 | Operand and accumulator read latency | 5 cycles | 5 cycles | met |
 | BIST on all 14 macros, RTL and final netlist | < 40,000 cycles | 5,645 cycles | met |
-| Starting utilization | 52% | 51.99% at the floorplan, 58.1% routed | met |
+| Starting utilization | 52% | 52.06% at the floorplan, 58.1% routed | met |
 | SLVT share | <= 28% of cells | 0% (LVT only) | met |
 | Scan | 16 chains within 3%, lockup latches | 715 to 716 flops, 4 lockup latches, shift passes on the final netlist | met |
 | No unknown control output after reset | none | none on RTL and netlist (Icarus) | met |
-| Mutants | 26 of 30, 14 of 20 in control | passed (survivors listed below) | met |
-| Coverage | 90% lines and branches | passed | met |
-| Power at the workload | reported | 67.3 mW, macros at the specified 41.0 mW | estimate |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors listed below) | met |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches | met |
+| Power at the workload | reported | 67.5 mW, macros at the specified 41.0 mW | estimate |
 
 ## Status
 
-The block is not signed off: run 11 ended SIGNOFF FAIL. IR, DRC and clocks
-failed only because their pending rows of run 6 covered nothing, and those
-rows are removed. What is left stands in `signoff/pending`:
+The block is not signed off. The sign-off run that recorded the figures
+passed 26 checks, failed `electrical`, and left `slack` open under its
+pending row. The release run ended SIGNOFF FAIL with 27 checks passed, its
+figures matching the record, and `slack` and `electrical` failed. What is
+left stands in `signoff/pending`:
 
-- hold misses of up to 10.7 ps on port inputs, macro data inputs and the
-  port-0 crossbar's scan links. The ECO stage (run 10) repairs such misses
-  on extracted parasitics and routes only the changed nets, but it took
-  about 2 hours at 4 threads on run 6 and was not run on this database;
-- the die, 35,999 um2 against the locked 35,949, because the floorplan still
-  sized the core from a netlist that the two later intake changes had grown.
-  Commit 757a1cd fixes the outline at the frozen die (134.082 x 268.110 um).
-  `make early floorplan-check` passes on it from a clean clone (52.06% at
-  the floorplan), but it has not been routed;
-- 2,704 hold buffers against 2,000, and `apb_pclk` and `tap_tck` skew 1.0
-  and 0.5 ps above run 6's.
+- hold misses of up to 13.4 ps at SS on `smem_data` inputs, and one net over
+  the slew limit. The ECO stage repairs both on extracted parasitics (287
+  hold buffers and two slew buffers in run 12, worst hold +3.6 ps after the
+  repair), but its incremental route stopped twice with DRT-1231, a pin
+  without access point at `acc_wdata[83]/SE`, after more than an hour each
+  time;
+- `core_clk` skew of 76.3 ps at SS, where the tree's balance had read a
+  30 ps register window with placement parasitics. The routed registers
+  spread wider, and the cause was not traced;
+- 2,481 hold buffers against 2,000, and `apb_pclk` and `tap_tck` skew 1.2
+  and 0.4 ps above run 6's. Run 12 tried three changes at the clock tree
+  against them, and each is rejected with its figures in the run record.
 
-Closed since run 6: the `core_clk` structure of the specification's section
-5.5 (clock-gate copies, subtree balance, macro taps, chains walked by clock
-gate and leaf tile), the grid widened for the east side, macro power counted
-once, the intake's missing-`smem_last` rule and its shorter ready decision,
-the ECO stage, the hand-off views with their checks, the scan-chain
-description, the register map and the BIST proof through the TAP and APB on
-the final netlist. The block is one flat level, so sign-off timing is already
-flat and no flat-timing script is needed.
+Closed since run 11: the outline at the frozen die, the setup miss, the
+intake's ready mutant (now caught by a cycle-exact `smem_ready` check), a
+`scan_out` value check in shift, and the keep-out margin of the integration
+notes. Closed earlier: the `core_clk` structure of the specification's
+section 5.5, the grid widened for the east side, macro power counted once,
+the missing-`smem_last` rule, the hand-off views with their checks, the
+scan-chain description, the register map and the BIST proof through the TAP
+and APB on the final netlist. The block is one flat level, so sign-off
+timing is already flat and no flat-timing script is needed.
 
 The RTL froze at commit a0c8a50 and has changed twice since, each time for a
 finding: commit 7f4a3bd for the missing-`smem_last` rule (a failing bench
 run) and commit d6ed5ae for the `smem_ready` decision (a setup miss at
 global route).
-
-Release 1.0 has not been named yet. Run 12, the release build, runs `make
-signoff` in a fresh clone with an empty build folder and `--release
---record` for the sign-off step. It has reached the ECO stage with these
-figures from the flow's reports (flow SDC, extracted parasitics before the
-ECO): setup +11.6 ps at SS, hold -7.5 ps at FF and -14.5 ps at SS, global
-route without overflow, detailed route clean after six passes in 1 h 54 min,
-and 2,481 hold buffers. Its first ECO route stopped with DRT-1231 after 75
-minutes, and commit 3ff8182 reroutes the nets beside each changed cell for
-that. `runs/012_release_build.rst` keeps the record so far, with three
-rejected trials at the clock tree.
 
 ## Known weaknesses
 
@@ -113,8 +122,15 @@ rejected trials at the clock tree.
   bench still checks only that it never changes within a core cycle. The
   check cannot tell a chain stuck low from the tie, which the scan shift
   check covers on the netlist.
-- The ECO stage takes about 2 hours at 4 threads, most of it in a router pass
-  that visits every worker, and steps the router with a development option.
+- The ECO stage has not finished on run 12's database. Its route stopped
+  twice with DRT-1231 at `acc_wdata[83]/SE` in the first repair pass, and
+  each attempt cost more than an hour, because every pass of the router
+  visits the whole die (about 35 minutes a pass at 11 to 13 threads). It also
+  steps the router with a development option. `make signoff` from a clean
+  checkout therefore stops in that stage.
+- The setup miss of run 11 at global route closed with run 12's placement,
+  but `core_clk` skew on the routed block (76.3 ps) exceeds what the balance
+  saw on placement parasitics, and its cause was not traced.
 - The DRC deck ran on 76 of the die's 378 windows, so the marker count is a
   sample.
 - `make ir` takes each instance's power from the last sign-off run by name, so
@@ -159,18 +175,18 @@ on a broken view.
 write_timing_model leaves out the derates and the earliest clock-to-output,
 so the models' arcs are fitted to the block's own derated port timing. The
 agreement below therefore checks the model files and their use in a top, not
-an independent characterisation. The checks on run 11's routed block gave
-the results in the following table (`make view-checks` after `make final
-views`). `make views` took about 15 minutes and `make view-checks` about 10,
-beside the sign-off run.
+an independent characterisation. The checks on run 12's routed block gave
+the results in the following table (`make view-checks` on the database made
+by the commands above). Each model is written in a session with one corner
+loaded. `make views` took about 20 minutes and `make view-checks` about 10.
 
-| Check | Measured on run 11 | Limit |
+| Check | Measured on run 12 | Limit |
 |---|---|---|
 | Abstract pins | 1,277 of 1,277 at the routed block's layer and place, all on the outline | all |
 | Reserved M7 tracks in the abstract | 698 open over the full height | all |
-| Worst port slack at SS, flat and through the model | setup 19.6 and 21.0 ps, hold -10.7 and -9.4 ps | |
-| Worst port slack at FF, flat and through the model | setup 205.3 and 205.0 ps, hold -4.4 and -4.8 ps | |
-| Largest difference of a port's slack, 4 modes, 2 corners | 2.8 ps | 5 ps |
+| Worst port slack at SS, flat and through the model | setup 12.7 and 13.4 ps, hold -13.4 and -12.7 ps | |
+| Worst port slack at FF, flat and through the model | setup 201.7 and 201.8 ps, hold -6.8 and -6.7 ps | |
+| Largest difference of a port's slack, 4 modes, 2 corners | 2.3 ps | 5 ps |
 
 ## Tools
 
