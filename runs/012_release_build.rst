@@ -10,10 +10,23 @@ SIGNOFF_ARGS=--record``. During detailed route the clone was fast-forwarded
 to commit a0c0cf5, which changes only the testbench, the specification's
 text, a test case and the README, so no input of a flow stage changed. The
 ECO stage then stopped (section 1), and the clone was fast-forwarded to
-commit 3ff8182 with its fix and started again as ``make signoff
+commit 3ff8182 with a fix and started again as ``make signoff
 SIGNOFF_THREADS=12 SIGNOFF_ARGS="--release --record"
-FLOW_ROUTE_THREADS=13``. Only the ECO stage and the stages after it ran
-again.
+FLOW_ROUTE_THREADS=13``. Only the ECO stage ran again, and it stopped the
+same way. The final database, GDS and views were then made from the
+detailed route, and the clone was fast-forwarded to commit d536ea3, whose
+changes are the pending list and documents only::
+
+    make build/tosb/final/tosb.odb build/tosb/final/tosb.gds views macro-views \
+      FLOW_FINAL_INPUT=build/tosb/7_route.odb
+    signoff run signoff/tosb.toml -j 12 --record
+    signoff run signoff/tosb.toml -j 12 --release --out build/signoff/release
+    make own-checks view-checks FLOW_FINAL_INPUT=build/tosb/7_route.odb
+
+The recording run started at commit e22794a, and two pending rows were
+added during it (commits 49b70aa and d536ea3). The sign-off command takes
+``--release`` and ``--record`` only in separate runs, so the figures were
+recorded first and the release run compared against them.
 
 1. Figures
 ==========
@@ -43,11 +56,12 @@ router's first pass (workers of 35 gcells) ended with 1,307 violations in
 
     [ERROR DRT-1231] Pin acc_wdata\[83\]$_DFF_P_/SE does not have access point
 
-The router finds pin access only for the pins of nets that it routes, so a
-repair pass that rips up the net of an untouched cell beside a new one finds
-none. Commit 3ff8182 takes up the wires of every net of a cell within 1.5 um
-of a new or resized cell in its row as well, so that those pins get access
-in the first pass.
+The working assumption was that the router finds pin access only for the
+pins of nets that it routes, so that a repair pass which rips up the net of
+an untouched cell beside a new one finds none. Commit 3ff8182 therefore
+takes up the wires of every net of a cell within 1.5 um of a new or resized
+cell in its row as well.
+
 The second attempt took up 2,551 nets (the nets of every cell within 1.5 um
 of the 289 new cells). Its first pass ended with 2,100 violations, and the
 first repair pass stopped at 90% after 34 minutes with the same error at the
