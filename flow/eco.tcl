@@ -88,43 +88,32 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Neighbours of the new cells
-# The router finds pin access only for the pins of nets without wires. A
-# repair pass that later rips up a net at an untouched neighbour of a new
-# cell then stops with DRT-1231, as on run 12 at acc_wdata[83]/SE after
-# 75 minutes. The nets of every cell within 1.5 um of a new or resized cell
-# in its row lose their wires too, so that the router takes them up.
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round(1.5 * $dbu)}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set cleared [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
+# Nets at risk of DRT-1231
+# A repair pass of the router finds a net's pins by the wires on them in its
+# window, and stops the route when none of a pin's access points lies in
+# that window. Run 12's ECO route stopped so twice at acc_wdata[83]/SE,
+# whose own wire runs along the pin into the next window. pin_risk.py lists
+# every net with a wire on its own pin outside the access point's gcell
+# (1,955 nets on run 12's route); their wires are taken up here, and the
+# router lays them again from their access points.
+set cleared 0
+set risk_file [open $::env(RISK_NETS)]
+foreach line [split [read $risk_file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max neighbour
-    if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} {
-      continue
-    }
-    foreach term [$neighbour getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $cleared [$net getName]]} {
-        continue
-      }
-      dict set cleared [$net getName] 1
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+  set name [lindex [split $line " "] 0]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of the risk list is not in the database"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
-puts "eco: [dict size $cleared] nets beside the changed cells taken up"
+close $risk_file
+puts "eco: $cleared nets at risk of DRT-1231 taken up"
 
 # The incremental global route takes up the wires of every net whose pins
 # changed, and only those. Congestion is allowed, because otherwise it also
@@ -140,8 +129,7 @@ puts "eco: $added cells added, $resized resized, [unrouted_count $block] nets to
 # surroundings even where nothing changed. Workers of 35 gcells ran the
 # same pass about four times faster on run 6. In this pass only the nets
 # without wires are routed.
-detailed_route -single_step_dr -output_drc $reports/7_eco_drc.rpt -verbose 1
-drt::step_dr 35 0 3 8 0 8 0.95 3 1
+set first_pass {35 0 3 8 0 8 0.95 3 1}
 
 # Repair passes of the router's own schedule, each ripping up only the nets
 # at a violation
@@ -152,11 +140,62 @@ set passes {
   {7 -2 8 16 32 24 0.95 0 0} {7 -3 8 16 32 24 0.95 0 0} {7 -4 8 16 32 24 0.95 0 0}
   {7 -5 8 16 32 32 0.95 0 0} {7 -6 8 16 32 32 0.95 0 0}
 }
-foreach pass [lrange $passes 0 [expr {$::env(ROUTE_ITERATIONS) - 1}]] {
-  if {[drt::detailed_route_num_drvs] == 0} {
+set passes [lrange $passes 0 [expr {$::env(ROUTE_ITERATIONS) - 1}]]
+
+# One pass of the router. It returns the pin of a DRT-1231 stop, or an
+# empty string; any other error stops the stage.
+proc route_pass {pass} {
+  utl::teeStringBegin
+  set failed [catch {drt::step_dr {*}$pass} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return ""
+  }
+  if {$message ne "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    error "eco: routing pass {$pass} stopped: $message"
+  }
+  return $pin
+}
+
+# Should a pass still stop on DRT-1231, the router's state is written back
+# as it stood after the last finished batch of workers, the wires of the
+# net on that pin are taken up, and the router starts again with a first
+# pass that routes it; then the pass that stopped is run again. At most
+# three such restarts.
+proc start_router {} {
+  detailed_route -single_step_dr -output_drc $::env(REPORT_DIR)/7_eco_drc.rpt -verbose 1
+}
+set restarts 0
+set queue [list $first_pass {*}$passes]
+start_router
+while {[llength $queue] > 0} {
+  set pass [lindex $queue 0]
+  if {$pass ne $first_pass && [drt::detailed_route_num_drvs] == 0} {
     break
   }
-  drt::step_dr {*}$pass
+  set pin [route_pass $pass]
+  if {$pin eq ""} {
+    set queue [lrange $queue 1 end]
+    continue
+  }
+  incr restarts
+  if {$restarts > 3} {
+    error "eco: DRT-1231 at $pin after $restarts restarts"
+  }
+  drt::step_end
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: DRT-1231 names $pin, which is not a connected pin"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: DRT-1231 at $pin; wires of [$net getName] taken up, restart $restarts"
+  start_router
+  if {$pass ne $first_pass} {
+    set queue [list $first_pass {*}$queue]
+  }
 }
 drt::step_end
 check_antennas -report_file $reports/7_eco_antennas.rpt

@@ -280,6 +280,7 @@ FLOW_GROUTE      := $(FLOW_BUILD)/6_groute.odb
 FLOW_ROUTED      := $(FLOW_BUILD)/7_route.odb
 FLOW_ROUTE_SPEF  := $(FLOW_BUILD)/7_route.spef
 FLOW_ECO         := $(FLOW_BUILD)/7_eco.odb
+FLOW_PIN_RISK    := $(FLOW_BUILD)/7_pin_risk.txt
 
 # The final database comes from the ECO on extracted parasitics
 FLOW_FINAL_INPUT ?= $(FLOW_ECO)
@@ -359,18 +360,30 @@ $(FLOW_ROUTE_SPEF): $(FLOW_STAMPS)/7_rcx
 	$(call flow_run,7_rcx,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' RCX_RULES='$(FLOW_RCX_RULES)' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/extract.tcl)
 
-$(FLOW_STAMPS)/7_eco: $(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) flow-force
-	$(call flow_stamp,$@,$(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) $(FLOW_SDC_FILES) flow/eco.tcl flow/report.tcl flow/common.tcl \
+# Nets whose wires lie on their own pins away from the access points: the
+# ECO takes them up, because the router's repair passes stop on them
+# (flow/pin_risk.py).
+$(FLOW_STAMPS)/7_pin_risk: $(FLOW_ROUTED) flow-force
+	$(call flow_stamp,$@,$(FLOW_ROUTED) flow/pin_risk.py flow/common.py,)
+
+$(FLOW_PIN_RISK): $(FLOW_STAMPS)/7_pin_risk
+	$(call flow_run,7_pin_risk,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/pin_risk.py)
+	@grep "^pin_risk:" $(FLOW_LOGS)/7_pin_risk.log
+
+$(FLOW_STAMPS)/7_eco: $(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) $(FLOW_PIN_RISK) flow-force
+	$(call flow_stamp,$@,$(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) $(FLOW_PIN_RISK) $(FLOW_SDC_FILES) flow/eco.tcl flow/report.tcl flow/common.tcl \
 	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_ECO_SETTINGS))
 
 $(FLOW_ECO): $(FLOW_STAMPS)/7_eco
 	$(call flow_run,7_eco,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
 	  SPEF='$(FLOW_ROUTE_SPEF)' SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(FLOW_ECO_HOLD_MARGIN)' \
+	  RISK_NETS='$(FLOW_PIN_RISK)' \
 	  ROUTE_ITERATIONS='$(FLOW_ROUTE_PASSES)' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/eco.tcl)
 	@sed -n 2,3p $(FLOW_REPORTS)/7_eco_before_hold.rpt
 	@cat $(FLOW_REPORTS)/7_eco_cells.rpt
-	@grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco.log | tail -4
+	@grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco.log | tail -6
 
 eco: $(FLOW_ECO)
 
