@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/common.tcl
 source flow/report.tcl
+source flow/eco_common.tcl
 load_stage
 
 set block [ord::get_db_block]
@@ -15,24 +16,10 @@ set reports $::env(REPORT_DIR)
 # shows markers to the router's checker: run 12's detailed route, which
 # ended with none, shows 445 (296 end-of-line keep-outs, mostly one net's
 # own wire ends on M2 to M4, 76 metal spacings, 36 corner spacings), and
-# the kit's gcd shows 5. The router's repair passes need not clear them,
-# so the ECO is judged against this list: it may leave these markers, and
-# no new one.
-proc drc_markers {file} {
-  set markers [dict create]
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  foreach {-> type box layer} [regexp -all -inline \
-      {violation type: ([^\n]+)\n\s*srcs:[^\n]*\n\s*bbox = (\([^)]*\) - \([^)]*\)) on Layer (\S+)} $text] {
-    dict incr markers [list $type $layer $box]
-  }
-  set count [regexp -all {violation type:} $text]
-  if {$count != [dict size $markers] && $count != [tcl::mathop::+ {*}[dict values $markers] 0]} {
-    error "eco: $file has $count markers, of which only [dict size $markers] could be read"
-  }
-  return $markers
-}
+# the kit's gcd shows 5. The router's repair passes need not clear them.
+# The ECO's route is judged as the detailed route is, by the router's own
+# count at the end of its passes; the finish stage then compares the
+# markers with this list and with the wiring of every net before the ECO.
 drt::check_drc -output_file $reports/7_eco_drc_before.rpt
 set markers_before [drc_markers $reports/7_eco_drc_before.rpt]
 puts "eco: [dict size $markers_before] router markers on the routed database before the ECO"
@@ -240,42 +227,9 @@ while {[llength $queue] > 0} {
 drt::step_end
 check_antennas -report_file $reports/7_eco_antennas.rpt
 
-# The repair re-encodes every wire in memory without moving it, so the
-# nets rerouted are counted by comparing the databases, not here.
 puts "eco: [drt::detailed_route_num_drvs] violations after the last pass"
-
-# Every marker that the checker finds now must have been there before
-drt::check_drc -output_file $reports/7_eco_drc_after.rpt
-set markers_after [drc_markers $reports/7_eco_drc_after.rpt]
-set new_markers {}
-set kept 0
-dict for {marker count} $markers_after {
-  if {[dict exists $markers_before $marker]} {
-    incr kept
-  } else {
-    lappend new_markers $marker
-  }
-}
-puts "eco: [dict size $markers_after] router markers after the ECO, $kept of them there before, [llength $new_markers] new"
-if {[llength $new_markers] > 0} {
+if {[drt::detailed_route_num_drvs] > 0} {
   write_db [file rootname $::env(OUTPUT)]_failed.odb
-  error "eco: [llength $new_markers] new routing violations, first [lindex $new_markers 0]; see $reports/7_eco_drc_after.rpt"
+  error "eco: [drt::detailed_route_num_drvs] routing violations left, see $reports/7_eco_drc.rpt"
 }
-
-# ============================================================================
-# Fill
-# ============================================================================
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-check_placement -verbose
-global_connect
-
-# ============================================================================
-# Reports and database
-# ============================================================================
-report_cells 7_eco "Cells after the ECO"
-report_to 7_eco_wires.rpt "Detailed route after the ECO" {
-  report_wire_length -detailed_route -summary
-}
-
 write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def

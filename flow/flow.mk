@@ -279,6 +279,9 @@ FLOW_CTS         := $(FLOW_BUILD)/5_cts.odb
 FLOW_GROUTE      := $(FLOW_BUILD)/6_groute.odb
 FLOW_ROUTED      := $(FLOW_BUILD)/7_route.odb
 FLOW_ROUTE_SPEF  := $(FLOW_BUILD)/7_route.spef
+FLOW_ECO_ROUTE   := $(FLOW_BUILD)/7_eco_route.odb
+FLOW_ROUTE_WIRES := $(FLOW_BUILD)/7_route_wires.txt
+FLOW_ECO_WIRES   := $(FLOW_BUILD)/7_eco_route_wires.txt
 FLOW_ECO         := $(FLOW_BUILD)/7_eco.odb
 FLOW_PIN_RISK    := $(FLOW_BUILD)/7_pin_risk.txt
 
@@ -371,19 +374,40 @@ $(FLOW_PIN_RISK): $(FLOW_STAMPS)/7_pin_risk
 	  $(FLOW_OPENROAD) -python -no_splash -exit flow/pin_risk.py)
 	@grep "^pin_risk:" $(FLOW_LOGS)/7_pin_risk.log
 
-$(FLOW_STAMPS)/7_eco: $(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) $(FLOW_PIN_RISK) flow-force
-	$(call flow_stamp,$@,$(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) $(FLOW_PIN_RISK) $(FLOW_SDC_FILES) flow/eco.tcl flow/report.tcl flow/common.tcl \
+$(FLOW_STAMPS)/7_eco_route: $(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) $(FLOW_PIN_RISK) flow-force
+	$(call flow_stamp,$@,$(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) $(FLOW_PIN_RISK) $(FLOW_SDC_FILES) flow/eco.tcl flow/eco_common.tcl flow/report.tcl flow/common.tcl \
 	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_ECO_SETTINGS))
 
-$(FLOW_ECO): $(FLOW_STAMPS)/7_eco
-	$(call flow_run,7_eco,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
+$(FLOW_ECO_ROUTE): $(FLOW_STAMPS)/7_eco_route
+	$(call flow_run,7_eco_route,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
 	  SPEF='$(FLOW_ROUTE_SPEF)' SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(FLOW_ECO_HOLD_MARGIN)' \
 	  RISK_NETS='$(FLOW_PIN_RISK)' \
 	  ROUTE_ITERATIONS='$(FLOW_ROUTE_PASSES)' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/eco.tcl)
 	@sed -n 2,3p $(FLOW_REPORTS)/7_eco_before_hold.rpt
+	@grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco_route.log | tail -6
+
+# Digests of every net's wiring before and after the ECO
+$(FLOW_STAMPS)/%_wires: $(FLOW_BUILD)/%.odb flow-force
+	$(call flow_stamp,$@,$(FLOW_BUILD)/$*.odb flow/wire_digest.py flow/common.py,)
+
+.PRECIOUS: $(FLOW_STAMPS)/%_wires
+$(FLOW_BUILD)/%_wires.txt: $(FLOW_STAMPS)/%_wires
+	$(call flow_run,$*_wires,env $(flow_env) INPUT='$(FLOW_BUILD)/$*.odb' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/wire_digest.py)
+
+# The route is checked against the markers and wiring from before the ECO,
+# then filled.
+$(FLOW_STAMPS)/7_eco: $(FLOW_ECO_ROUTE) $(FLOW_ROUTE_WIRES) $(FLOW_ECO_WIRES) flow-force
+	$(call flow_stamp,$@,$(FLOW_ECO_ROUTE) $(FLOW_ROUTE_WIRES) $(FLOW_ECO_WIRES) $(FLOW_REPORTS)/7_eco_drc_before.rpt \
+	  flow/eco_finish.tcl flow/eco_common.tcl flow/report.tcl flow/common.tcl,)
+
+$(FLOW_ECO): $(FLOW_STAMPS)/7_eco
+	$(call flow_run,7_eco,env $(flow_env) INPUT='$(FLOW_ECO_ROUTE)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
+	  DRC_BEFORE='$(FLOW_REPORTS)/7_eco_drc_before.rpt' WIRES_BEFORE='$(FLOW_ROUTE_WIRES)' WIRES_AFTER='$(FLOW_ECO_WIRES)' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/eco_finish.tcl)
 	@cat $(FLOW_REPORTS)/7_eco_cells.rpt
-	@grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco.log | tail -6
+	@grep -E "^eco:" $(FLOW_LOGS)/7_eco.log
 
 eco: $(FLOW_ECO)
 
