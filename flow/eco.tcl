@@ -18,8 +18,8 @@ set reports $::env(REPORT_DIR)
 # own wire ends on M2 to M4, 76 metal spacings, 36 corner spacings), and
 # the kit's gcd shows 5. The router's repair passes need not clear them.
 # The ECO's route is judged as the detailed route is, by the router's own
-# count at the end of its passes; the finish stage then compares the
-# markers with this list and with the wiring of every net before the ECO.
+# count at the end of its passes; eco_markers.py then compares the markers
+# after the ECO with this list and with the wiring that the ECO changed.
 drt::check_drc -output_file $reports/7_eco_drc_before.rpt
 set markers_before [drc_markers $reports/7_eco_drc_before.rpt]
 puts "eco: [dict size $markers_before] router markers on the routed database before the ECO"
@@ -232,4 +232,7 @@ if {[drt::detailed_route_num_drvs] > 0} {
   write_db [file rootname $::env(OUTPUT)]_failed.odb
   error "eco: [drt::detailed_route_num_drvs] routing violations left, see $reports/7_eco_drc.rpt"
 }
+
+# The router's checker on the result, for the finish stage's comparison
+drt::check_drc -output_file $reports/7_eco_drc_after.rpt
 write_db $::env(OUTPUT)

@@ -396,18 +396,23 @@ $(FLOW_BUILD)/%_wires.txt: $(FLOW_STAMPS)/%_wires
 	$(call flow_run,$*_wires,env $(flow_env) INPUT='$(FLOW_BUILD)/$*.odb' OUTPUT='$@' \
 	  $(FLOW_OPENROAD) -python -no_splash -exit flow/wire_digest.py)
 
-# The route is checked against the markers and wiring from before the ECO,
-# then filled.
+# The router's markers after the ECO are checked against those before and
+# the wiring that the ECO changed (flow/eco_markers.py), then the block is
+# filled.
 $(FLOW_STAMPS)/7_eco: $(FLOW_ECO_ROUTE) $(FLOW_ROUTE_WIRES) $(FLOW_ECO_WIRES) flow-force
-	$(call flow_stamp,$@,$(FLOW_ECO_ROUTE) $(FLOW_ROUTE_WIRES) $(FLOW_ECO_WIRES) $(FLOW_REPORTS)/7_eco_drc_before.rpt \
-	  flow/eco_finish.tcl flow/eco_common.tcl flow/report.tcl flow/common.tcl,)
+	$(call flow_stamp,$@,$(FLOW_ECO_ROUTE) $(FLOW_ROUTE_WIRES) $(FLOW_ECO_WIRES) \
+	  $(FLOW_REPORTS)/7_eco_drc_before.rpt $(FLOW_REPORTS)/7_eco_drc_after.rpt \
+	  flow/eco_markers.py flow/eco_finish.tcl flow/report.tcl flow/common.tcl flow/common.py,)
 
 $(FLOW_ECO): $(FLOW_STAMPS)/7_eco
-	$(call flow_run,7_eco,env $(flow_env) INPUT='$(FLOW_ECO_ROUTE)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
-	  DRC_BEFORE='$(FLOW_REPORTS)/7_eco_drc_before.rpt' WIRES_BEFORE='$(FLOW_ROUTE_WIRES)' WIRES_AFTER='$(FLOW_ECO_WIRES)' \
-	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/eco_finish.tcl)
+	$(call flow_run,7_eco_markers,env $(flow_env) INPUT='$(FLOW_ECO_ROUTE)' OUTPUT='$(FLOW_REPORTS)/7_eco_markers.rpt' \
+	  DRC_BEFORE='$(FLOW_REPORTS)/7_eco_drc_before.rpt' DRC_AFTER='$(FLOW_REPORTS)/7_eco_drc_after.rpt' \
+	  WIRES_BEFORE='$(FLOW_ROUTE_WIRES)' WIRES_AFTER='$(FLOW_ECO_WIRES)' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/eco_markers.py)
+	@sed -n 2,8p $(FLOW_REPORTS)/7_eco_markers.rpt
+	$(call flow_run,7_eco,env $(flow_env) INPUT='$(FLOW_ECO_ROUTE)' OUTPUT='$@' THREADS='$(FLOW_THREADS)' \
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/eco_finish.tcl)
 	@cat $(FLOW_REPORTS)/7_eco_cells.rpt
-	@grep -E "^eco:" $(FLOW_LOGS)/7_eco.log
 
 eco: $(FLOW_ECO)
 
