@@ -362,17 +362,28 @@ proc launching_flops {macro} {
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
-# Each macro gets a clock buffer of its own beside its clock pins, because
-# a clock pin loads 25 fF and would slow any tree net it joined. The buffer
+# Each macro gets a clock buffer of its own at a tap of the tree, because a
+# clock pin loads 25 fF and would slow any tree net it joined. The buffer
 # takes its input from the tree net that brings the macro's clock MACRO_LEAD
 # ps at SS before the early tenth of the flops that launch into the macro,
-# counting the buffer (30 ps) and its input wire (0.6 ps/um), and never
+# counting the buffer (30 ps) and its output wire (0.6 ps/um), and never
 # before the skew window of the balance above. The macro's 55 ps of hold
 # (50 ps and its derate) is then partly covered by the tree. Nets more than
 # 60 um away are not taken.
+#
+# With MACRO_PIN_BUFFER = 1 (trial 13b, judged at global route only) a
+# second buffer beside the clock pins drives them over a short wire, the
+# wire between the two buffers counts 0.3 ps/um, and the macros are
+# balanced once more after the last register balance. Hung on the tap's
+# buffer over up to 60 um, the pins' 25 fF made a wire whose delay the
+# placement estimate read up to 29 ps too long against the routed block
+# (run 12: g_acc[0] 45 ps late against a mean of 16 ps over every sink),
+# and the balance then left that macro early.
+set pin_buffers $::env(MACRO_PIN_BUFFER)
 set lead $::env(MACRO_LEAD)
 set buffer_delay 30.0
-set wire_delay 0.6
+set wire_delay [expr {$pin_buffers ? 0.3 : 0.6}]
+set buffer_count [expr {$pin_buffers ? 2 : 1}]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 array unset ::span
@@ -425,7 +436,7 @@ foreach {term net_name} $macro_clock_pins {
     if {$distance > $reach} {
       continue
     }
-    set expected [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+    set expected [expr {$arrival + $buffer_count * $buffer_delay + $wire_delay * $distance}]
     set cost [expr {abs($expected - $target) + 0.05 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best [list $net $arrival $distance $x $y]
@@ -439,12 +450,26 @@ foreach {term net_name} $macro_clock_pins {
 
   set index [dict size $macro_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_macro_$index]
-  set macro_net [odb::dbNet_create $block clknet_macro_$index]
-  $macro_net setSigType CLOCK
+  if {$pin_buffers} {
+    set tap_net [odb::dbNet_create $block clknet_macro_${index}_long]
+  } else {
+    set tap_net [odb::dbNet_create $block clknet_macro_$index]
+  }
+  $tap_net setSigType CLOCK
   [$buffer findITerm A] connect $tree_net
-  [$buffer findITerm Y] connect $macro_net
+  [$buffer findITerm Y] connect $tap_net
   $buffer setLocation $tap_x $tap_y
   $buffer setPlacementStatus PLACED
+  set macro_net $tap_net
+  if {$pin_buffers} {
+    set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clkbuf_macro_${index}_pin]
+    set macro_net [odb::dbNet_create $block clknet_macro_$index]
+    $macro_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $tap_net
+    [$pin_buffer findITerm Y] connect $macro_net
+    $pin_buffer setLocation $buffer_x $pin_y
+    $pin_buffer setPlacementStatus PLACED
+  }
   $term connect $macro_net
   dict set macro_buffers $inst_name $macro_net
   puts [format "cts: %-28s launches %4d, early tenth %6.1f ps, buffer on %s at %6.1f ps, %5.1f um away" \
@@ -490,8 +515,23 @@ set buffers_setup [buffer_count]
 # is repaired against it.
 detailed_placement
 balance_clocks $window 0
+# That balance moves the registers later (run 12: from 459.9 to 488.0 ps
+# at the earliest) and leaves the macros where they were (460.5 to 491.7 ps
+# at their pins, 57 ps before the latest register). With MACRO_PIN_BUFFER,
+# a macro more than its lead ahead of the window is delayed back once more.
+if {$pin_buffers} {
+  balance_clocks [expr {$window + $lead}] 1
+}
 detailed_placement
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
+dict for {inst_name net} $macro_buffers {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      puts [format "cts: %-28s clock pin %-4s at %6.1f ps (SS) after the last balance" $inst_name [[$term getMTerm] getName] [slow_arrival $term]]
+    }
+  }
+}
 set buffers_balance [buffer_count]
 
 # The kit's hold cells (HB*xp67) are barred with the other small cells,

@@ -257,11 +257,17 @@ place: $(FLOW_PLACED) $(FLOW_BUMPS) $(FLOW_REPORTS)/4_place.png
 # clock gate gets a copy beside any group of its flops more than GATE_REACH
 # um away (see flow/cts.tcl and the clock trees of the specification).
 FLOW_ROUTE_THREADS  ?= 11
+# The ECO's route ran on 12 threads in run 13; the router's result depends
+# on the thread count, so each stage keeps the count of its recorded run.
+FLOW_ECO_THREADS    ?= 12
 FLOW_SETUP_MARGIN   := 0
 FLOW_HOLD_MARGIN    := 4
 FLOW_MACRO_LEAD     := 20
 FLOW_GATE_REACH     := 40
 FLOW_SKEW_WINDOW    := 30
+# 1: a second clock buffer beside each macro's clock pins and a last balance
+# of the macros (trial 13b, judged at global route only)
+FLOW_MACRO_PIN_BUFFER ?= 0
 FLOW_ROUTE_ADJUST   := M2 0.45 M3 0.35 M4-M7 0.20
 FLOW_ROUTE_PASSES   := 64
 FLOW_MODES          := func shift capture bist
@@ -271,7 +277,8 @@ FLOW_STD_GDS         = $(foreach vt,$(FLOW_VTS),$(FLOW_PLATFORM)/gds/asap7sc7p5t
 
 FLOW_REPAIR_SETTINGS = $(FLOW_VTS) $(FLOW_DONT_USE) $(FLOW_SIGNAL_LAYERS) $(FLOW_MAX_FANOUT) $(FLOW_SDC) \
                        $(FLOW_SETUP_MARGIN) $(FLOW_HOLD_MARGIN)
-FLOW_CTS_SETTINGS    = $(FLOW_REPAIR_SETTINGS) $(FLOW_MACRO_LEAD) $(FLOW_GATE_REACH) $(FLOW_SKEW_WINDOW)
+FLOW_CTS_SETTINGS    = $(FLOW_REPAIR_SETTINGS) $(FLOW_MACRO_LEAD) $(FLOW_GATE_REACH) $(FLOW_SKEW_WINDOW) \
+                       $(if $(filter 1,$(FLOW_MACRO_PIN_BUFFER)),macro_pin_buffer)
 FLOW_GROUTE_SETTINGS = $(FLOW_REPAIR_SETTINGS) $(FLOW_ROUTE_ADJUST)
 FLOW_ROUTE_SETTINGS  = $(FLOW_SIGNAL_LAYERS) $(FLOW_ROUTE_PASSES)
 
@@ -308,7 +315,7 @@ $(FLOW_STAMPS)/5_cts: $(FLOW_PLACED) flow-force
 $(FLOW_CTS): $(FLOW_STAMPS)/5_cts
 	$(call flow_run,5_cts,env $(flow_env) INPUT='$(FLOW_PLACED)' OUTPUT='$@' \
 	  SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(FLOW_HOLD_MARGIN)' MACRO_LEAD='$(FLOW_MACRO_LEAD)' \
-	  GATE_REACH='$(FLOW_GATE_REACH)' SKEW_WINDOW='$(FLOW_SKEW_WINDOW)' \
+	  GATE_REACH='$(FLOW_GATE_REACH)' SKEW_WINDOW='$(FLOW_SKEW_WINDOW)' MACRO_PIN_BUFFER='$(FLOW_MACRO_PIN_BUFFER)' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/cts.tcl)
 	$(call flow_summary,5_cts)
 	@cat $(FLOW_REPORTS)/5_cts_hold_buffers.rpt
@@ -379,11 +386,11 @@ $(FLOW_STAMPS)/7_eco_route: $(FLOW_ROUTED) $(FLOW_ROUTE_SPEF) $(FLOW_PIN_RISK) f
 	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_ECO_SETTINGS))
 
 $(FLOW_ECO_ROUTE): $(FLOW_STAMPS)/7_eco_route
-	$(call flow_run,7_eco_route,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
+	$(call flow_run,7_eco_route,env $(flow_env) INPUT='$(FLOW_ROUTED)' OUTPUT='$@' THREADS='$(FLOW_ECO_THREADS)' \
 	  SPEF='$(FLOW_ROUTE_SPEF)' SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(FLOW_ECO_HOLD_MARGIN)' \
 	  RISK_NETS='$(FLOW_PIN_RISK)' \
 	  ROUTE_ITERATIONS='$(FLOW_ROUTE_PASSES)' \
-	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/eco.tcl)
+	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ECO_THREADS) flow/eco.tcl)
 	@sed -n 2,3p $(FLOW_REPORTS)/7_eco_before_hold.rpt
 	@grep -E "^eco:|DRT-0199" $(FLOW_LOGS)/7_eco_route.log | tail -6
 
