@@ -25,12 +25,17 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 10     17e37f5   ECO, final   4           +31.2 / 0      +3.0 / 0        not read    0          7,329       43,670
 11     f3bf8b5   sign-off     4           +6.3 / 0       -10.7 / -20.2   0           0          7,121       41,041
 12     d536ea3   sign-off     4           +12.7 / 0      -13.4 / -17.4   0           0          7,119       40,941
+13     2b30e74   sign-off     4           +10.3 / 0      +1.1 / 0        0           0          7,149       41,230
+13b    0c6def2   groute       4           +0.5 / 0       +2.0 / 0        0           not run    7,089       40,632
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
 and its DRC count is that of the kit's deck on the windows it checked.
 Run 10 is run 6's routed database after the ECO stage, timed by the final
-stage with extracted parasitics, and its DRC count is the router's.
+stage with extracted parasitics, and its DRC count is the router's. Run 13
+is run 12's detailed route after the ECO stage, timed by the sign-off run
+(worst mode and corner). Run 13b is a trial of the clock tree on run 12's
+placed database with ``FLOW_MACRO_PIN_BUFFER = 1``.
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
 are repaired after the tree. Run 4 (groute: global route) is timed with propagated clocks and
 global-route parasitics, with the stage scripts of that run uncommitted.
@@ -50,3 +55,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``010_eco_stage.rst``: why the ECO stage rerouted the whole block, and the ECO stage on extracted parasitics.
 - ``011_clock_structure_pass.rst``: the clock structure and the new grid routed and signed off in every mode.
 - ``012_release_build.rst``: the release build from a clean checkout with the fixed outline, whose ECO route stopped on DRT-1231, signed off from the detailed route, and three rejected trials at the clock tree.
+- ``013_eco_route.rst``: the cause of DRT-1231 and the ECO routed clean on the release build, signed off (SIGNOFF PASS); the core_clk skew traced and two clock-tree trials judged at global route.

@@ -11,49 +11,54 @@ read, one 256-bit write and a drain per cycle. A March C- memory BIST on all
 14 macros, started through a 1149.1 TAP or APB, and 16 scan chains make the
 block testable.
 
-**Release 1.0 is commit d536ea3, and it is not signed off.** It goes out from
-the best routed database, the detailed route of run 12, because the post-route
-ECO stage that repairs hold on extracted parasitics stopped twice in its
-incremental route. Its sign-off run ends SIGNOFF FAIL on hold misses of up to
-13.4 ps on port inputs and one net over the slew limit. Every miss stands in
-`signoff/pending` with its figure and cause.
+**Release 1.1 is commit 2b30e74, and the sign-off command signs it off:
+SIGNOFF PASS with 29 checks passed** (run 13, `runs/013_eco_route.rst`).
+The post-route ECO stage now repairs hold and slew on extracted parasitics
+and routes the repair incrementally. Three of the project's own targets stay
+open and stand in `signoff/pending`: `core_clk` skew (76.6 ps against 60),
+the hold-buffer count (2,768 against 2,000) and the `apb_pclk` and `tap_tck`
+skew (13.1 and 5.7 ps against 11.6 and 5.0). Release 1.0 (commit d536ea3,
+run 12) was not signed off.
 
-![Routed block of run 12, the release build](runs/route.png)
+![Routed block of run 13, the release build after its ECO](runs/route.png)
 
 ## Targets and results
 
-Every figure below comes from run 12 (`runs/012_release_build.rst`), the
-release build. A fresh clone with an empty build folder ran `make signoff`,
-which stopped in the ECO stage. The final database, GDS and views were then
-made from the detailed route, and the sign-off command judged them at commit
-d536ea3:
+Every figure below comes from run 13 (`runs/013_eco_route.rst`). Run 12
+built the block from a clean checkout through detailed route
+(`runs/012_release_build.rst`). Run 13 ran the ECO stage on that database in
+the same build folder, then the final database, GDS, views and sign-off.
+Only the ECO stage's files changed between the two runs, so no earlier stage
+ran again (their content stamps were unchanged). The sign-off runs, at
+commit 2b30e74, were:
 
-    make build/tosb/final/tosb.odb build/tosb/final/tosb.gds views macro-views \
-      FLOW_FINAL_INPUT=build/tosb/7_route.odb
-    signoff run signoff/tosb.toml -j 12 --record
-    signoff run signoff/tosb.toml -j 12 --release --out build/signoff/release
-    make own-checks view-checks FLOW_FINAL_INPUT=build/tosb/7_route.odb
+    signoff run signoff/tosb.toml -j 7 --record
+    signoff run signoff/tosb.toml -j 7 --release --out build/signoff/release
+    make own-checks view-checks
 
-The recorded figures are in `runs/signoff.csv`. The sign-off command takes
-`--record` and `--release` only in separate runs.
+The ECO's route ran on 12 threads and the detailed route on 11; from commit
+0c6def2 `FLOW_ECO_THREADS` and `FLOW_ROUTE_THREADS` default to those counts,
+so that `make signoff` repeats both. The recorded figures are in
+`runs/signoff.csv`. The sign-off command takes `--record` and `--release`
+only in separate runs.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +12.7 ps | met |
-| Hold at SS, TT and FF, every mode | slack >= 0 | -13.4 ps on 3 endpoints at SS, -7.6 ps on 2 at TT, -6.8 ps on 5 at FF | open |
-| Slew, capacitance and fanout | kit limits | 2 pins of one net at 0.395 ns against 0.32 ns at SS | open |
-| `core_clk` skew at SS, every sink | <= 60 ps | 76.3 ps (426.5 to 502.7 ps) | open |
-| Clock-pin slew at TT | <= 60 ps | 37.3 ps, no pin over | met |
-| `apb_pclk` and `tap_tck` skew | run 6's 11.6 and 5.0 ps or better | 12.8 and 5.4 ps | open |
-| Hold buffers | under 2,000 | 2,481 | open |
-| Static IR drop, each rail | 3% at 1.25 times the workload's power, so 2.4% at the workload | 1.39% (9.7 mV) on VDD, 1.07% on VSS | met |
+| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +10.3 ps | met |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +1.1 ps, worst of every mode and corner | met |
+| Slew, capacitance and fanout | kit limits | no pin over | met |
+| `core_clk` skew at SS, every sink | <= 60 ps | 76.6 ps (426.6 to 503.2 ps) | open |
+| Clock-pin slew at TT | <= 60 ps | no pin over (sign-off `clocks` check) | met |
+| `apb_pclk` and `tap_tck` skew | run 6's 11.6 and 5.0 ps or better | 13.1 and 5.7 ps | open |
+| Hold buffers | under 2,000 | 2,768 (2,096 at the tree, 385 at global route, 287 in the ECO) | open |
+| Static IR drop, each rail | 3% at 1.25 times the workload's power, so 2.4% at the workload | 1.39% (9.8 mV) on VDD, 1.07% on VSS | met |
 | DRC with the kit's deck | no class beyond a stock block's | none (76 of 378 windows) | met |
 | LVS, routing, grid, placement | clean | clean | met |
 | Outline | the frozen die, 35,948 to 35,949 um2 | 35,948.7 um2 (134.082 x 268.110 um) | met |
 | 4 KB tile landing under full-rate reads | <= 160 cycles | 140 cycles | met |
 | Operand and accumulator read latency | 5 cycles | 5 cycles | met |
 | BIST on all 14 macros, RTL and final netlist | < 40,000 cycles | 5,645 cycles | met |
-| Starting utilization | 52% | 52.06% at the floorplan, 58.1% routed | met |
+| Starting utilization | 52% | 52.06% at the floorplan, 58.2% routed | met |
 | SLVT share | <= 28% of cells | 0% (LVT only) | met |
 | Scan | 16 chains within 3%, lockup latches | 715 to 716 flops, 4 lockup latches, shift passes on the final netlist | met |
 | No unknown control output after reset | none | none on RTL and netlist (Icarus) | met |
@@ -63,29 +68,34 @@ The recorded figures are in `runs/signoff.csv`. The sign-off command takes
 
 ## Status
 
-The block is not signed off. The sign-off run that recorded the figures
-passed 26 checks, failed `electrical`, and left `slack` open under its
-pending row. The release run ended SIGNOFF FAIL with 27 checks passed, its
-figures matching the record, and `slack` and `electrical` failed. What is
-left stands in `signoff/pending`:
+The block is signed off: the recording run and the release run both ended
+SIGNOFF PASS with 29 checks passed, and the release run compared 20 of 20
+figures with the record. The project's own checks pass the four-state runs,
+the scan shift through all 16 chains, BIST through APB and the TAP with the
+faulty-bank case failing, the layout targets and the view checks, and fail
+the clock-tree check on three targets, which stand in `signoff/pending`:
 
-- hold misses of up to 13.4 ps at SS on `smem_data` inputs, and one net over
-  the slew limit. The ECO stage repairs both on extracted parasitics (287
-  hold buffers and two slew buffers in run 12, worst hold +3.6 ps after the
-  repair), but its incremental route stopped twice with DRT-1231, a pin
-  without access point at `acc_wdata[83]/SE`, after more than an hour each
-  time;
-- `core_clk` skew of 76.3 ps at SS, where the tree's balance had read a
-  30 ps register window with placement parasitics. The routed registers
-  spread wider, and the cause was not traced;
-- 2,481 hold buffers against 2,000, and `apb_pclk` and `tap_tck` skew 1.2
-  and 0.4 ps above run 6's. Run 12 tried three changes at the clock tree
-  against them, and each is rejected with its figures in the run record.
+- `core_clk` skew of 76.6 ps at SS over every sink. The cause is traced:
+  the tree was built to 57.5 ps by its own placement estimate, and routed,
+  every sink came 7 to 45 ps earlier than that estimate, the macros on the
+  longest loaded wires from their clock buffer the most. A second buffer
+  beside each macro's clock pins (trial 13b, `FLOW_MACRO_PIN_BUFFER = 1`)
+  read 49.5 ps over every sink at global route against 79.5, and is not yet
+  routed;
+- 2,768 hold buffers against 2,000. Trial 13b brought the tree and global
+  route to 2,149 against 2,481;
+- `apb_pclk` and `tap_tck` skew 1.5 and 0.7 ps above run 6's. Run 12 tried
+  two changes against them, and both are rejected with their figures in its
+  run record.
 
-Closed since run 11: the outline at the frozen die, the setup miss, the
+Closed in run 13: hold and slew, by the ECO stage. Its route had stopped on
+DRT-1231 in run 12; the cause is a wire lying on its own pin across the edge
+of a router window away from the pin's access point, and the stage now
+takes up the 1,955 nets where that can happen and restarts the router on the
+error. Closed before: the outline at the frozen die, the setup miss, the
 intake's ready mutant (now caught by a cycle-exact `smem_ready` check), a
-`scan_out` value check in shift, and the keep-out margin of the integration
-notes. Closed earlier: the `core_clk` structure of the specification's
+`scan_out` value check in shift, the keep-out margin of the integration
+notes, the `core_clk` structure of the specification's
 section 5.5, the grid widened for the east side, macro power counted once,
 the missing-`smem_last` rule, the hand-off views with their checks, the
 scan-chain description, the register map and the BIST proof through the TAP
@@ -122,15 +132,28 @@ global route).
   bench still checks only that it never changes within a core cycle. The
   check cannot tell a chain stuck low from the tie, which the scan shift
   check covers on the netlist.
-- The ECO stage has not finished on run 12's database. Its route stopped
-  twice with DRT-1231 at `acc_wdata[83]/SE` in the first repair pass, and
-  each attempt cost more than an hour, because every pass of the router
-  visits the whole die (about 35 minutes a pass at 11 to 13 threads). It also
-  steps the router with a development option. `make signoff` from a clean
-  checkout therefore stops in that stage.
-- The setup miss of run 11 at global route closed with run 12's placement,
-  but `core_clk` skew on the routed block (76.3 ps) exceeds what the balance
-  saw on placement parasitics, and its cause was not traced.
+- The ECO stage's route took 97 minutes on 12 threads in run 13, because
+  every pass of the router visits the whole die (35 to 39 minutes for each
+  of the first two passes), and it steps the router with a development
+  option (`-single_step_dr`). It takes up 1,955 nets that are at risk of
+  DRT-1231 besides the nets that the repair changed. Its restart on DRT-1231
+  was tested only on the kit's gcd with a forced error; run 13 did not need
+  it.
+- Read back from the database, the router's checker shows markers on a
+  route that ended clean in the router's own session: 445 on run 12's
+  detailed route and 463 after the ECO (53 new, all at wiring that the ECO
+  changed). Whether they are real errors was not settled; the sign-off DRC
+  found none in its windows, and the ECO's own check fails only on a new
+  marker away from changed wiring.
+- Run 13 is not a build from a clean checkout: the ECO's route ran from an
+  earlier version of the stage (commit 265b3a3), whose check stopped it
+  after the route, and its database was taken as the route stage's output
+  of the two stages that commit 3d19e28 makes (the run record gives the
+  steps). `make signoff` from a clean checkout has not been run with the
+  working ECO stage.
+- `core_clk` skew on the routed block (76.6 ps) exceeds what the tree's
+  placement estimate saw (57.5 ps); the fix of trial 13b is judged at global
+  route only.
 - The DRC deck ran on 76 of the die's 378 windows, so the marker count is a
   sample.
 - `make ir` takes each instance's power from the last sign-off run by name, so
@@ -175,18 +198,18 @@ on a broken view.
 write_timing_model leaves out the derates and the earliest clock-to-output,
 so the models' arcs are fitted to the block's own derated port timing. The
 agreement below therefore checks the model files and their use in a top, not
-an independent characterisation. The checks on run 12's routed block gave
+an independent characterisation. The checks on run 13's routed block gave
 the results in the following table (`make view-checks` on the database made
 by the commands above). Each model is written in a session with one corner
 loaded. `make views` took about 20 minutes and `make view-checks` about 10.
 
-| Check | Measured on run 12 | Limit |
+| Check | Measured on run 13 | Limit |
 |---|---|---|
 | Abstract pins | 1,277 of 1,277 at the routed block's layer and place, all on the outline | all |
 | Reserved M7 tracks in the abstract | 698 open over the full height | all |
-| Worst port slack at SS, flat and through the model | setup 12.7 and 13.4 ps, hold -13.4 and -12.7 ps | |
-| Worst port slack at FF, flat and through the model | setup 201.7 and 201.8 ps, hold -6.8 and -6.7 ps | |
-| Largest difference of a port's slack, 4 modes, 2 corners | 2.3 ps | 5 ps |
+| Worst port slack at SS, flat and through the model | setup 10.3 and 10.8 ps, hold 2.8 and 3.2 ps | |
+| Worst port slack at FF, flat and through the model | setup 202.1 and 201.7 ps, hold 6.5 and 6.8 ps | |
+| Largest difference of a port's slack, 4 modes, 2 corners | 3.2 ps | 5 ps |
 
 ## Tools
 
