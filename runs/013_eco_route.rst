@@ -196,8 +196,36 @@ clock-tree check failed on its three skew targets::
 and the fast-corner clock check ran after it by hand; their figures are
 those of the README and the integration notes.
 
-6. Not Run
+6. Trial 13b Routed
+===================
+
+After the sign-off runs, trial 13b's global route was routed in its own
+folder on 13 threads (commit 0c6def2, ``FLOW_MACRO_PIN_BUFFER = 1``):
+five passes (10,530, 965, 378, 6 and 0 violations) in 1 h 30 min. It was
+extracted and measured with the flow SDC and the project's clock-tree
+check; it has had no ECO and no sign-off run.
+
+=========================  ===============  ===============
+Item, detailed route       Run 12           Trial 13b
+=========================  ===============  ===============
+Setup WNS at SS            +11.6 ps         +19.2 ps
+Hold WNS at FF             -7.5 ps          -1.1 ps
+Hold WNS at SS             -14.5 ps         -1.4 ps
+Hold buffers               2,481            2,149
+``core_clk`` skew at SS    76.3 ps          71.0 ps
+Macro pins at SS           426.5-476.6 ps   435.3-492.4 ps
+``apb_pclk`` skew at SS    12.8 ps          12.5 ps
+``tap_tck`` skew at SS     5.4 ps           5.1 ps
+=========================  ===============  ===============
+
+The skew over every sink fell by 5.3 ps, not the 30 ps that global route
+suggested, and stays above 60 ps; the earliest sink is now
+``g_elem[7]``'s clock pin (435.3 ps). Hold before the ECO is 6 to 13 ps
+better and needs 332 fewer buffers at the tree and global route. The
+setting stays off until an ECO and a sign-off run have judged it.
+
+7. Not Run
 ==========
 
 ``make signoff`` from a clean checkout with the working ECO stage was not
-run. Trial 13b was not routed when this record was written.
+run. Trial 13b has had no ECO and no sign-off run.

@@ -27,6 +27,7 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 12     d536ea3   sign-off     4           +12.7 / 0      -13.4 / -17.4   0           0          7,119       40,941
 13     2b30e74   sign-off     4           +10.3 / 0      +1.1 / 0        0           0          7,149       41,230
 13b    0c6def2   groute       4           +0.5 / 0       +2.0 / 0        0           not run    7,089       40,632
+13b    0c6def2   routed       4           +19.2 / 0      -1.1 / -3.3     0           0          7,089       40,632
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
@@ -35,7 +36,9 @@ Run 10 is run 6's routed database after the ECO stage, timed by the final
 stage with extracted parasitics, and its DRC count is the router's. Run 13
 is run 12's detailed route after the ECO stage, timed by the sign-off run
 (worst mode and corner). Run 13b is a trial of the clock tree on run 12's
-placed database with ``FLOW_MACRO_PIN_BUFFER = 1``.
+placed database with ``FLOW_MACRO_PIN_BUFFER = 1``; its routed row is timed
+with the flow SDC and extracted parasitics, before any ECO, and its DRC
+count is the router's.
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
 are repaired after the tree. Run 4 (groute: global route) is timed with propagated clocks and
 global-route parasitics, with the stage scripts of that run uncommitted.

@@ -80,10 +80,10 @@ the clock-tree check on three targets, which stand in `signoff/pending`:
   every sink came 7 to 45 ps earlier than that estimate, the macros on the
   longest loaded wires from their clock buffer the most. A second buffer
   beside each macro's clock pins (trial 13b, `FLOW_MACRO_PIN_BUFFER = 1`)
-  read 49.5 ps over every sink at global route against 79.5, and is not yet
-  routed;
+  read 49.5 ps over every sink at global route against 79.5, and 71.0 ps
+  once routed (before an ECO), with hold at -1.4 ps instead of -14.5 ps;
 - 2,768 hold buffers against 2,000. Trial 13b brought the tree and global
-  route to 2,149 against 2,481;
+  route to 2,149 against 2,481, and its routed block has had no ECO yet;
 - `apb_pclk` and `tap_tck` skew 1.5 and 0.7 ps above run 6's. Run 12 tried
   two changes against them, and both are rejected with their figures in its
   run record.
@@ -152,8 +152,9 @@ global route).
   steps). `make signoff` from a clean checkout has not been run with the
   working ECO stage.
 - `core_clk` skew on the routed block (76.6 ps) exceeds what the tree's
-  placement estimate saw (57.5 ps); the fix of trial 13b is judged at global
-  route only.
+  placement estimate saw (57.5 ps); the fix of trial 13b brings it to 71.0
+  ps on its detailed route, still above 60, and has had no ECO or sign-off
+  run.
 - The DRC deck ran on 76 of the die's 378 windows, so the marker count is a
   sample.
 - `make ir` takes each instance's power from the last sign-off run by name, so
