@@ -371,7 +371,7 @@ report_worst_slack -max -digits 1
 # (50 ps and its derate) is then partly covered by the tree. Nets more than
 # 60 um away are not taken.
 #
-# With MACRO_PIN_BUFFER = 1 (trial 13b, judged at global route only) a
+# With MACRO_PIN_BUFFER = 1 (the default since trial 13b, see flow/flow.mk) a
 # second buffer beside the clock pins drives them over a short wire, the
 # wire between the two buffers counts 0.3 ps/um, and the macros are
 # balanced once more after the last register balance. Hung on the tap's

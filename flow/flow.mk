@@ -256,18 +256,22 @@ place: $(FLOW_PLACED) $(FLOW_BUMPS) $(FLOW_REPORTS)/4_place.png
 # each macro is clocked MACRO_LEAD ps ahead of its launching flops, and a
 # clock gate gets a copy beside any group of its flops more than GATE_REACH
 # um away (see flow/cts.tcl and the clock trees of the specification).
-FLOW_ROUTE_THREADS  ?= 11
-# The ECO's route ran on 12 threads in run 13; the router's result depends
-# on the thread count, so each stage keeps the count of its recorded run.
-FLOW_ECO_THREADS    ?= 12
+# The router's result depends on the thread count, so each stage keeps the
+# count of its recorded run: 13 threads for the detailed route and the ECO
+# (run 14), which leaves two of the machine's 15 cores free.
+FLOW_ROUTE_THREADS  ?= 13
+FLOW_ECO_THREADS    ?= 13
 FLOW_SETUP_MARGIN   := 0
 FLOW_HOLD_MARGIN    := 4
 FLOW_MACRO_LEAD     := 20
 FLOW_GATE_REACH     := 40
 FLOW_SKEW_WINDOW    := 30
 # 1: a second clock buffer beside each macro's clock pins and a last balance
-# of the macros (trial 13b, judged at global route only)
-FLOW_MACRO_PIN_BUFFER ?= 0
+# of the macros. Trial 13b against the release build (run 12), both detailed
+# routes before any ECO: core_clk skew 71.0 ps against 76.3, hold at SS
+# -1.4 ps against -14.5, setup +19.2 ps against +12.7, and 2,149 hold
+# buffers at the tree and global route against 2,481.
+FLOW_MACRO_PIN_BUFFER ?= 1
 FLOW_ROUTE_ADJUST   := M2 0.45 M3 0.35 M4-M7 0.20
 FLOW_ROUTE_PASSES   := 64
 FLOW_MODES          := func shift capture bist
