@@ -70,6 +70,13 @@ remove_fillers
 set placement_before [placement_of $block]
 global_route -start_incremental -allow_congestion
 
+# The clock trees, trimmed on the routed wires (eco_common.tcl): every
+# buffer of apb_pclk and tap_tck, and the two buffers above each macro's
+# clock pins on core_clk. The slew limit is the kit's clock-pin limit at
+# TT, held here at SS.
+set trimmed [trim_clocks {apb_pclk all 8 tap_tck all 8 core_clk macros 2} 60.0 7_eco_clock_trim.rpt]
+puts "eco: $trimmed clock buffers resized by the clock trim"
+
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
