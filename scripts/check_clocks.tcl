@@ -113,9 +113,11 @@ foreach {kind pins} [list register $registers macro $macro_pins] {
 # ============================================================================
 # Report
 # ============================================================================
-# Skew limits at SS over every sink, macros included
+# Skew limits at SS over every sink, macros included: 60 ps for core_clk
+# (the specification's skew budget), and for the two test clocks the skew of
+# run 6's routed block (11.6 and 5.0 ps), which they are to keep or better
 set skew_limit(core_clk) 60.0
-set skew_limit(apb_pclk) 12.0
+set skew_limit(apb_pclk) 11.6
 set skew_limit(tap_tck)  5.0
 
 puts ""
