@@ -354,8 +354,18 @@ the repair moves flops along their leaf nets.
 Each macro is clocked 20 ps at SS ahead of the early tenth of the flops that
 launch into its inputs, so that the tree itself covers part of the macro's
 50 ps hold time, and never more than 50 ps ahead of the latest register. Its
-buffer sits at the tapped tree net, and the wire to the macro's edge hangs on
-the buffer.
+tap buffer sits at the tapped tree net, and a second BUFx12 beside the
+macro's clock pins drives them over a short wire, so that the pins' 25 fF
+each hang on no long wire (trial 13b). After the last register balance, a
+macro that lies more than its lead ahead of the registers is delayed back
+once more.
+
+After detailed route, the ECO stage trims the trees on the extracted wires
+(section 8.8): on ``apb_pclk`` and ``tap_tck`` any buffer, and on
+``core_clk`` the two buffers above each macro's clock pins, may be made
+smaller, one at a time, while each change narrows the clock's spread at SS
+by at least 0.3 ps, keeps the slew at the pins it drives within 60 ps at SS
+and leaves setup no worse.
 
 ``apb_pclk`` and ``tap_tck`` enter on the south edge, and their small trees
 are built and balanced in the same way. The skew budget of section 8.8
@@ -804,6 +814,20 @@ Macro lead ahead of its launching flops         20      flow, ``MACRO_LEAD``
 Routing and extraction against placement        10      left over
 Total                                          60
 =============================================  ======  =========================
+
+The 10 ps left for routing did not hold. On run 12 every sink arrived 7 to
+45 ps earlier routed than the tree's placement estimate (mean 16 ps), and
+the macros on long loaded wires the most; with the macro pin buffers of
+trial 13b the spread over every sink still grew from 48.5 ps at the
+estimate to 71.0 ps routed, the macros 24 ps ahead of the earliest
+register. Two trials balanced the tree on clock wires calibrated against
+routed blocks (19.3 ohm/um and 0.14 fF/um, against M5's 0.172 fF/um):
+predicted from trial 13b's routed error at each sink, the routed spread
+would have been 64.6 ps with the 20 ps lead (trial 13c, 1,867 hold buffers
+at the tree step against 1,747) and 60.4 ps with a 10 ps lead (trial 13d,
+3,013 hold buffers). Neither was taken. The ECO's clock trim takes back the
+routing error where it is measured, on the macros' own buffers: on trial
+13b's route it read 55.4 ps over every sink.
 
 Setup pays for skew only on paths that launch late and capture early. The
 grant loop launches from registers and captures at the macros, so the macro
