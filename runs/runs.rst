@@ -28,6 +28,7 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 13     2b30e74   sign-off     4           +10.3 / 0      +1.1 / 0        0           0          7,149       41,230
 13b    0c6def2   groute       4           +0.5 / 0       +2.0 / 0        0           not run    7,089       40,632
 13b    0c6def2   routed       4           +19.2 / 0      -1.1 / -3.3     0           0          7,089       40,632
+14     db1420b   sign-off     4           +16.9 / 0      +4.5 / 0        0           0          7,125       40,993
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
@@ -38,7 +39,8 @@ is run 12's detailed route after the ECO stage, timed by the sign-off run
 (worst mode and corner). Run 13b is a trial of the clock tree on run 12's
 placed database with ``FLOW_MACRO_PIN_BUFFER = 1``; its routed row is timed
 with the flow SDC and extracted parasitics, before any ECO, and its DRC
-count is the router's.
+count is the router's. Run 14 is the release build from a clean checkout,
+through the ECO, timed by the sign-off run (worst mode and corner).
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
 are repaired after the tree. Run 4 (groute: global route) is timed with propagated clocks and
 global-route parasitics, with the stage scripts of that run uncommitted.
@@ -59,3 +61,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``011_clock_structure_pass.rst``: the clock structure and the new grid routed and signed off in every mode.
 - ``012_release_build.rst``: the release build from a clean checkout with the fixed outline, whose ECO route stopped on DRT-1231, signed off from the detailed route, and three rejected trials at the clock tree.
 - ``013_eco_route.rst``: the cause of DRT-1231 and the ECO routed clean on the release build, signed off (SIGNOFF PASS); the core_clk skew traced and two clock-tree trials judged at global route.
+- ``014_release_build.rst``: the release build from a clean checkout with the macro pin buffer and the ECO's clock trim, signed off (SIGNOFF PASS) with every clock inside its skew target; trials 13c and 13d of the tree step.
