@@ -41,28 +41,28 @@ Pin            Edge     Period (func, capture,      Domain
 -------------------
 
 Each clock pin drives its own tree inside the block. The insertion delays of
-run 13, the release build with its ECO, are given in the following table, as
-late arrivals from the pin at the register and macro clock pins in the
-functional mode, with extracted parasitics and the sign-off derates. They
+run 14, the release build from a clean checkout, are given in the following
+table, as late arrivals from the pin at the register and macro clock pins in
+the functional mode, with extracted parasitics and the sign-off derates. They
 were measured by the project's clock-tree check (``make check-clocks``) on
-the final database of run 13.
+the final database of run 14.
 
 =============  ======  =======  =========  =========  =========
 Clock          Corner  Sinks    Min (ps)   Mean (ps)  Max (ps)
 =============  ======  =======  =========  =========  =========
-``core_clk``   SS      11,357   426.6      483.9      503.2
-``core_clk``   FF      11,357   256.7      283.2      298.3
-``apb_pclk``   SS      73       167.0      176.1      180.0
-``apb_pclk``   FF      73       96.9       101.9      104.9
-``tap_tck``    SS      68       143.4      146.8      149.1
-``tap_tck``    FF      68       83.2       84.0       85.1
+``core_clk``   SS      11,357   451.3      483.7      505.8
+``core_clk``   FF      11,357   259.4      283.1      297.9
+``apb_pclk``   SS      73       170.7      172.8      174.8
+``apb_pclk``   FF      73       97.5       99.2       101.0
+``tap_tck``    SS      68       144.2      144.9      146.0
+``tap_tck``    FF      68       80.7       82.1       83.1
 =============  ======  =======  =========  =========  =========
 
 The 18 macro clock pins of ``core_clk`` are clocked ahead of the flops that
-launch into them (specification, section 5.5), between 426.6 and 476.7 ps at
-SS and between 256.7 and 281.1 ps at FF. The spread of ``core_clk`` at SS,
-76.6 ps, is above the block's own 60 ps target and is an open item of this
-release. The timing models of the hand-off carry the same trees.
+launch into them (specification, section 5.5), between 451.3 and 493.5 ps at
+SS and between 259.4 and 288.9 ps at FF. The spread of ``core_clk`` at SS,
+54.5 ps, is within the block's own 60 ps target. The timing models of the
+hand-off carry the same trees.
 
 2.3 Port budgets
 ----------------
@@ -124,14 +124,14 @@ against the rising edge of ``tap_tck``, for example by releasing it while
 -------------------------
 
 The peak workload is full-rate copies while the array reads operands and
-accumulators in every cycle. The sign-off run of run 13, the release build
-with its ECO, gives 67.5 mW for it at the typical corner: 26.3 mW of
-standard cells and 41.3 mW of macros (run 12 gave 8.0 mW of the cells' share
-to the clock trees; run 13's share was not split out). The macros count at the
+accumulators in every cycle. The sign-off run of run 14, the release build
+from a clean checkout, gives 67.6 mW for it at the typical corner: 26.3 mW
+of standard cells, of which 8.1 mW in the clock trees, and 41.3 mW of
+macros. The macros count at the
 specified 4.0 mW per 256 x 128 bank and 1.5 mW per 128 x 64 tile or file,
 which is an estimate, because the kit's fake memories have no power model of
 their own. Sign-off reads the macros' timing from views without power, so
-their power is counted once. The chip should budget 67.5 mW per instance.
+their power is counted once. The chip should budget 67.6 mW per instance.
 
 3.2 Bump grid and phase
 -----------------------
@@ -170,8 +170,8 @@ The block's IR limit is 3% static drop per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload itself. It is the whole on-die
 limit, because no chip-level grid lies between the bumps and the block's M9,
 so the block takes all of it. A chip that feeds the block through a grid of
-its own must take that grid's drop out of the same 3%. Run 13 measured 1.39%
-(9.8 mV) on VDD and 1.07% (7.5 mV) on VSS at the workload.
+its own must take that grid's drop out of the same 3%. Run 14 measured 1.22%
+(8.5 mV) on VDD and 1.08% (7.5 mV) on VSS at the workload.
 
 4. Pins by edge
 ===============

@@ -827,7 +827,8 @@ would have been 64.6 ps with the 20 ps lead (trial 13c, 1,867 hold buffers
 at the tree step against 1,747) and 60.4 ps with a 10 ps lead (trial 13d,
 3,013 hold buffers). Neither was taken. The ECO's clock trim takes back the
 routing error where it is measured, on the macros' own buffers: on trial
-13b's route it read 55.4 ps over every sink.
+13b's route it read 55.4 ps over every sink, and on the release build of
+run 14 the clock-tree check read 54.5 ps after the ECO.
 
 Setup pays for skew only on paths that launch late and capture early. The
 grant loop launches from registers and captures at the macros, so the macro

@@ -11,96 +11,98 @@ read, one 256-bit write and a drain per cycle. A March C- memory BIST on all
 14 macros, started through a 1149.1 TAP or APB, and 16 scan chains make the
 block testable.
 
-**Release 1.1 is commit 2b30e74, and the sign-off command signs it off:
-SIGNOFF PASS with 29 checks passed** (run 13, `runs/013_eco_route.rst`).
-The post-route ECO stage now repairs hold and slew on extracted parasitics
-and routes the repair incrementally. Three of the project's own targets stay
-open and stand in `signoff/pending`: `core_clk` skew (76.6 ps against 60),
-the hold-buffer count (2,768 against 2,000) and the `apb_pclk` and `tap_tck`
-skew (13.1 and 5.7 ps against 11.6 and 5.0). Release 1.0 (commit d536ea3,
-run 12) was not signed off.
+**Release 1.2 is commit db1420b, built by `make signoff` from a clean
+checkout with an empty build folder, and the sign-off command signs it off:
+SIGNOFF PASS with 28 checks passed** (run 14, `runs/014_release_build.rst`).
+The second clock buffer beside each macro's clock pins and the ECO's clock
+trim bring `core_clk` skew at SS over every sink to 54.5 ps, inside the
+60 ps target, and `apb_pclk` and `tap_tck` to 4.1 and 1.9 ps. One of the
+project's own targets stays open and stands in `signoff/pending`: the
+hold-buffer count (2,507 against 2,000). Release 1.1 (commit 2b30e74, run 13)
+was signed off with three open targets; release 1.0 (commit d536ea3, run 12)
+was not signed off.
 
-![Routed block of run 13, the release build after its ECO](runs/route.png)
+![Routed block of run 14, the release build after its ECO](runs/route.png)
 
 ## Targets and results
 
-Every figure below comes from run 13 (`runs/013_eco_route.rst`). Run 12
-built the block from a clean checkout through detailed route
-(`runs/012_release_build.rst`). Run 13 ran the ECO stage on that database in
-the same build folder, then the final database, GDS, views and sign-off.
-Only the ECO stage's files changed between the two runs, so no earlier stage
-ran again (their content stamps were unchanged). The sign-off runs, at
-commit 2b30e74, were:
+Every figure below comes from run 14 (`runs/014_release_build.rst`), a
+fresh clone at commit db1420b with an empty build folder, in which these
+ran:
 
-    signoff run signoff/tosb.toml -j 7 --record
+    make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=7
     signoff run signoff/tosb.toml -j 7 --release --out build/signoff/release
-    make own-checks view-checks
 
-The ECO's route ran on 12 threads and the detailed route on 11; from commit
-0c6def2 `FLOW_ECO_THREADS` and `FLOW_ROUTE_THREADS` default to those counts,
-so that `make signoff` repeats both. The recorded figures are in
-`runs/signoff.csv`. The sign-off command takes `--record` and `--release`
-only in separate runs.
+`make signoff` ran the flow (detailed route and ECO on 13 threads, the
+defaults of `FLOW_ROUTE_THREADS` and `FLOW_ECO_THREADS`), the hand-off views,
+the recording sign-off run, the project's own checks and the view checks.
+The release run ran after the recording run, so that it compared its figures
+with this run's record. The recorded figures are in `runs/signoff.csv`.
+Commits after db1420b change only documents and run records.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +10.3 ps | met |
-| Hold at SS, TT and FF, every mode | slack >= 0 | +1.1 ps, worst of every mode and corner | met |
+| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +16.9 ps | met |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +4.5 ps, worst of every mode and corner (FF) | met |
 | Slew, capacitance and fanout | kit limits | no pin over | met |
-| `core_clk` skew at SS, every sink | <= 60 ps | 76.6 ps (426.6 to 503.2 ps) | open |
-| Clock-pin slew at TT | <= 60 ps | no pin over (sign-off `clocks` check) | met |
-| `apb_pclk` and `tap_tck` skew | run 6's 11.6 and 5.0 ps or better | 13.1 and 5.7 ps | open |
-| Hold buffers | under 2,000 | 2,768 (2,096 at the tree, 385 at global route, 287 in the ECO) | open |
-| Static IR drop, each rail | 3% at 1.25 times the workload's power, so 2.4% at the workload | 1.39% (9.8 mV) on VDD, 1.07% on VSS | met |
+| `core_clk` skew at SS, every sink | <= 60 ps | 54.5 ps (451.3 to 505.8 ps) | met |
+| Clock-pin slew at TT | <= 60 ps | 36.8 ps, no pin over (sign-off `clocks` check) | met |
+| `apb_pclk` and `tap_tck` skew | run 6's 11.6 and 5.0 ps or better | 4.1 and 1.9 ps | met |
+| Hold buffers | under 2,000 | 2,507 (1,747 at the tree, 402 at global route, 358 in the ECO) | open |
+| Static IR drop, each rail | 3% at 1.25 times the workload's power, so 2.4% at the workload | 1.22% (8.5 mV) on VDD, 1.08% (7.5 mV) on VSS | met |
 | DRC with the kit's deck | no class beyond a stock block's | none (76 of 378 windows) | met |
 | LVS, routing, grid, placement | clean | clean | met |
 | Outline | the frozen die, 35,948 to 35,949 um2 | 35,948.7 um2 (134.082 x 268.110 um) | met |
 | 4 KB tile landing under full-rate reads | <= 160 cycles | 140 cycles | met |
 | Operand and accumulator read latency | 5 cycles | 5 cycles | met |
-| BIST on all 14 macros, RTL and final netlist | < 40,000 cycles | 5,645 cycles | met |
+| BIST on all 14 macros, RTL and final netlist | < 40,000 cycles | 5,645 cycles (RTL); 5,159 through APB and 6,497 through the TAP (final netlist) | met |
 | Starting utilization | 52% | 52.06% at the floorplan, 58.2% routed | met |
 | SLVT share | <= 28% of cells | 0% (LVT only) | met |
 | Scan | 16 chains within 3%, lockup latches | 715 to 716 flops, 4 lockup latches, shift passes on the final netlist | met |
 | No unknown control output after reset | none | none on RTL and netlist (Icarus) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors listed below) | met |
 | Coverage | 90% lines and branches | 100% lines, 99.3% branches | met |
-| Power at the workload | reported | 67.5 mW, macros at the specified 41.0 mW | estimate |
+| Power at the workload | reported | 67.6 mW, macros at the specified 41.3 mW | estimate |
 
 ## Status
 
-The block is signed off: the recording run and the release run both ended
-SIGNOFF PASS with 29 checks passed, and the release run compared 20 of 20
-figures with the record. The project's own checks pass the four-state runs,
-the scan shift through all 16 chains, BIST through APB and the TAP with the
-faulty-bank case failing, the layout targets and the view checks, and fail
-the clock-tree check on three targets, which stand in `signoff/pending`:
+The block is signed off: the recording run ended SIGNOFF PASS with 28 checks
+passed, and the release run ended SIGNOFF PASS with 29 checks passed, its
+`record` check comparing 20 of 20 figures with the record. The project's own
+checks pass the four-state runs, the scan shift through all 16 chains, BIST
+through APB and the TAP with the faulty-bank case failing, the layout
+targets, the clock trees at SS and FF and the view checks. One of the
+project's targets stays open and stands in `signoff/pending`:
 
-- `core_clk` skew of 76.6 ps at SS over every sink. The cause is traced:
-  the tree was built to 57.5 ps by its own placement estimate, and routed,
-  every sink came 7 to 45 ps earlier than that estimate, the macros on the
-  longest loaded wires from their clock buffer the most. A second buffer
-  beside each macro's clock pins (trial 13b, `FLOW_MACRO_PIN_BUFFER = 1`)
-  read 49.5 ps over every sink at global route against 79.5, and 71.0 ps
-  once routed (before an ECO), with hold at -1.4 ps instead of -14.5 ps;
-- 2,768 hold buffers against 2,000. Trial 13b brought the tree and global
-  route to 2,149 against 2,481, and its routed block has had no ECO yet;
-- `apb_pclk` and `tap_tck` skew 1.5 and 0.7 ps above run 6's. Run 12 tried
-  two changes against them, and both are rejected with their figures in its
-  run record.
+- 2,507 hold buffers against 2,000 (1,747 at the tree, 402 at global route,
+  358 in the ECO). They sit on the port input bits of `smem_data` and
+  `arr_acc_wr_data`, whose input delay counts from the reference register's
+  early arrival with no common-path credit across the reference pin, on the
+  macros' data inputs and on the scan links. Three attempts are recorded: an
+  early clock for the port registers (run 12 trial, more buffers), the
+  second buffer beside each macro's clock pins (trial 13b, taken, 2,768 to
+  2,507) and a 10 ps macro lead on calibrated clock wires (trial 13d, 3,013
+  at the tree against 1,747).
 
-Closed in run 13: hold and slew, by the ECO stage. Its route had stopped on
-DRT-1231 in run 12; the cause is a wire lying on its own pin across the edge
-of a router window away from the pin's access point, and the stage now
-takes up the 1,955 nets where that can happen and restarts the router on the
-error. Closed before: the outline at the frozen die, the setup miss, the
-intake's ready mutant (now caught by a cycle-exact `smem_ready` check), a
-`scan_out` value check in shift, the keep-out margin of the integration
-notes, the `core_clk` structure of the specification's
-section 5.5, the grid widened for the east side, macro power counted once,
-the missing-`smem_last` rule, the hand-off views with their checks, the
-scan-chain description, the register map and the BIST proof through the TAP
-and APB on the final netlist. The block is one flat level, so sign-off
-timing is already flat and no flat-timing script is needed.
+Closed in run 14: `core_clk` skew (54.5 ps at SS over every sink, from 76.6
+in run 13), by the macro pin buffer and the ECO's clock trim, which resizes
+clock buffers one at a time on the extracted wires while each narrows its
+clock's spread (specification, sections 5.5 and 8.8); `apb_pclk` and
+`tap_tck` skew (4.1 and 1.9 ps, from 13.1 and 5.7), by the same trim; and a
+`make signoff` from a clean checkout with the working ECO stage. Closed in
+run 13: hold and slew, by the ECO stage, whose route had stopped on
+DRT-1231 in run 12 (a wire lying on its own pin across the edge of a router
+window away from the pin's access point; the stage takes up the nets where
+that can happen and restarts the router on the error). Closed before: the
+outline at the frozen die, the setup miss, the intake's ready mutant (now
+caught by a cycle-exact `smem_ready` check), a `scan_out` value check in
+shift, the keep-out margin of the integration notes, the `core_clk`
+structure of the specification's section 5.5, the grid widened for the east
+side, macro power counted once, the missing-`smem_last` rule, the hand-off
+views with their checks, the scan-chain description, the register map and
+the BIST proof through the TAP and APB on the final netlist. The block is
+one flat level, so sign-off timing is already flat and no flat-timing script
+is needed.
 
 The RTL froze at commit a0c8a50 and has changed twice since, each time for a
 finding: commit 7f4a3bd for the missing-`smem_last` rule (a failing bench
@@ -132,29 +134,32 @@ global route).
   bench still checks only that it never changes within a core cycle. The
   check cannot tell a chain stuck low from the tie, which the scan shift
   check covers on the netlist.
-- The ECO stage's route took 97 minutes on 12 threads in run 13, because
-  every pass of the router visits the whole die (35 to 39 minutes for each
-  of the first two passes), and it steps the router with a development
-  option (`-single_step_dr`). It takes up 1,955 nets that are at risk of
-  DRT-1231 besides the nets that the repair changed. Its restart on DRT-1231
-  was tested only on the kit's gcd with a forced error; run 13 did not need
-  it.
+- The ECO stage's route took 85 minutes on 13 threads in run 14, because
+  every pass of the router visits the whole die, and it steps the router
+  with a development option (`-single_step_dr`). It takes up 1,925 nets
+  that are at risk of DRT-1231 besides the nets that the repair changed. Its
+  restart on DRT-1231 was tested only on the kit's gcd with a forced error;
+  runs 13 and 14 did not need it.
 - Read back from the database, the router's checker shows markers on a
-  route that ended clean in the router's own session: 445 on run 12's
-  detailed route and 463 after the ECO (53 new, all at wiring that the ECO
-  changed). Whether they are real errors was not settled; the sign-off DRC
-  found none in its windows, and the ECO's own check fails only on a new
-  marker away from changed wiring.
-- Run 13 is not a build from a clean checkout: the ECO's route ran from an
-  earlier version of the stage (commit 265b3a3), whose check stopped it
-  after the route, and its database was taken as the route stage's output
-  of the two stages that commit 3d19e28 makes (the run record gives the
-  steps). `make signoff` from a clean checkout has not been run with the
-  working ECO stage.
-- `core_clk` skew on the routed block (76.6 ps) exceeds what the tree's
-  placement estimate saw (57.5 ps); the fix of trial 13b brings it to 71.0
-  ps on its detailed route, still above 60, and has had no ECO or sign-off
-  run.
+  route that ended clean in the router's own session: 409 on run 14's
+  detailed route and 428 after the ECO (55 new, all naming a net that the
+  ECO changed). Whether they are real errors was not settled; the sign-off
+  DRC found none in its windows, and the ECO's own check fails only on a
+  new marker away from changed wiring.
+- Run 14 was the second start of the clean-checkout build. The first, on an
+  earlier machine, was pulled from commit 517e940 to 0e1aa54 during its
+  detailed route and was stopped during that route when the machine was
+  replaced; nothing of it was kept. Run 14 started from a fresh clone at
+  db1420b with an empty build folder and was not changed while it ran.
+- The clock trim reads the skew at SS only, on the functional mode's
+  clocks; at FF the same tree reads 38.5 ps over every `core_clk` sink. It
+  is greedy, and it may resize only the buffers named for it (any buffer of
+  `apb_pclk` and `tap_tck`, the two beside each macro on `core_clk`).
+- The sign-off command's `clocks` check reports a `clock_skew_ns` figure of
+  77.1 ps for this block, which it does not judge against a limit. It
+  counts 11,480 clock pins, against the 11,357 register and macro clock
+  pins of the project's clock-tree check, whose 54.5 ps is the figure of the
+  60 ps target. What the command's figure spans was not examined.
 - The DRC deck ran on 76 of the die's 378 windows, so the marker count is a
   sample.
 - `make ir` takes each instance's power from the last sign-off run by name, so
@@ -199,18 +204,18 @@ on a broken view.
 write_timing_model leaves out the derates and the earliest clock-to-output,
 so the models' arcs are fitted to the block's own derated port timing. The
 agreement below therefore checks the model files and their use in a top, not
-an independent characterisation. The checks on run 13's routed block gave
-the results in the following table (`make view-checks` on the database made
-by the commands above). Each model is written in a session with one corner
-loaded. `make views` took about 20 minutes and `make view-checks` about 10.
+an independent characterisation. The checks on run 14's routed block gave
+the results in the following table (`make view-checks`, run by `make
+signoff`). Each model is written in a session with one corner loaded. `make
+views` took about 20 minutes and `make view-checks` about 10 in run 14.
 
-| Check | Measured on run 13 | Limit |
+| Check | Measured on run 14 | Limit |
 |---|---|---|
 | Abstract pins | 1,277 of 1,277 at the routed block's layer and place, all on the outline | all |
 | Reserved M7 tracks in the abstract | 698 open over the full height | all |
-| Worst port slack at SS, flat and through the model | setup 10.3 and 10.8 ps, hold 2.8 and 3.2 ps | |
-| Worst port slack at FF, flat and through the model | setup 202.1 and 201.7 ps, hold 6.5 and 6.8 ps | |
-| Largest difference of a port's slack, 4 modes, 2 corners | 3.2 ps | 5 ps |
+| Worst port slack at SS, flat and through the model | setup 16.9 and 18.4 ps, hold 6.8 and 8.2 ps | |
+| Worst port slack at FF, flat and through the model | setup 208.1 and 208.1 ps, hold 8.2 and 8.6 ps | |
+| Largest difference of a port's slack, 4 modes, 2 corners | 2.6 ps | 5 ps |
 
 ## Tools
 
