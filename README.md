@@ -38,7 +38,8 @@ defaults of `FLOW_ROUTE_THREADS` and `FLOW_ECO_THREADS`), the hand-off views,
 the recording sign-off run, the project's own checks and the view checks.
 The release run ran after the recording run, so that it compared its figures
 with this run's record. The recorded figures are in `runs/signoff.csv`.
-Commits after db1420b change only documents and run records.
+Commits after db1420b change only documents, run records and the list of
+open items.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
