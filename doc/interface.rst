@@ -335,18 +335,20 @@ The APB slave follows APB3 with no wait states. ``apb_pready`` is 1 in every
 access outside APB reset. ``apb_prdata`` and ``apb_pslverr`` are valid in the
 access phase. Bits 1:0 of ``apb_paddr`` are ignored. The registers are listed
 in the following table. Every other word address gives ``apb_pslverr`` = 1,
-reads 0 and ignores a write. A write to a read-only register is ignored
+reads 0 and ignores a write. A write to a read-only (RO) register is ignored
 without an error, and a read of ``BIST_CTRL`` returns 0 without an error.
+``FRAME_ERRORS`` is read-only and write-clear (RO/WC): any write to it clears
+the count without an error, whatever ``apb_pwdata`` holds (section 6.4).
 
 =======  ================  ======  ==========  ===============================
 Offset   Name              Access  Reset       Contents
 =======  ================  ======  ==========  ===============================
-0x000    ``ID``            RO      0x0B5B0001  block identification, constant
+0x000    ``ID``            RO      0x0B5B0002  block identification, constant
 0x004    ``BIST_CTRL``     WO      0x00000000  BIST start
 0x008    ``BIST_STATUS``   RO      0x00000000  state and result of the last run
 0x00C    ``BIST_FAIL``     RO      0x00000000  fail bit of each macro
 0x010    ``BIST_CYCLES``   RO      0x00000000  length of the last run
-0x014    ``FRAME_ERRORS``  RO      0x00000000  ``smem_last`` mismatches
+0x014    ``FRAME_ERRORS``  RO/WC   0x00000000  ``smem_last`` mismatches
 =======  ================  ======  ==========  ===============================
 
 The reset value of a status register is the value that a core reset gives it,
@@ -356,7 +358,7 @@ the following table. Unused bits read 0.
 ================  =====  ================  ======  =====  ==============================
 Register          Bits   Field             Access  Reset  Meaning
 ================  =====  ================  ======  =====  ==============================
-``ID``            31:0   ``ID``            RO      ---    0x0B5B0001
+``ID``            31:0   ``ID``            RO      ---    0x0B5B0002
 ``BIST_CTRL``     0      ``START``         WO      0      1 starts BIST, 0 does nothing
 ``BIST_STATUS``   0      ``BUSY``          RO      0      BIST requested or running
                   1      ``DONE``          RO      0      last run finished
@@ -365,7 +367,8 @@ Register          Bits   Field             Access  Reset  Meaning
 ``BIST_FAIL``     13:0   ``FAIL``          RO      0      fail bit of each macro
 ``BIST_CYCLES``   15:0   ``CYCLES``        RO      0      core cycles with ``BUSY`` at
                                                           1, saturating at 0xFFFF
-``FRAME_ERRORS``  15:0   ``FRAME_ERRORS``  RO      0      saturating at 0xFFFF
+``FRAME_ERRORS``  15:0   ``FRAME_ERRORS``  RO/WC   0      saturating at 0xFFFF,
+                                                          cleared by a write
 ================  =====  ================  ======  =====  ==============================
 
 The fail bits are ordered as follows: bits 0 to 7 are element banks 0 to 7,
@@ -429,7 +432,7 @@ Register           Bits   Field             Capture-DR          Update-DR
 ``IDCODE``         0      fixed 1           1                   none
                    11:1   manufacturer      0x000
                    27:12  part number       0x0B5B
-                   31:28  version           0x1
+                   31:28  version           0x2
 ``BIST_CTRL``      0      ``START``         0                   1 starts BIST
 ``BIST_STATUS``    0      ``BUSY``          snapshot            none
                    1      ``DONE``          snapshot
@@ -440,7 +443,7 @@ Register           Bits   Field             Capture-DR          Update-DR
 ``BYPASS``         0      ---               0                   none
 =================  =====  ================  ==================  ==============
 
-``IDCODE`` therefore reads 0x10B5B001. ``tap_tdo`` comes from a rising-edge
+``IDCODE`` therefore reads 0x20B5B001. ``tap_tdo`` comes from a rising-edge
 register. After each rising edge of ``tap_tck`` it shows the value that a
 standard TAP would drive after the following falling edge, with 0 in place of
 high impedance outside Shift-IR and Shift-DR. The chip-level TAP retimes it to
@@ -510,6 +513,68 @@ APB    324    5,129            5,159        972 ``apb_pclk``    DONE and PASS, n
 TAP    8      5,129            6,497        306 ``tap_tck``     DONE and PASS, no fail
 =====  =====  ===============  ===========  ==================  ======================
 
+6.4 Clearing FRAME_ERRORS
+-------------------------
+
+A write to ``FRAME_ERRORS`` clears the count. The write's final
+``apb_pclk`` edge (call it ``w``) toggles a request flop, and the core takes the
+toggle through three flops of ``core_clk``. The clear acts at the fourth
+``core_clk`` edge after ``w``, or at the fifth when the first synchronizer flop
+misses the toggle by its sampling window. Five ``core_clk`` cycles (4.7 ns at
+941 ps) are less than one ``apb_pclk`` cycle, so by the snapshot rule of section
+6.1 the cleared count is seen by every read whose setup phase starts 11 or more
+``apb_pclk`` cycles after ``w``, as ``BUSY`` is after a start. A read whose setup
+phase starts earlier shows the count from before or after the clear. The TAP
+has no clear and no view of the count.
+
+The clear's outcome at its limits is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A frame error counted at the ``core_clk`` edge at which the clear acts
+     - The count becomes 1, so ``FRAME_ERRORS`` reads 1 and the error is not
+       lost. Errors after that edge count from 1 as usual.
+   * - No frame error at that edge
+     - The count becomes 0. Errors at later edges count from 0.
+   * - A saturated count (0xFFFF)
+     - Cleared like any other value.
+   * - Back-to-back writes
+     - Each acts once. A transfer takes two ``apb_pclk`` cycles, so the
+       toggle changes at most once in ten ``core_clk`` cycles, and the core
+       takes each change before the next.
+   * - ``apb_presetn`` falls after the write
+     - A clear written in the last transfer before ``apb_presetn`` falls can
+       be lost, because the reset reaches the core's mask one flop ahead of
+       the toggle. A clear written earlier acts once. The reset itself does
+       not clear the count or the snapshot.
+   * - A write during APB reset, or whose final edge samples ``apb_presetn``
+       low
+     - Not performed (section 8.2).
+   * - The first transfer after ``apb_presetn`` rises
+     - Performed, and the clear acts as above.
+   * - ``core_rst_n`` low when the clear would act
+     - The core reset clears the count. The clear is absorbed by the reset
+       and has no later effect.
+   * - The clear written in the last five ``core_clk`` cycles before the
+       synchronized core reset releases
+     - It can act after the release, within five ``core_clk`` cycles of
+       ``w``, and then clears any error counted in those cycles.
+   * - ``apb_pclk`` stopped after the write's final edge
+     - The clear acts as above. A stopped clock issues no clear.
+
+6.5 Revision 1
+--------------
+
+Revision 1 (release 1.2) differs from revision 2 only in the following
+points. ``FRAME_ERRORS`` is read-only: a write to it completes without an
+error and changes nothing, and only a core reset clears the count. ``ID``
+reads 0x0B5B0001, and the ``IDCODE`` version field is 1, so ``IDCODE`` reads
+0x10B5B001.
+
 7. Memory BIST
 ==============
 
@@ -576,7 +641,9 @@ sampled high, so a transfer whose setup phase follows that edge completes,
 and a start written in it starts BIST. A write whose final edge samples
 ``apb_presetn`` low is not performed. A start written in the last transfer
 before ``apb_presetn`` falls can be ignored too, because the reset reaches the
-core's mask one flop ahead of the start. A running BIST continues.
+core's mask one flop ahead of the start. A running BIST continues. A
+``FRAME_ERRORS`` clear follows the same rules as a start (section 6.4), and an
+APB reset does not clear the count.
 
 8.3 TAP reset
 -------------

@@ -129,6 +129,32 @@ request taken while the readies were still high shows in them. Memory contents
 are lost. Every flop except those of the TAP controller and IR is a scan flop
 on one of 16 chains (section 8.6).
 
+2.7 Revisions
+-------------
+
+Revision 2 (release 1.3) is revision 1 (release 1.2) with one functional
+engineering change order, made on revision 1's routed database. An APB write
+to ``FRAME_ERRORS`` (0x014) clears the frame error count, whatever the write
+data, and the revision numbers are raised: the APB ``ID`` register reads
+0x0B5B0002 and the TAP ``IDCODE`` version field (bits 31:28) is 2, so
+``IDCODE`` reads 0x20B5B001. The TAP has no clear. The interface
+specification, sections 6.1, 6.4 and 8.2, gives the clear's timing at the
+ports.
+
+The clear crosses into the core as the BIST start does. The write toggles a
+flop of ``apb_pclk`` (``u_test.u_apb.clear_toggle``), which ``apb_presetn``
+clears. A second ``tosb_toggle_sync`` (``u_test.u_apb_clear``) takes it into
+``core_clk`` through three flops and masks it with ``apb_presetn``, taken
+through two, as in section 5.3. Its one-cycle request acts on the frame error
+count at the next ``core_clk`` edge: the count becomes 1 if a frame error is
+counted at that edge, and 0 otherwise. No frame error is therefore lost to a
+clear. The new flops are scan flops on the chains of their own clock, so the
+change adds no lockup latch.
+
+Revision 1 differs only in these points. ``FRAME_ERRORS`` is read-only: a
+write to it completes without an error and changes nothing, and only a core
+reset clears the count. ``ID`` reads 0x0B5B0001 and ``IDCODE`` 0x10B5B001.
+
 3. Address map
 ==============
 
@@ -253,7 +279,7 @@ What each reset does on its own is given in the following table.
      - Memory contents, the APB and TAP logic
    * - ``apb_presetn``
      - The APB registers are reset and ``apb_pready`` is low. The core
-       ignores APB start requests.
+       ignores APB start and clear requests.
      - Core function, a running BIST, the TAP
    * - ``tap_trst_n``
      - The TAP controller is in Test-Logic-Reset and the IR holds IDCODE.
@@ -282,6 +308,11 @@ release itself. The core's copy of the toggle's last value follows the toggle
 in every cycle, so a change that arrives while the core or the source side is
 in reset is consumed without a start, and a stopped ``tap_tck`` or
 ``apb_pclk`` can start nothing.
+
+The ``FRAME_ERRORS`` clear of revision 2 (section 2.7) crosses by the same
+scheme, through a toggle of its own and a second ``tosb_toggle_sync`` on
+``apb_presetn``, so each of the statements above holds for it with "clear" in
+place of "start".
 
 Status crosses from the core to the APB and TCK domains as a snapshot through a
 request and acknowledge handshake that the core repeats without end. The
