@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------------
+# tosb_eco1.toml  Sign-off configuration of revision 2, the first ECO
+# ------------------------------------------------------------------------
+include = ["signoff/tosb.limits.toml", "signoff/tosb.block.toml"]
+design  = "build/tosb_eco1/design.json"
+patience = 4
+
+[files]
+synth = "build/tosb_eco1/synth/tosb.v"
+odb   = "build/tosb_eco1/final/tosb.odb"
+gds   = "build/tosb_eco1/final/tosb.gds"
+
+# ------------------------------------------------------------------------
+# Frozen release 1.2
+# ------------------------------------------------------------------------
+# The ECO is made on release 1.2's final database: no cell of it moves, and
+# ports, pin shapes, pin order and outline stay as they are.
+[frozen]
+start  = "build/tosb/final/tosb.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = []
+reason = "none of release 1.2's cells is removed"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 500
+
+# ------------------------------------------------------------------------
+# FRAME_ERRORS clear
+# ------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_test.*apb_clear_toggle"]
+reason = "a FRAME_ERRORS clear is a toggle, cleared by the APB reset and taken into core_clk by three flops, one more than the reset mask that it shares with the BIST start"
