@@ -2,11 +2,10 @@
 # ----------------------------------------------------------------------------
 # design_json.py  Design description of the ECO's patched sources
 # ----------------------------------------------------------------------------
-# design_json.py BASE SOURCE_DIR OUTPUT
-# Writes BASE (the block's design.json) with every RTL and bench file that
-# exists under SOURCE_DIR taken from there, so that the patched copies of
-# rtl/ and tb/ replace the frozen ones. Files that the patches do not touch
-# (the macro models) keep their own paths only if SOURCE_DIR has no copy.
+# design_json.py BASE SOURCE_DIR OUTPUT [RUN ...]
+# Writes BASE (the block's design.json) with its RTL and bench files taken
+# from their patched copies under SOURCE_DIR, and the bench runs RUN (such
+# as +test=NAME) added to its own.
 import json
 import os
 import sys
@@ -21,11 +20,13 @@ def relocate(path, source_dir):
 
 def main():
     base, source_dir, output = sys.argv[1:4]
+    runs = sys.argv[4:]
     with open(base) as handle:
         design = json.load(handle)
     design["files"] = [relocate(path, source_dir) for path in design["files"]]
     bench = design["bench"]
     bench["files"] = [relocate(path, source_dir) for path in bench["files"]]
+    bench["plusargs"] = bench["plusargs"] + [run for run in runs if run not in bench["plusargs"]]
     with open(output, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

@@ -16,6 +16,8 @@ ECO1_JSON    := $(ECO1_BUILD)/design.json
 ECO1_CONFIG  := signoff/$(ECO1_NAME).toml
 ECO1_PATCHES := eco/rtl.patch eco/tb.patch
 ECO1_BASE    := $(FLOW_FINAL)
+# Bench runs that only the patched bench has
+ECO1_RUNS    :=
 
 # The block's flow, pointed at the ECO's build folder
 ECO1_FLOW     = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) FLOW_DESIGN_JSON=$(ECO1_JSON)
@@ -28,7 +30,7 @@ ECO1_FLOW     = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) FLOW_DESIG
 $(ECO1_STAMPS)/src: flow-force
 	@mkdir -p $(ECO1_STAMPS)
 	$(call flow_stamp,$@,$(ECO1_PATCHES) eco/design_json.py design.json \
-	  $(shell find rtl tb -type f | sort),)
+	  $(shell find rtl tb -type f | sort),$(ECO1_RUNS))
 
 $(ECO1_JSON): $(ECO1_STAMPS)/src
 	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
@@ -36,7 +38,7 @@ $(ECO1_JSON): $(ECO1_STAMPS)/src
 	@for patch in $(ECO1_PATCHES); do \
 	  test ! -s $$patch || patch -s -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
 	done
-	$(FLOW_PYTHON) eco/design_json.py design.json $(ECO1_SRC) $@
+	$(FLOW_PYTHON) eco/design_json.py design.json $(ECO1_SRC) $@ $(ECO1_RUNS)
 	@echo "eco1: sources patched in $(ECO1_SRC)"
 
 eco1-sources: $(ECO1_JSON)
