@@ -53,20 +53,32 @@ early: $(BUILD)/tosb/4_place.odb macro-views
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model-test function early floorplan-check
+test: model-test function eco1-bench early floorplan-check
 
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The command's verdict, the project's own checks and the checks of the
-# hand-off views are all reported before make fails on any.
+# Release 1.2's block and revision 2's ECO on it. The block's sign-off runs
+# beside the ECO's stages, and the ECO's sign-off beside the block's own
+# checks. Every verdict is reported before make fails on any.
 SIGNOFF_THREADS ?= 8
 # Further arguments of the sign-off command, such as --record or --release
 SIGNOFF_ARGS ?=
 
+.PHONY: signoff-block-run block-checks
+
 signoff: final views macro-views
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-block-run eco1-views || status=1; \
+	$(MAKE) --no-print-directory -j2 eco1-signoff-run block-checks || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+signoff-block-run: final views macro-views
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+block-checks: final views
+	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
 	exit $$status

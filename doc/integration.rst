@@ -12,9 +12,10 @@ intake facing west to shared memory, and its test and register ports on the
 south edge. It is fed from the bumps directly over it and owns M8 and M9 over
 its outline. Every instance uses the same views.
 
-Figures in these notes come from run 6, the routed block of commit baab998
-and its sign-off run, unless a section names another source. They are to be
-replaced by those of the final run.
+Figures in these notes come from run 14, the build of release 1.2 (commit
+db1420b) from a clean checkout, and its sign-off run. The port-register
+arrivals of section 3 and the pin order of section 4 name run 6, an earlier
+routed block, as their source, and were not measured again on run 14.
 
 2. Clocks
 =========

@@ -45,3 +45,69 @@ eco1-sources: $(ECO1_JSON)
 
 eco1-synth: $(ECO1_JSON)
 	@$(ECO1_FLOW) $(ECO1_BUILD)/1_synth.v
+
+# ============================================================================
+# The ECO on release 1.2's final database
+# ============================================================================
+# The router's result depends on the thread count, so the stage keeps the
+# count of its recorded run.
+ECO1_THREADS     ?= 4
+ECO1_HOLD_MARGIN := 6
+ECO1_LOGS        := $(ECO1_BUILD)/logs
+ECO1_REPORTS     := $(ECO1_BUILD)/reports
+ECO1_DB          := $(ECO1_BUILD)/9_eco1.odb
+ECO1_SPEF        := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN)_slow.spef $(FLOW_FINAL_DIR)/$(FLOW_DESIGN)_fast.spef
+
+$(ECO1_STAMPS)/9_eco1: $(ECO1_BASE) flow-force
+	@mkdir -p $(ECO1_STAMPS)
+	$(call flow_stamp,$@,$(ECO1_BASE) $(ECO1_SPEF) $(FLOW_SDC_FILES) eco/eco1.tcl flow/eco_common.tcl \
+	  flow/report.tcl flow/common.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_REPAIR_SETTINGS) \
+	  $(ECO1_HOLD_MARGIN) $(ECO1_THREADS))
+
+$(ECO1_DB): $(ECO1_STAMPS)/9_eco1
+	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
+	@echo "eco1: patch, repair and route on $(ECO1_BASE)"
+	@start=$$(date +%s); \
+	if ! env $(flow_env) REPORT_DIR='$(ECO1_REPORTS)' THREADS='$(ECO1_THREADS)' INPUT='$(ECO1_BASE)' OUTPUT='$@' \
+	    SPEF_SLOW='$(word 1,$(ECO1_SPEF))' SPEF_FAST='$(word 2,$(ECO1_SPEF))' \
+	    SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(ECO1_HOLD_MARGIN)' \
+	    $(FLOW_OPENROAD) -no_splash -exit -threads $(ECO1_THREADS) eco/eco1.tcl > $(ECO1_LOGS)/9_eco1.log 2>&1; then \
+	  tail -40 $(ECO1_LOGS)/9_eco1.log; echo "eco1: failed, see $(ECO1_LOGS)/9_eco1.log"; exit 1; \
+	fi; \
+	echo "eco1: done in $$(( $$(date +%s) - start )) s"
+	@grep "^eco1:" $(ECO1_LOGS)/9_eco1.log
+
+.PHONY: eco1-db eco1-final eco1-views
+eco1-db: $(ECO1_DB)
+
+# Final database, GDS and views by the block's own stages
+eco1-final: $(ECO1_DB) eco1-synth
+	@$(ECO1_FLOW) FLOW_FINAL_INPUT=$(ECO1_DB) $(ECO1_BUILD)/final/$(FLOW_DESIGN).odb $(ECO1_BUILD)/final/$(FLOW_DESIGN).gds
+
+eco1-views: eco1-final
+	@$(ECO1_FLOW) FLOW_FINAL_INPUT=$(ECO1_DB) views
+
+# ============================================================================
+# Sign-off of revision 2
+# ============================================================================
+.PHONY: eco1-signoff-run eco1-checks
+
+eco1-signoff-run: eco1-views macro-views
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+# The project's own checks and view checks on the ECO's result, and its
+# abstract's pins held to release 1.2's
+ECO1_CHECKS = $(ECO1_FLOW) FLOW_FINAL_INPUT=$(ECO1_DB) CHECK_BUILD=build/checks_eco1 CONFIG=$(ECO1_CONFIG) \
+                FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) CHECK_IDS='--id-apb 0x0B5B0002 --id-tap 0x20B5B001'
+
+eco1-checks: eco1-views
+	@status=0; \
+	$(ECO1_CHECKS) own-checks || status=1; \
+	$(ECO1_CHECKS) view-checks || status=1; \
+	$(FLOW_PYTHON) eco/compare_pins.py $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(ECO1_BUILD)/views/$(FLOW_DESIGN).lef || status=1; \
+	exit $$status
+
+# The patched bench on the patched RTL, as CI runs it
+.PHONY: eco1-bench
+eco1-bench: eco1-sources macro-views
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench

@@ -43,6 +43,8 @@ arguments.add_argument("--model", action="append", default=[], metavar="MACRO=FI
 arguments.add_argument("--path", action="append", choices=PATHS, help="start paths to run (default both)")
 arguments.add_argument("--plusarg", action="append", default=[], help="extra plusarg for the simulation")
 arguments.add_argument("--jobs", type=int, default=2)
+arguments.add_argument("--id-apb", default=f"0x{ID_APB:08X}", help="expected ID register")
+arguments.add_argument("--id-tap", default=f"0x{ID_TAP:08X}", help="expected IDCODE")
 options = arguments.parse_args()
 
 for tool in ("iverilog", "vvp"):
@@ -141,7 +143,7 @@ for path, text, problem in outcomes:
     done, passed = status >> 1 & 1, status >> 2 & 1
     fail_bits = values["apb_fail"] & ((1 << MACROS) - 1)
     problems = list(errors)
-    if int(identity[0].group(1), 16) != ID_APB or int(identity[1].group(1), 16) != ID_TAP:
+    if int(identity[0].group(1), 16) != int(options.id_apb, 16) or int(identity[1].group(1), 16) != int(options.id_tap, 16):
         problems.append(f"identification read {identity[0].group(1)} over APB and {identity[1].group(1)} "
                         "through the TAP")
     if status & 1 or not done or not passed:

@@ -102,9 +102,13 @@ result(abs(utilization - UTILIZATION) <= UTILIZATION_TOL,
        f"(cells and macros, target {UTILIZATION:g} +- {UTILIZATION_TOL:g}%; "
        f"{100.0 * (cell_area + macro_area + tap_area) / core_area:.2f}% with taps)")
 
-placed_area = sum(area(inst.getMaster()) for inst in placed.getInsts())
+# Fill is counted apart, since a routed database is filled to 100%
+placed_masters = [inst.getMaster() for inst in placed.getInsts()]
+fill_area = sum(area(master) for master in placed_masters if master.getName().startswith(("FILLER", "DECAP")))
+placed_area = sum(area(master) for master in placed_masters) - fill_area
 print(f"info  utilization of the placed database {100.0 * placed_area / core_area:.2f}% "
-      f"(cells, taps and macros)")
+      f"(standard cells, taps and macros, fill left out), "
+      f"{100.0 * (placed_area + fill_area) / core_area:.2f}% with fill")
 
 # ============================================================================
 # Pins

@@ -8,6 +8,8 @@ CHECK_BUILD     := build/checks
 CHECK_LOGS      := $(CHECK_BUILD)/logs
 CHECK_FINAL     := $(FLOW_BUILD)/final
 CHECK_CLOCK_SDC := constraints/tosb_func.sdc
+# Identification that the BIST check reads back (revision 1)
+CHECK_IDS       ?= --id-apb 0x0B5B0001 --id-tap 0x10B5B001
 
 # The routed block once it exists, else the placed one
 CHECK_DB           ?= $(if $(wildcard $(CHECK_FINAL)/tosb.odb),$(CHECK_FINAL)/tosb.odb,$(FLOW_PLACED))
@@ -33,7 +35,7 @@ own-checks: check-four-state check-scan-shift check-bist check-layout check-cloc
 # ============================================================================
 check-four-state: $(FLOW_NETLIST)
 	$(call check_run,four_state_rtl,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) scripts/four_state.py \
-	  --work $(CHECK_BUILD)/four_state/rtl)
+	  --design $(FLOW_DESIGN_JSON) --work $(CHECK_BUILD)/four_state/rtl)
 	$(call check_run,four_state_synth,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) scripts/four_state.py \
 	  --netlist $(FLOW_NETLIST) --work $(CHECK_BUILD)/four_state/synth)
 
@@ -58,9 +60,9 @@ CHECK_BIST_FAULT := tests/cases/fakeram_256x128_stuck.sv
 
 check-bist: $(CHECK_SCAN_NETLIST)
 	$(call check_run,bist_gate,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) scripts/bist_gate.py \
-	  --netlist $(CHECK_SCAN_NETLIST) --work $(CHECK_BUILD)/bist_gate --jobs 2)
+	  --netlist $(CHECK_SCAN_NETLIST) --work $(CHECK_BUILD)/bist_gate --jobs 2 $(CHECK_IDS))
 	$(call check_run,bist_gate_fault,env FLOW_HOME='$(FLOW_HOME)' $(FLOW_PYTHON) tests/cases/bist_gate_stuck_bank.py \
-	  --netlist $(CHECK_SCAN_NETLIST) --model $(CHECK_BIST_FAULT))
+	  --netlist $(CHECK_SCAN_NETLIST) --model $(CHECK_BIST_FAULT) --work $(CHECK_BUILD)/cases/bist_gate_stuck_bank $(CHECK_IDS))
 
 # ============================================================================
 # Layout targets

@@ -30,6 +30,7 @@ arguments.add_argument("--netlist", help="synthesized or final netlist instead o
 arguments.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                        help="simulate COPY in place of the design file FILE")
 arguments.add_argument("--work", default="build/checks/four_state")
+arguments.add_argument("--design", default="design.json", help="design description that lists the RTL")
 options = arguments.parse_args()
 
 for tool in ("iverilog", "vvp"):
@@ -50,13 +51,13 @@ if options.netlist:
     cells = cell_models.write_library(work / "cells", options.netlist)
     print(f"netlist  {options.netlist}")
 else:
-    design = json.load(open("design.json"))["files"]
+    design = json.load(open(options.design))["files"]
     unknown = set(replacements) - set(design)
     if unknown:
-        fail(f"replaced files not in design.json: {', '.join(sorted(unknown))}")
+        fail(f"replaced files not in {options.design}: {', '.join(sorted(unknown))}")
     design = [replacements.get(path, path) for path in design]
     cells = cell_models.write_icg(work / "cells")
-    print(f"RTL      {len(design)} files from design.json")
+    print(f"RTL      {len(design)} files from {options.design}")
 for original, copy in replacements.items():
     print(f"note: {original} replaced by {copy}")
 print(f"cells    {', '.join(cells)}")

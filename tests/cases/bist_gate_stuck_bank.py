@@ -13,13 +13,16 @@ arguments = argparse.ArgumentParser()
 arguments.add_argument("--netlist", required=True)
 arguments.add_argument("--model", default="tests/cases/fakeram_256x128_stuck.sv")
 arguments.add_argument("--work", default="build/checks/cases/bist_gate_stuck_bank")
+arguments.add_argument("--id-apb", default="0x0B5B0001")
+arguments.add_argument("--id-tap", default="0x10B5B001")
 options = arguments.parse_args()
 
 work = pathlib.Path(options.work)
 work.mkdir(parents=True, exist_ok=True)
 
 run = subprocess.run([sys.executable, "scripts/bist_gate.py", "--netlist", options.netlist,
-                      "--model", f"fakeram_256x128={options.model}", "--path", "apb", "--work", str(work)],
+                      "--model", f"fakeram_256x128={options.model}", "--path", "apb", "--work", str(work),
+                      "--id-apb", options.id_apb, "--id-tap", options.id_tap],
                      capture_output=True, text=True)
 print(run.stdout.rstrip())
 log = work / "bist_apb.log"
