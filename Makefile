@@ -59,8 +59,8 @@ test: model-test function eco1-bench early floorplan-check
 # Sign-off
 # ============================================================================
 # Release 1.2's block and revision 2's ECO on it. The block's sign-off runs
-# beside the ECO's stages, and the ECO's sign-off beside the block's own
-# checks. Every verdict is reported before make fails on any.
+# beside the ECO's stages, and the ECO's sign-off beside its views and the
+# block's own checks. Every verdict is reported before make fails on any.
 SIGNOFF_THREADS ?= 8
 # Further arguments of the sign-off command, such as --record or --release
 SIGNOFF_ARGS ?=
@@ -69,8 +69,8 @@ SIGNOFF_ARGS ?=
 
 signoff: final views macro-views
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-block-run eco1-views || status=1; \
-	$(MAKE) --no-print-directory -j2 eco1-signoff-run block-checks || status=1; \
+	$(MAKE) --no-print-directory -j2 signoff-block-run eco1-final || status=1; \
+	$(MAKE) --no-print-directory -j3 eco1-signoff-run eco1-views block-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 

@@ -547,10 +547,11 @@ The clear's outcome at its limits is given in the following table.
        toggle changes at most once in ten ``core_clk`` cycles, and the core
        takes each change before the next.
    * - ``apb_presetn`` falls after the write
-     - A clear written in the last transfer before ``apb_presetn`` falls can
-       be lost, because the reset reaches the core's mask one flop ahead of
-       the toggle. A clear written earlier acts once. The reset itself does
-       not clear the count or the snapshot.
+     - A clear can be lost when ``apb_presetn`` falls in the ``apb_pclk``
+       cycle that follows ``w``, because the reset reaches the core's mask one
+       flop ahead of the toggle. A clear followed by at least one whole
+       ``apb_pclk`` cycle with ``apb_presetn`` high acts once. The reset
+       itself does not clear the count or the snapshot.
    * - A write during APB reset, or whose final edge samples ``apb_presetn``
        low
      - Not performed (section 8.2).

@@ -148,7 +148,9 @@ clears. A second ``tosb_toggle_sync`` (``u_test.u_apb_clear``) takes it into
 through two, as in section 5.3. Its one-cycle request acts on the frame error
 count at the next ``core_clk`` edge: the count becomes 1 if a frame error is
 counted at that edge, and 0 otherwise. No frame error is therefore lost to a
-clear. The new flops are scan flops on the chains of their own clock, so the
+clear. The ports do not show the edge at which an error is counted, so the
+testbench checks the outcomes that the ports allow, and this rule is proved
+on the frame unit (section 9.5). The new flops are scan flops on the chains of their own clock, so the
 change adds no lockup latch.
 
 Revision 1 differs only in these points. ``FRAME_ERRORS`` is read-only: a
@@ -1047,7 +1049,12 @@ Run                 Contents
 ``framing``         early and missing ``smem_last``, alone and back to back,
                     and ``FRAME_ERRORS`` read back to back after 40 one-beat
                     frame errors, never showing a count sooner than the
-                    status handshake can deliver it
+                    status handshake can deliver it. In revision 2 also
+                    clears in mid-traffic, against a frame error at each
+                    core edge around the clear's, back to back, around APB
+                    and core resets and of a saturated count, a read at the
+                    first cycle that must show the clear, and the ``ID`` and
+                    ``IDCODE`` values, with a monitor on every read
 ``held_tail``       the tail of an overlong transfer held back after the
                     copy's final beat, with the next copy queued and with a
                     BIST start, neither of which may wait for the tail

@@ -92,7 +92,7 @@ eco1-views: eco1-final
 # ============================================================================
 .PHONY: eco1-signoff-run eco1-checks
 
-eco1-signoff-run: eco1-views macro-views
+eco1-signoff-run: eco1-final macro-views
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 # The project's own checks and view checks on the ECO's result, and its
@@ -111,3 +111,18 @@ eco1-checks: eco1-views
 .PHONY: eco1-bench
 eco1-bench: eco1-sources macro-views
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench
+
+# ============================================================================
+# Proofs of revision 2
+# ============================================================================
+.PHONY: eco1-proofs eco1-proof-cases
+
+# The clear's effect on the frame error count, and the survivor in the
+# clear's toggle receiver
+eco1-proofs: eco1-sources
+	sby -f -d $(FORMAL_DIR)/frame_clear formal/frame_clear.sby
+	python3 formal/mutant_proof.py formal/mutants_eco1.json --work $(FORMAL_DIR)/eco1_mutants
+
+# Passes only when the proof finds the error that the case's clear drops
+eco1-proof-cases: eco1-sources
+	python3 tests/cases/frame_clear_dropped.py

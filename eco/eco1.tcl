@@ -13,8 +13,14 @@ set dbu [$block getDbUnitsPerMicron]
 # ============================================================================
 # Queries
 # ============================================================================
+# Instance names keep the netlist's escaped brackets
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 # The register of an RTL name: synthesis appends the flop's kind after '$'
 proc register {name} {
+  set name [escaped $name]
   set found {}
   foreach inst [$::block getInsts] {
     set inst_name [$inst getName]
@@ -66,6 +72,27 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Registers and input buffers at the start of a net's fan-in
+proc fan_in_sources {net depth} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  if {[[$driver getMaster] isSequential] || [string match input* [$driver getName]]} {
+    return [list $driver]
+  }
+  if {$depth == 0} {
+    return [list $driver]
+  }
+  set sources {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend sources {*}[fan_in_sources [$iterm getNet] [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $sources]
+}
+
 # Combinational cells in the fan-in of a net, up to registers and ports
 proc fan_in {net depth} {
   set cells {}
@@ -91,8 +118,10 @@ proc fan_in {net depth} {
 set added_cells {}
 set removed_cells {}
 set changed_nets {}
+set created_nets {}
 
 proc add_cell {name master pins {near ""}} {
+  set name [escaped $name]
   set lib_master [[ord::get_db] findMaster $master]
   if {$lib_master eq "NULL"} {
     error "eco1: no master $master"
@@ -130,12 +159,18 @@ proc add_cell {name master pins {near ""}} {
   return $inst
 }
 
+# A net takes its driver's name with _y, since the netlist cannot give a
+# cell and a net one name
 proc new_net {name} {
+  if {[$::block findInst $name] ne "NULL"} {
+    set name ${name}_y
+  }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     error "eco1: cannot create net $name"
   }
   lappend ::changed_nets $net
+  lappend ::created_nets $net
   return $net
 }
 
@@ -177,13 +212,13 @@ proc insert_at_d {register name master pins old_pin} {
 proc drop_or_input {cell pin} {
   set master [master_of $cell]
   switch -glob -- "$master/$pin" {
-    AO221x*/C { set kept {A1 A2 B1 B2}; set new_master AO22x1_ASAP7_75t_L }
-    AO21x*/B  { set kept {A1 A2}; set new_master AND2x2_ASAP7_75t_L }
+    AO221x*/C { set kept {A1 A1 A2 A2 B1 B1 B2 B2}; set new_master AO22x1_ASAP7_75t_L }
+    AO21x*/B  { set kept {A1 A A2 B}; set new_master AND2x2_ASAP7_75t_L }
     default   { error "eco1: no rule to drop $pin of [$cell getName] ($master)" }
   }
   set pins {}
-  foreach name $kept {
-    dict set pins $name [pin_net $cell $name]
+  foreach {old_pin new_pin} $kept {
+    dict set pins $new_pin [pin_net $cell $old_pin]
   }
   set output [pin_net $cell Y]
   set place [center_of $cell]
@@ -204,7 +239,7 @@ proc scan_successors {clock} {
     if {![string match SDFH* [master_of $inst]]} {
       continue
     }
-    if {[clock_of $inst] ne $clock} {
+    if {[[$inst findITerm SI] getNet] eq "NULL" || [clock_of $inst] ne $clock} {
       continue
     }
     set net [pin_net $inst SI]
@@ -231,7 +266,12 @@ proc clock_of {inst} {
 # ============================================================================
 # Router markers and timing of release 1.2
 # ============================================================================
-drt::check_drc -output_file $reports/9_eco1_drc_before.rpt
+# A report of the same database may be given to save the check's time
+if {[info exists ::env(DRC_BEFORE)]} {
+  file copy -force $::env(DRC_BEFORE) $reports/9_eco1_drc_before.rpt
+} else {
+  drt::check_drc -output_file $reports/9_eco1_drc_before.rpt
+}
 set markers_before [drc_markers $reports/9_eco1_drc_before.rpt]
 puts "eco1: [dict size $markers_before] router markers on release 1.2"
 
@@ -247,9 +287,6 @@ foreach corner {slow fast} {
 }
 report_timing_of 9_eco1_before "flow SDC, release 1.2's parasitics, before the ECO"
 
-# Release 1.2's nets stay as they are, so that repair works only on the
-# nets that this change adds
-set_dont_touch [get_nets *]
 remove_fillers
 set placement_before [dict create]
 foreach inst [$block getInsts] {
@@ -269,7 +306,7 @@ set start_toggle   [register u_test.apb_start_toggle]
 set start_meta     [register u_test.u_apb_start.u_toggle_sync.meta]
 set start_late     [register u_test.u_apb_start.toggle_late]
 set start_release  [register u_test.u_apb_start.source_reset_synced_n]
-set apb_pready     [register u_test.u_apb.pready]
+set apb_pready     [register apb_pready]
 set read_data      [dict create]
 foreach bit {0 1 16} {
   dict set read_data $bit [register "apb_prdata\[$bit\]"]
@@ -295,11 +332,13 @@ proc port_input {name} {
 }
 
 # The core reset, active high: the first net after the reset synchronizer
-# whose fan-in holds core_rst_n, which scan_mode selects, and every net that
-# buffers it. The branch nearest a place serves the new logic there.
+# whose fan-in is exactly that flop, core_rst_n and scan_mode (the reset
+# that scan_mode selects), and every net that buffers it. The branch nearest
+# a place serves the new logic there.
 proc core_reset_tree {} {
-  set port_buffer [driver_of [port_input core_rst_n]]
-  set front [list [pin_net [register u_core_reset.rst_n_synced] QN]]
+  set synchronizer [register u_core_reset.rst_n_synced]
+  set sources [lsort [list $synchronizer [driver_of [port_input core_rst_n]] [driver_of [port_input scan_mode]]]]
+  set front [list [pin_net $synchronizer QN]]
   set root ""
   for {set level 0} {$level < 4 && $root eq ""} {incr level} {
     set next {}
@@ -309,7 +348,7 @@ proc core_reset_tree {} {
           continue
         }
         set output [pin_net [$iterm getInst] Y]
-        if {[lsearch -exact [fan_in $output 3] $port_buffer] >= 0} {
+        if {[lsort [fan_in_sources $output 4]] eq $sources} {
           set root $output
           break
         }
@@ -370,20 +409,20 @@ proc safe_name {name} {
 # ============================================================================
 # Any write to word 0x005 toggles the clear request, on the leaf that
 # clocks the BIST start toggle
-set paddr {}
-for {set bit 0} {$bit < 12} {incr bit} {
-  lappend paddr [port_input "apb_paddr\[$bit\]"]
+set paddr [dict create]
+for {set bit 2} {$bit < 12} {incr bit} {
+  dict set paddr $bit [port_input "apb_paddr\[$bit\]"]
 }
 set clear_toggle [add_flop {u_test.apb_clear_toggle$_SDFFE_PN0P_} [pin_net $start_toggle CLK] \
   [pin_net $start_toggle SE] $start_toggle]
 
 set high_bits [add_cell eco1_clear_addr_high OR4x1_ASAP7_75t_L \
-  [dict create A [lindex $paddr 11] B [lindex $paddr 10] C [lindex $paddr 9] D [lindex $paddr 8]]]
+  [dict create A [dict get $paddr 11] B [dict get $paddr 10] C [dict get $paddr 9] D [dict get $paddr 8]]]
 set mid_bits [add_cell eco1_clear_addr_mid OR4x1_ASAP7_75t_L \
-  [dict create A [lindex $paddr 7] B [lindex $paddr 6] C [lindex $paddr 5] D [lindex $paddr 3]]]
+  [dict create A [dict get $paddr 7] B [dict get $paddr 6] C [dict get $paddr 5] D [dict get $paddr 3]]]
 set access [add_cell eco1_clear_access AND5x1_ASAP7_75t_L \
   [dict create A [port_input apb_psel] B [port_input apb_penable] C [port_input apb_pwrite] \
-    D [lindex $paddr 4] E [lindex $paddr 2]]]
+    D [dict get $paddr 4] E [dict get $paddr 2]]]
 set word_free [add_cell eco1_clear_word NOR3x1_ASAP7_75t_L \
   [dict create A [output_net $high_bits eco1_clear_addr_high] B [output_net $mid_bits eco1_clear_addr_mid] \
     C [pin_net $apb_pready QN]]]
@@ -555,11 +594,19 @@ stitch [list $clear_meta $clear_synced $clear_late $clear_seen {*}$release]
 # ============================================================================
 # Repair and placement
 # ============================================================================
+# Release 1.2's nets stay as they are, so that repair works only on the
+# nets that this change adds
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets {VDD VSS}]
+foreach net $created_nets {
+  unset_dont_touch [get_nets [$net getName]]
+}
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_touch [get_nets *]
 
 # Only the new cells move: release 1.2's cells are locked while the new ones
 # are legalized into free sites

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# mutant_proof.py  Scale tile proved against a mutant of it
+# mutant_proof.py  Proof that a mutant changes no output
 # ----------------------------------------------------------------------------
 import argparse
 import json
@@ -9,12 +9,20 @@ import shutil
 import subprocess
 import sys
 
-SOURCES = ["rtl/tosb_pkg.sv", "rtl/tosb_clock_gate.sv", "formal/icg_model.sv",
-           "rtl/tosb_hold_buffer.sv", "rtl/tosb_scale_tile.sv"]
-TILE    = "rtl/tosb_scale_tile.sv"
-HOLD    = "rtl/tosb_hold_buffer.sv"
-MITER   = "formal/scale_tile_miter.sv"
 TIMEOUT = 900
+
+# Scale tile set-up, which a mutant can replace with keys of its own. Each
+# renamed file is copied under module names of its own, with the mutant in it.
+SETUP = {
+    "sources": ["rtl/tosb_pkg.sv", "rtl/tosb_clock_gate.sv", "formal/icg_model.sv",
+                "rtl/tosb_hold_buffer.sv", "rtl/tosb_scale_tile.sv"],
+    "miter":   "formal/scale_tile_miter.sv",
+    "renames": {
+        "rtl/tosb_scale_tile.sv":  [["module tosb_scale_tile", "module tosb_scale_tile_mutant"],
+                                    ["  tosb_hold_buffer #(", "  tosb_hold_buffer_mutant #("]],
+        "rtl/tosb_hold_buffer.sv": [["module tosb_hold_buffer", "module tosb_hold_buffer_mutant"]],
+    },
+}
 
 arguments = argparse.ArgumentParser()
 arguments.add_argument("mutants", help="JSON file of mutants")
@@ -39,20 +47,25 @@ for name, mutant in json.load(open(options.mutants)).items():
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
 
+    setup = {key: mutant.get(key, value) for key, value in SETUP.items()}
+    missing = [path for path in setup["sources"] + [setup["miter"]] if not pathlib.Path(path).is_file()]
+    if missing:
+        sys.exit(f"FAIL  mutant proof: {name} needs {', '.join(missing)}")
+
     # Mutated copies under their own module names
-    copies = {TILE: pathlib.Path(TILE).read_text(), HOLD: pathlib.Path(HOLD).read_text()}
+    copies = {path: pathlib.Path(path).read_text() for path in setup["renames"]}
     if mutant["file"] not in copies:
-        sys.exit(f"FAIL  mutant proof: {name} is not in {TILE} or {HOLD}")
+        sys.exit(f"FAIL  mutant proof: {name} is not in {' or '.join(copies)}")
     copies[mutant["file"]] = replace_once(copies[mutant["file"]], mutant["from"], mutant["to"], mutant["file"])
-    copies[TILE] = replace_once(copies[TILE], "module tosb_scale_tile", "module tosb_scale_tile_mutant", TILE)
-    copies[TILE] = replace_once(copies[TILE], "  tosb_hold_buffer #(", "  tosb_hold_buffer_mutant #(", TILE)
-    copies[HOLD] = replace_once(copies[HOLD], "module tosb_hold_buffer", "module tosb_hold_buffer_mutant", HOLD)
-    (work / "mutant_tile.sv").write_text(copies[TILE])
-    (work / "mutant_hold.sv").write_text(copies[HOLD])
+    for path, renames in setup["renames"].items():
+        for old, new in renames:
+            copies[path] = replace_once(copies[path], old, new, path)
+        (work / ("mutant_" + pathlib.Path(path).name)).write_text(copies[path])
 
     # Proof by property-directed reachability, with every flop starting at 0
-    files = [str(pathlib.Path(path).resolve()) for path in SOURCES + [MITER]]
-    files += [str((work / "mutant_tile.sv").resolve()), str((work / "mutant_hold.sv").resolve())]
+    top = pathlib.Path(setup["miter"]).stem
+    files = [str(pathlib.Path(path).resolve()) for path in setup["sources"] + [setup["miter"]]]
+    files += [str((work / ("mutant_" + pathlib.Path(path).name)).resolve()) for path in setup["renames"]]
     names = " ".join(pathlib.Path(path).name for path in files)
     (work / "proof.sby").write_text(f"""[options]
 mode prove
@@ -62,8 +75,8 @@ multiclock on
 abc pdr
 
 [script]
-read_slang --top scale_tile_miter {names}
-prep -top scale_tile_miter
+read_slang --top {top} {names}
+prep -top {top}
 setundef -zero -init
 async2sync
 
