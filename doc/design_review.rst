@@ -200,3 +200,86 @@ row replaces a fix, the earlier row says so.
        accepted drain and for every read and write in the array pipelines
        before it owns the macros.
      - ``bist_apb`` (BIST start in mid-drain)
+
+3. Review of Revision 2
+=======================
+
+The change of revision 2 (block specification, section 2.7) was reviewed as
+the architecture was, before the ECO was laid out, by one reviewer with the
+specification and the RTL change as input. Concrete cases were worked by hand
+and in about 2,500 RTL simulations of the test unit and the frame unit, with
+the clock-tree delays of run 14 as pure delays: the clear's latency at
+``apb_pclk`` periods of 5, 7.3, 20 and 50 ns, the snapshot rule, a frame error
+at and around the clear's edge, a saturated count, back-to-back writes, each
+reset alone and both together around a clear in flight, a stopped
+``apb_pclk``, and scan. No SDF simulation was run. Every case behaved as the
+interface specification's table in section 6.4 stated. The five findings
+below are faults of the specification, and each changed it. No finding is of
+high severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E-1
+     - ``core_clk`` reaches its flops about 300 ps after ``apb_pclk`` reaches
+       its own, so a core edge up to about 200 ps before the write's final
+       edge ``w`` already takes the toggle. The clear then acts at the third
+       core edge after ``w`` at the ports, where the specification said the
+       fourth or fifth, and an error counted at that edge read 1 where the
+       text promised 0.
+     - medium
+     - Interface specification, section 6.4: the clear acts at the third,
+       fourth or fifth ``core_clk`` edge after ``w`` at the ports, for the
+       stated reason. The 11-cycle read rule is unchanged.
+     - No run. The testbench and the sign-off gate simulation have no clock
+       delays, so neither shows the window. The crossing's delay is bounded
+       by its ``set_max_delay`` in every sign-off mode.
+   * - E-2
+     - The core reset row of section 6.4 was stated at the synchronized
+       release, which no port shows, and promised to clear errors counted
+       after the release. The first error after a core reset is counted at
+       edge ``e+8``, later than any such clear acts.
+     - medium
+     - The row is stated in port edges: a clear with ``w`` while
+       ``core_rst_n`` is low or up to edge ``e+1`` has no visible effect.
+     - ``framing`` (clears at each of the six cycles up to ``e+1``, then one
+       early ``smem_last``, which must read 1)
+   * - E-3
+     - Software reads 5, an error is counted after that snapshot, and the
+       next write clears the count to 0. No read shows 6, so "no frame error
+       is lost to a clear" was too broad.
+     - medium
+     - The specification keeps only the error counted at the clear's own
+       edge and states that earlier errors are cleared unseen. A write that
+       subtracts its data from the count was considered and not taken, since
+       16 data bits would have to cross beside the toggle.
+     - ``framing`` (its read monitor allows exactly those outcomes), and the
+       proof ``make eco1-proofs`` for the clear's own edge
+   * - E-4
+     - Synthesis merges the clear's ``apb_presetn`` synchronizer with the
+       start's, so revision 2 has 8 new flops, not 10, and the reference
+       netlist names the shared pair after ``u_apb_clear`` while the ECO keeps
+       release 1.2's ``u_apb_start`` flops. The specification's scan figures
+       were those of revision 1.
+     - medium
+     - The block specification, section 8.6, and the interface specification
+       give revision 2's chains.
+     - The sign-off ``equiv`` check of revision 2 (it matched the shared pair
+       on the patched netlist) and the scan shift check through every chain
+       of the ECO's final netlist
+   * - E-5
+     - Section 8.2 let a start or clear in the last transfer before an APB
+       reset be lost whenever the reset came, while section 6.4 required a
+       clear followed by a whole ``apb_pclk`` cycle with ``apb_presetn`` high
+       to act, which the RTL does.
+     - medium
+     - Both sections give one rule: a start or clear may be lost only when
+       ``apb_presetn`` is first sampled low at edge ``w+1``.
+     - ``framing`` (a clear with the reset first sampled low at ``w+1``,
+       ``w+2`` and ``w+3``) and ``resets`` (the same for a start)

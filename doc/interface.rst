@@ -518,11 +518,16 @@ TAP    8      5,129            6,497        306 ``tap_tck``     DONE and PASS, n
 
 A write to ``FRAME_ERRORS`` clears the count. The write's final
 ``apb_pclk`` edge (call it ``w``) toggles a request flop, and the core takes the
-toggle through three flops of ``core_clk``. The clear acts at the fourth
-``core_clk`` edge after ``w``, or at the fifth when the first synchronizer flop
-misses the toggle by its sampling window. Five ``core_clk`` cycles (4.7 ns at
-941 ps) are less than one ``apb_pclk`` cycle, so by the snapshot rule of section
-6.1 the cleared count is seen by every read whose setup phase starts 11 or more
+toggle through three flops of ``core_clk``. Counted at the flops, the clear
+acts at the fourth ``core_clk`` edge after the toggle changes, or at the fifth
+when the first synchronizer flop misses it by its sampling window. At the
+ports it acts at the third, fourth or fifth ``core_clk`` edge after ``w``,
+because ``core_clk`` reaches its flops about 300 ps later than ``apb_pclk``
+reaches its own (mean 484 and 173 ps at SS in run 14), so a core edge up to about
+200 ps before ``w`` can already take the toggle. That difference must stay
+below one core period. Five ``core_clk`` cycles (4.7 ns at 941 ps) are less
+than one ``apb_pclk`` cycle, so by the snapshot rule of section 6.1 the
+cleared count is seen by every read whose setup phase starts 11 or more
 ``apb_pclk`` cycles after ``w``, as ``BUSY`` is after a start. A read whose setup
 phase starts earlier shows the count from before or after the clear. The TAP
 has no clear and no view of the count.
@@ -536,8 +541,10 @@ The clear's outcome at its limits is given in the following table.
    * - Case
      - Outcome
    * - A frame error counted at the ``core_clk`` edge at which the clear acts
-     - The count becomes 1, so ``FRAME_ERRORS`` reads 1 and the error is not
-       lost. Errors after that edge count from 1 as usual.
+     - The count becomes 1, so ``FRAME_ERRORS`` reads 1. Errors after that
+       edge count from 1 as usual. Errors counted before that edge are
+       cleared, including any counted after the snapshot that software last
+       read, so a read followed by a clear cannot account for every error.
    * - No frame error at that edge
      - The count becomes 0. Errors at later edges count from 0.
    * - A saturated count (0xFFFF)
@@ -547,23 +554,23 @@ The clear's outcome at its limits is given in the following table.
        toggle changes at most once in ten ``core_clk`` cycles, and the core
        takes each change before the next.
    * - ``apb_presetn`` falls after the write
-     - A clear can be lost when ``apb_presetn`` falls in the ``apb_pclk``
-       cycle that follows ``w``, because the reset reaches the core's mask one
-       flop ahead of the toggle. A clear followed by at least one whole
-       ``apb_pclk`` cycle with ``apb_presetn`` high acts once. The reset
-       itself does not clear the count or the snapshot.
+     - A clear can be lost when ``apb_presetn`` is first sampled low at edge
+       ``w+1``, because the reset reaches the core's mask one flop ahead of
+       the toggle. A clear followed by at least one whole ``apb_pclk`` cycle
+       with ``apb_presetn`` high acts once. The reset itself does not clear
+       the count or the snapshot.
    * - A write during APB reset, or whose final edge samples ``apb_presetn``
        low
      - Not performed (section 8.2).
    * - The first transfer after ``apb_presetn`` rises
      - Performed, and the clear acts as above.
-   * - ``core_rst_n`` low when the clear would act
-     - The core reset clears the count. The clear is absorbed by the reset
-       and has no later effect.
-   * - The clear written in the last five ``core_clk`` cycles before the
-       synchronized core reset releases
-     - It can act after the release, within five ``core_clk`` cycles of
-       ``w``, and then clears any error counted in those cycles.
+   * - ``w`` while ``core_rst_n`` is low, or in the five ``core_clk``
+       cycles up to edge ``e+1``, where ``e`` is the first edge that samples
+       ``core_rst_n`` high (section 8.1)
+     - No visible effect. The core reset clears the count, and the clear is
+       either absorbed by the reset or acts by edge ``e+6`` on a count that
+       is still 0, because no frame error can be counted before edge
+       ``e+8``.
    * - ``apb_pclk`` stopped after the write's final edge
      - The clear acts as above. A stopped clock issues no clear.
 
@@ -640,11 +647,13 @@ transfer completes, and the core ignores start requests from the APB.
 ``apb_pready`` is high from the first edge at which ``apb_presetn`` is
 sampled high, so a transfer whose setup phase follows that edge completes,
 and a start written in it starts BIST. A write whose final edge samples
-``apb_presetn`` low is not performed. A start written in the last transfer
-before ``apb_presetn`` falls can be ignored too, because the reset reaches the
-core's mask one flop ahead of the start. A running BIST continues. A
-``FRAME_ERRORS`` clear follows the same rules as a start (section 6.4), and an
-APB reset does not clear the count.
+``apb_presetn`` low is not performed. A start whose final edge ``w`` is
+followed by ``apb_presetn`` first sampled low at edge ``w+1`` can be
+ignored too, because the reset reaches the core's mask one flop ahead of the
+start. A start followed by at least one whole ``apb_pclk`` cycle with
+``apb_presetn`` high acts. A running BIST continues. A ``FRAME_ERRORS`` clear
+follows the same rules as a start (section 6.4), and an APB reset does not
+clear the count.
 
 8.3 TAP reset
 -------------

@@ -147,10 +147,11 @@ clears. A second ``tosb_toggle_sync`` (``u_test.u_apb_clear``) takes it into
 ``core_clk`` through three flops and masks it with ``apb_presetn``, taken
 through two, as in section 5.3. Its one-cycle request acts on the frame error
 count at the next ``core_clk`` edge: the count becomes 1 if a frame error is
-counted at that edge, and 0 otherwise. No frame error is therefore lost to a
-clear. The ports do not show the edge at which an error is counted, so the
-testbench checks the outcomes that the ports allow, and this rule is proved
-on the frame unit (section 9.5). The new flops are scan flops on the chains of their own clock, so the
+counted at that edge, and 0 otherwise, so the clear never drops an error
+counted at its own edge. Errors counted before that edge are cleared, even
+those that no read has shown. The ports do not show the edge at which an
+error is counted, so the testbench checks the outcomes that the ports allow,
+and this rule is proved on the frame unit (section 9.5). The new flops are scan flops on the chains of their own clock, so the
 change adds no lockup latch.
 
 Revision 1 differs only in these points. ``FRAME_ERRORS`` is read-only: a

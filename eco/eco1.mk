@@ -57,10 +57,13 @@ ECO1_LOGS        := $(ECO1_BUILD)/logs
 ECO1_REPORTS     := $(ECO1_BUILD)/reports
 ECO1_DB          := $(ECO1_BUILD)/9_eco1.odb
 ECO1_SPEF        := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN)_slow.spef $(FLOW_FINAL_DIR)/$(FLOW_DESIGN)_fast.spef
+# Release 1.2's router markers as its ECO stage read them after the route.
+# The final database adds only fill, and a check of it read the same 428.
+ECO1_MARKERS     := $(FLOW_REPORTS)/7_eco_drc_after.rpt
 
 $(ECO1_STAMPS)/9_eco1: $(ECO1_BASE) flow-force
 	@mkdir -p $(ECO1_STAMPS)
-	$(call flow_stamp,$@,$(ECO1_BASE) $(ECO1_SPEF) $(FLOW_SDC_FILES) eco/eco1.tcl flow/eco_common.tcl \
+	$(call flow_stamp,$@,$(ECO1_BASE) $(ECO1_SPEF) $(ECO1_MARKERS) $(FLOW_SDC_FILES) eco/eco1.tcl flow/eco_common.tcl \
 	  flow/report.tcl flow/common.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_REPAIR_SETTINGS) \
 	  $(ECO1_HOLD_MARGIN) $(ECO1_THREADS))
 
@@ -69,7 +72,7 @@ $(ECO1_DB): $(ECO1_STAMPS)/9_eco1
 	@echo "eco1: patch, repair and route on $(ECO1_BASE)"
 	@start=$$(date +%s); \
 	if ! env $(flow_env) REPORT_DIR='$(ECO1_REPORTS)' THREADS='$(ECO1_THREADS)' INPUT='$(ECO1_BASE)' OUTPUT='$@' \
-	    SPEF_SLOW='$(word 1,$(ECO1_SPEF))' SPEF_FAST='$(word 2,$(ECO1_SPEF))' \
+	    SPEF_SLOW='$(word 1,$(ECO1_SPEF))' SPEF_FAST='$(word 2,$(ECO1_SPEF))' DRC_BEFORE='$(ECO1_MARKERS)' \
 	    SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(ECO1_HOLD_MARGIN)' \
 	    $(FLOW_OPENROAD) -no_splash -exit -threads $(ECO1_THREADS) eco/eco1.tcl > $(ECO1_LOGS)/9_eco1.log 2>&1; then \
 	  tail -40 $(ECO1_LOGS)/9_eco1.log; echo "eco1: failed, see $(ECO1_LOGS)/9_eco1.log"; exit 1; \
@@ -107,10 +110,14 @@ eco1-checks: eco1-views
 	$(FLOW_PYTHON) eco/compare_pins.py $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(ECO1_BUILD)/views/$(FLOW_DESIGN).lef || status=1; \
 	exit $$status
 
-# The patched bench on the patched RTL, as CI runs it
-.PHONY: eco1-bench
+# The patched bench on the patched RTL, as CI runs it, and wrong variants
+# of the clear that it must fail on
+.PHONY: eco1-bench eco1-bench-cases
 eco1-bench: eco1-sources macro-views
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench
+
+eco1-bench-cases: eco1-sources
+	python3 tests/cases/bench_clear_mutant.py
 
 # ============================================================================
 # Proofs of revision 2

@@ -13,13 +13,14 @@ gds   = "build/tosb_eco1/final/tosb.gds"
 # ------------------------------------------------------------------------
 # Frozen release 1.2
 # ------------------------------------------------------------------------
-# The ECO is made on release 1.2's final database: no cell of it moves, and
-# ports, pin shapes, pin order and outline stay as they are.
+# The ECO is made on release 1.2's final database: no cell of it moves, the
+# two that the change replaces are removed, and ports, pin shapes, pin order
+# and outline stay as they are.
 [frozen]
 start  = "build/tosb/final/tosb.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "none of release 1.2's cells is removed"
+except = ["_39087_", "_46294_"]
+reason = "the two cells that the change replaces: _46294_ ORs the ID's select into apb_prdata[0] and _39087_ loads IDCODE bit 28 at Capture-DR, and each gives way to the same gate without that input, so that the ID's and IDCODE's set bits move from bit 0 to 1 and from bit 28 to 29"
 
 [[goal]]
 figure = "cells_moved"
