@@ -76,8 +76,11 @@ foreach clock $clock_names {
 }
 set unclocked {}
 
+# The timing tool counts a macro among the registers too, so macros are
+# left to their own list below
 foreach pin [all_registers -clock_pins] {
-  if {[string match "ICG*" [[[$pin instance] cell] name]]} {
+  set cell_name [[[$pin instance] cell] name]
+  if {[string match "ICG*" $cell_name] || [string match "fake*" $cell_name]} {
     continue
   }
   lappend registers $pin
