@@ -50,8 +50,8 @@ eco1-synth: $(ECO1_JSON)
 # The ECO on release 1.2's final database
 # ============================================================================
 # The router's result depends on the thread count, so the stage keeps the
-# count of its recorded run.
-ECO1_THREADS     ?= 4
+# count of its recorded run: 13, as the block's own ECO stage.
+ECO1_THREADS     ?= 13
 ECO1_HOLD_MARGIN := 6
 ECO1_LOGS        := $(ECO1_BUILD)/logs
 ECO1_REPORTS     := $(ECO1_BUILD)/reports

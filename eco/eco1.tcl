@@ -676,9 +676,13 @@ report_timing_of 9_eco1_placed "flow SDC, release 1.2's parasitics and no wire o
 # ============================================================================
 # As in the block's ECO stage: a first pass in wide workers that routes only
 # the nets without wires, then repair passes that rip up only the nets at a
-# violation. A pass that stops on DRT-1231 takes up the wires of the net on
-# that pin alone and starts again, at most three times; no other net is
-# taken up ahead of the route.
+# violation. The router also counts the markers that release 1.2's stored
+# route shows when read back, and its repair passes would take up the nets
+# at every one of them across the die. So after the first pass the route is
+# read back as release 1.2's was, and the repair passes run only if it shows
+# a marker that release 1.2 did not. A pass that stops on DRT-1231 takes up
+# the wires of the net on that pin alone and starts again, at most three
+# times; no other net is taken up ahead of the route.
 set first_pass {35 0 3 8 0 8 0.95 3 1}
 set passes {
   {7 0 8 8 32 16 0.95 0 0} {7 -1 8 8 32 16 0.95 0 0} {7 -2 8 8 32 16 0.95 0 0}
@@ -705,68 +709,80 @@ proc start_router {} {
   detailed_route -single_step_dr -output_drc $::env(REPORT_DIR)/9_eco1_drc.rpt -verbose 1
 }
 
-set restarts 0
-set queue [list $first_pass {*}$passes]
-set lowest ""
-set stalled 0
-set counts {}
-start_router
-while {[llength $queue] > 0} {
-  set pass [lindex $queue 0]
-  if {$pass ne $first_pass && ([drt::detailed_route_num_drvs] == 0 || $stalled >= 3)} {
-    break
-  }
-  set pin [route_pass $pass]
-  if {$pin eq ""} {
-    set queue [lrange $queue 1 end]
-    set count [drt::detailed_route_num_drvs]
-    lappend counts $count
-    if {$lowest eq "" || $count < $lowest} {
-      set lowest $count
-      set stalled 0
-    } else {
-      incr stalled
+# Markers of the stored route that release 1.2's do not hold
+proc new_markers {name} {
+  drt::check_drc -output_file $::env(REPORT_DIR)/$name
+  set found {}
+  dict for {key nets} [drc_markers $::env(REPORT_DIR)/$name] {
+    if {![dict exists $::markers_before $key]} {
+      lappend found "$key $nets"
     }
-    continue
   }
-  incr restarts
-  if {$restarts > 3} {
-    error "eco1: DRT-1231 at $pin after $restarts restarts"
+  return $found
+}
+
+# Runs the passes of the queue until none is left or the router's count
+# reaches 0 or stalls for three passes
+proc route_passes {queue} {
+  set restarts 0
+  set lowest ""
+  set stalled 0
+  set counts {}
+  start_router
+  while {[llength $queue] > 0} {
+    set pass [lindex $queue 0]
+    if {$pass ne $::first_pass && ([drt::detailed_route_num_drvs] == 0 || $stalled >= 3)} {
+      break
+    }
+    set pin [route_pass $pass]
+    if {$pin eq ""} {
+      set queue [lrange $queue 1 end]
+      set count [drt::detailed_route_num_drvs]
+      lappend counts $count
+      if {$lowest eq "" || $count < $lowest} {
+        set lowest $count
+        set stalled 0
+      } else {
+        incr stalled
+      }
+      continue
+    }
+    incr restarts
+    if {$restarts > 3} {
+      error "eco1: DRT-1231 at $pin after $restarts restarts"
+    }
+    drt::step_end
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco1: DRT-1231 names $pin, which is not a connected pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco1: DRT-1231 at $pin; wires of [$net getName] taken up, restart $restarts"
+    start_router
+    if {$pass ne $::first_pass} {
+      set queue [list $::first_pass {*}$queue]
+    }
   }
   drt::step_end
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco1: DRT-1231 names $pin, which is not a connected pin"
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco1: DRT-1231 at $pin; wires of [$net getName] taken up, restart $restarts"
-  start_router
-  if {$pass ne $first_pass} {
-    set queue [list $first_pass {*}$queue]
-  }
+  puts "eco1: router violations after each pass: $counts"
 }
-drt::step_end
-puts "eco1: router violations after each pass: $counts"
-if {[drt::detailed_route_num_drvs] > 0} {
-  write_db [file rootname $::env(OUTPUT)]_failed.odb
-  error "eco1: [drt::detailed_route_num_drvs] routing violations left, see $reports/9_eco1_drc.rpt"
+
+route_passes [list $first_pass]
+set new_markers [new_markers 9_eco1_drc_first.rpt]
+puts "eco1: [llength $new_markers] new router markers after the first pass"
+if {[llength $new_markers] > 0} {
+  route_passes [list $first_pass {*}$passes]
 }
 
 # ============================================================================
 # Markers, fill and database
 # ============================================================================
 # Read back, the route must show no router marker that release 1.2 did not
-drt::check_drc -output_file $reports/9_eco1_drc_after.rpt
+set new_markers [new_markers 9_eco1_drc_after.rpt]
 set markers_after [drc_markers $reports/9_eco1_drc_after.rpt]
-set new_markers {}
-dict for {key nets} $markers_after {
-  if {![dict exists $markers_before $key]} {
-    lappend new_markers "$key $nets"
-  }
-}
 report_to 9_eco1_markers.rpt "Router markers: [dict size $markers_before] on release 1.2, [dict size $markers_after] after the ECO, [llength $new_markers] new" {
   foreach marker $new_markers {
     sta::report_line $marker

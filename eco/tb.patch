@@ -37,7 +37,7 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
    localparam logic [13:0] FAIL_ELEM    = 14'h00FF;
    localparam logic [13:0] FAIL_SCALE   = 14'h0300;
    localparam logic [13:0] FAIL_ACC     = 14'h3C00;
-@@ -402,6 +414,27 @@
+@@ -402,6 +414,26 @@
    bit           apb_reset_seen  = 1'b0;
    int           apb_accesses    = 0;
  
@@ -55,7 +55,6 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
 +  real          pclk_edges      [32];
 +  int           pclk_count      = 0;
 +  int           clear_parity    = 0;
-+  bit           last_was_clear  = 1'b0;
 +  bit           count_in_reset  = 1'b0;
 +  int           count_release   = 0;
 +  int           count_floor     = 0;
@@ -65,7 +64,7 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
    // ==========================================================================
    // Common tasks
    // ==========================================================================
-@@ -767,6 +800,8 @@
+@@ -767,6 +799,8 @@
        fail($sformatf("copy %0d completed while a bank of its region was read in every cycle", j));
      job_state[j] = JOB_DONE;
      job_done[j]  = cycle;
@@ -74,7 +73,7 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
      if (job_frame[j] == FRAME_OK && job_rows[j] == 32 && job_offer[j] >= 0) begin
        tile_count++;
        if (cycle - job_offer[j] > tile_worst)
-@@ -903,9 +938,13 @@
+@@ -903,9 +937,13 @@
          fail("beat accepted with no descriptor active");
        else if (beat_job >= desc_next && dropped_job >= 0) begin
          apply_beat(dropped_job, dropped_beat, smem_data);
@@ -88,7 +87,7 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
          beat_take_ns = core_edge_ns + core_high_ns + core_low_ns;
          job_beats[beat_job]++;
          beat_index++;
-@@ -1019,6 +1058,7 @@
+@@ -1019,6 +1057,7 @@
        bist_active = 1'b0;
        forget_memories();
      end
@@ -96,7 +95,7 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
    endfunction
  
    function automatic void core_reset_flush();
-@@ -1031,6 +1071,161 @@
+@@ -1031,6 +1070,161 @@
    endfunction
  
    // ==========================================================================
@@ -258,7 +257,7 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
    // Next inputs
    // ==========================================================================
    function automatic void plan_operand(int port, output logic valid, output logic [9:0] addr);
-@@ -1216,8 +1411,10 @@
+@@ -1216,8 +1410,10 @@
      if (core_rst_n === 1'b0 && !reset_applied)
        core_reset_begins();
      if (core_rst_n === 1'b1 && reset_applied) begin
@@ -271,21 +270,24 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
      end
      if (in_core_reset && !reset_applied && ready) begin
        in_core_reset = 1'b0;
-@@ -1360,6 +1557,54 @@
+@@ -1360,6 +1556,55 @@
      end
    end
  
 +  // Every FRAME_ERRORS write that completes starts a clear at its final
 +  // edge, and every read is checked against the clears and frame errors
-+  // before it. A clear in the last transfer before apb_presetn falls may be
-+  // lost, and the reset returns the clear toggle to 0 without a clear.
++  // before it. A clear may be lost only when apb_presetn is first sampled
++  // low at the edge after its final edge, and the reset returns the clear
++  // toggle to 0 without a clear.
 +  initial begin : count_monitor
 +    bit clear_access;
 +    bit in_reset;
 +    int serial;
++    int clear_edge;
 +    clear_access = 1'b0;
 +    in_reset     = 1'b0;
 +    serial       = 0;
++    clear_edge   = -2;
 +    forever begin
 +      @(posedge apb_pclk);
 +      pclk_edges[pclk_count % 32] = $realtime;
@@ -295,26 +297,24 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
 +      if (clear_access && apb_presetn === 1'b1) begin
 +        serial++;
 +        frame_clears.push_back(clear_window($realtime, serial));
-+        clear_parity   = 1 - clear_parity;
-+        last_was_clear = 1'b1;
++        clear_parity = 1 - clear_parity;
++        clear_edge   = pclk_count;
 +      end
 +      clear_access = 1'b0;
 +
 +      // APB reset
 +      if (apb_presetn !== 1'b1) begin
-+        if (!in_reset && last_was_clear)
++        if (!in_reset && pclk_count == clear_edge + 1)
 +          foreach (frame_clears[k])
 +            if (frame_clears[k].job == serial)
 +              frame_clears[k].sure = 1'b0;
-+        clear_parity   = 0;
-+        last_was_clear = 1'b0;
++        clear_parity = 0;
 +      end
 +      in_reset = apb_presetn !== 1'b1;
 +
 +      // Access phase
 +      #4.0;
 +      if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
-+        last_was_clear = 1'b0;
 +        if (apb_paddr[11:2] == REG_FRAME[11:2] && apb_pwrite === 1'b1)
 +          clear_access = 1'b1;
 +        else if (apb_paddr[11:2] == REG_FRAME[11:2] && checking && apb_checking)
@@ -326,7 +326,58 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
    task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                              output logic [31:0] rdata, output logic slverr);
      bit done;
-@@ -2313,6 +2558,7 @@
+@@ -1460,16 +1705,18 @@
+     fail($sformatf("%s: APB 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, addr, rdata, value, mask));
+   endtask
+ 
+-  // A BIST start whose final edge samples apb_presetn high, with the reset
+-  // falling 1 ps later. The final edge is chosen with no core_clk edge in
+-  // that picosecond, so the core samples both changes at one edge.
+-  task automatic apb_start_into_reset();
++  // A write whose final edge w samples apb_presetn high, with the reset
++  // falling 1 ps after edge w+idle, so that edge w+idle+1 first samples it
++  // low. Edge w is chosen with no core_clk edge in the picosecond after it,
++  // so that with no idle cycle the core samples both changes at one edge.
++  task automatic write_into_reset(input logic [11:0] addr, input logic [31:0] data, input int idle,
++                                  output real write_ns);
+     real period;
+     real phase;
+     period = core_high_ns + core_low_ns;
+     for (int i = 0; i < 20; i++) begin
+       @(posedge apb_pclk);
+-      phase = $realtime + 10.0 - core_edge_ns;
++      phase = $realtime + 2.0 * PCLK_NS - core_edge_ns;
+       phase = phase - period * $floor(phase / period);
+       if (phase > 0.002 && phase < period - 0.002)
+         break;
+@@ -1478,15 +1725,23 @@
+     apb_psel    = 1'b1;
+     apb_penable = 1'b0;
+     apb_pwrite  = 1'b1;
+-    apb_paddr   = REG_CTRL;
+-    apb_pwdata  = 32'h1;
++    apb_paddr   = addr;
++    apb_pwdata  = data;
+     @(posedge apb_pclk);
+     #1.0;
+     apb_penable = 1'b1;
+     #3.0;
+     if (apb_pready !== 1'b1)
+-      fail("APB write of BIST_CTRL before the reset: pready low in the access phase");
++      fail($sformatf("APB write of 0x%03h before the reset: pready low in the access phase", addr));
+     @(posedge apb_pclk);
++    write_ns = $realtime;
++    if (idle > 0) begin
++      #1.0;
++      apb_psel    = 1'b0;
++      apb_penable = 1'b0;
++      apb_pwrite  = 1'b0;
++      repeat (idle) @(posedge apb_pclk);
++    end
+     #0.001;
+     apb_presetn = 1'b0;
+     #0.999;
+@@ -2313,6 +2568,7 @@
      wait_copies(1000, "framing after core reset");
      apb_poll(REG_FRAME, 32'd1, 32'hFFFF, 100, "framing error after core reset");
      status_latency();
@@ -334,7 +385,7 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
      quiet_traffic();
    endtask
  
-@@ -2354,6 +2600,515 @@
+@@ -2354,6 +2610,527 @@
      $display("FRAME_ERRORS seen by APB at the earliest %0.3f ns after the bad beat (bound %0.3f ns)", first_ns, bound_ns);
    endtask
  
@@ -626,54 +677,12 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
 +    $display("%0d clears among 90 copies under traffic: FRAME_ERRORS %0d at the end", clears, rdata);
 +  endtask
 +
-+  // A FRAME_ERRORS write whose final edge samples apb_presetn high, with the
-+  // reset falling 1 ps later or one idle cycle later
-+  task automatic clear_into_reset(input int idle);
-+    real period;
-+    real phase;
-+    period = core_high_ns + core_low_ns;
-+    for (int i = 0; i < 20; i++) begin
-+      @(posedge apb_pclk);
-+      phase = $realtime + 2.0 * PCLK_NS - core_edge_ns;
-+      phase = phase - period * $floor(phase / period);
-+      if (phase > 0.002 && phase < period - 0.002)
-+        break;
-+    end
-+    #1.0;
-+    apb_psel    = 1'b1;
-+    apb_penable = 1'b0;
-+    apb_pwrite  = 1'b1;
-+    apb_paddr   = REG_FRAME;
-+    apb_pwdata  = rand32();
-+    @(posedge apb_pclk);
-+    #1.0;
-+    apb_penable = 1'b1;
-+    #3.0;
-+    if (apb_pready !== 1'b1)
-+      fail("FRAME_ERRORS write before the reset: pready low in the access phase");
-+    @(posedge apb_pclk);
-+    if (idle > 0) begin
-+      #1.0;
-+      apb_psel    = 1'b0;
-+      apb_penable = 1'b0;
-+      apb_pwrite  = 1'b0;
-+      repeat (idle) @(posedge apb_pclk);
-+    end
-+    #0.001;
-+    apb_presetn = 1'b0;
-+    #0.999;
-+    apb_psel    = 1'b0;
-+    apb_penable = 1'b0;
-+    apb_pwrite  = 1'b0;
-+    repeat (5) @(posedge apb_pclk);
-+    #1.0;
-+    apb_presetn = 1'b1;
-+  endtask
-+
 +  task automatic clear_apb_reset();
 +    logic [31:0] rdata;
 +    real         write_ns;
 +    string       outcome;
++    int          lag;
++    int          sent;
 +    reads_off();
 +    cycles(LATENCY + 4);
 +    count_zero("clear before the APB reset cases");
@@ -697,20 +706,27 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
 +    apb_reset(4);
 +    count_expect(3, "APB reset with the clear toggle at 0");
 +
-+    // Clear in the last transfer before the reset falls, with the toggle
-+    // going to 1 and to 0, and a cycle later: it acts or is lost as a whole
-+    for (int n = 0; n < 4; n++) begin
++    // Clears with apb_presetn first sampled low at edge w+1, w+2 and w+3,
++    // the toggle going to 1 and to 0. Only the first can be lost, and then
++    // as a whole.
++    for (int n = 0; n < 6; n++) begin
++      lag = 1 + n / 2;
 +      if (clear_parity != n % 2)
 +        count_clear(32'h0, write_ns);
 +      faults_sent(2);
-+      count_expect(2 + 3 * (n == 0), "frame errors before a clear just before an APB reset");
-+      clear_into_reset(n / 2);
++      sent = 2 + 3 * (n == 0);
++      count_expect(sent, "frame errors before a clear just before an APB reset");
++      write_into_reset(REG_FRAME, rand32(), lag - 1, write_ns);
 +      repeat (STATUS_LAG + 2) @(posedge apb_pclk);
 +      apb_read(REG_FRAME, rdata);
-+      if (rdata !== 32'd0 && rdata !== 32'(2 + 3 * (n == 0)))
-+        fail($sformatf("FRAME_ERRORS 0x%08h after a clear written just before an APB reset", rdata));
++      if (lag == 1 && rdata !== 32'd0 && rdata !== 32'(sent))
++        fail($sformatf("FRAME_ERRORS 0x%08h after a clear at %0.3f ns with apb_presetn first sampled low at edge w+1, expected 0 or %0d",
++                       rdata, write_ns, sent));
++      if (lag > 1 && rdata !== 32'd0)
++        fail($sformatf("FRAME_ERRORS 0x%08h after a clear at %0.3f ns with apb_presetn first sampled low at edge w+%0d, expected 0",
++                       rdata, write_ns, lag));
 +      outcome = (rdata === 32'd0) ? "acted" : "lost";
-+      $display("clear %0d cycles before apb_presetn fell, toggle to %0d: %s", n / 2, 1 - n % 2, outcome);
++      $display("clear with apb_presetn first low at edge w+%0d, toggle to %0d: %s", lag, 1 - n % 2, outcome);
 +      if (rdata !== 32'd0)
 +        count_clear(32'h0, write_ns);
 +    end
@@ -764,7 +780,12 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
 +    count_event_t clear;
 +    logic [31:0]  rdata;
 +    real          write_ns;
++    real          done_ns;
++    real          setup_ns;
 +    int           target;
++    int           high_edge;
++    int           j;
++    string        edge_name;
 +    reads_off();
 +    cycles(LATENCY + 4);
 +    for (int offset = -6; offset <= 6; offset++) begin
@@ -805,6 +826,48 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
 +      join
 +      faults_sent(2);
 +      count_expect(2, $sformatf("frame errors after a core reset released %0d edges from a clear's target", offset));
++    end
++
++    // A clear whose final edge w falls in each of the six core_clk cycles up
++    // to edge e+1, where e is the first edge that samples core_rst_n high.
++    // A one-beat copy with an early smem_last is queued during the reset, so
++    // its descriptor is taken as soon as smem_desc_ready rises, and a read
++    // set up 11 apb_pclk cycles after its completion must show its error.
++    for (int k = 0; k < 6; k++) begin
++      want_core_reset = 1'b1;
++      cycles(8);
++      j = jobs;
++      add_job(k % 2, rand_below(128), 1, rand_below(2), k, FRAME_EARLY, 0);
++      clear_ahead(clear);
++      high_edge = clear.first - CLEAR_EDGE + 5 - k;
++      fork
++        count_clear(rand32(), write_ns);
++        begin
++          wait (cycle >= high_edge - 2);
++          want_core_reset = 1'b0;
++        end
++      join
++      if (clear_window(write_ns, 0).first != clear.first)
++        give_up("bench: clear written at another edge than planned");
++      while (in_core_reset)
++        cycles(1);
++      if (reset_release + 1 != high_edge)
++        give_up($sformatf("bench: core_rst_n first sampled high at edge %0d, planned %0d", reset_release + 1, high_edge));
++      wait_copies(200, "frame error after a clear around a core reset release");
++      if (job_state[j] != JOB_DONE)
++        give_up("bench: frame error after a core reset release not completed");
++
++      // Setup phase at the first apb_pclk edge 11 cycles after the completion
++      done_ns = core_edge_time(job_done[j]);
++      @(posedge apb_pclk);
++      while ($realtime + PCLK_NS < done_ns + (STATUS_LAG + 1) * PCLK_NS - 0.001)
++        @(posedge apb_pclk);
++      setup_ns = $realtime + PCLK_NS;
++      apb_read(REG_FRAME, rdata);
++      edge_name = (k == 4) ? "e" : $sformatf("e%s%0d", (k < 4) ? "-" : "+", (k < 4) ? 4 - k : k - 4);
++      if (rdata !== 32'd1)
++        fail($sformatf("FRAME_ERRORS 0x%08h, expected 1, in a read set up at %0.3f ns after a frame error completed at %0.3f ns, with a clear at %0.3f ns in the cycle up to edge %s and edge e at %0.3f ns",
++                       rdata, setup_ns, done_ns, write_ns, edge_name, core_edge_time(high_edge)));
 +    end
 +
 +    // Frame errors and a clear in the first cycles after a release
@@ -850,3 +913,36 @@ diff -ru a/tb/tosb_tb.sv b/tb/tosb_tb.sv
    // Send copy j up to the final beat of its descriptor and hold back the rest
    // of its transfer
    task automatic hold_tail(input int j, input string what);
+@@ -2424,6 +3201,7 @@
+     bit          tdo;
+     int          starts;
+     int          j;
++    real         write_ns;
+ 
+     power_on(1'b1, 1'b1);
+     feed_enable = 1'b1;
+@@ -2580,10 +3358,23 @@
+     // Start written in the last APB cycle before apb_presetn falls. The
+     // toggle and the reset reach the core in one cycle, so it is ignored.
+     starts = bist_starts;
+-    apb_start_into_reset();
++    write_into_reset(REG_CTRL, 32'h1, 0, write_ns);
+     cycles(300);
+     expect_no_bist(starts, "BIST_CTRL written just before apb_presetn fell");
+ 
++    // Starts with apb_presetn first sampled low at edge w+2 and w+3, after a
++    // whole cycle high. Both must run.
++    for (int lag = 2; lag <= 3; lag++) begin
++      starts = bist_starts;
++      write_into_reset(REG_CTRL, 32'h1, lag - 1, write_ns);
++      bist_requests++;
++      cycles(300);
++      if (bist_starts != starts + 1)
++        fail($sformatf("BIST_CTRL written at %0.3f ns with apb_presetn first sampled low at edge w+%0d: %0d BIST starts, expected 1",
++                       write_ns, lag, bist_starts - starts));
++      wait_bist_end("BIST started just before an APB reset");
++    end
++
+     // tap_trst_n pulses of the minimum length around a TCK edge. Each clears
+     // the start toggle that the BIST start before it left at 1.
+     for (int n = 0; n < 3; n++) begin

@@ -11,8 +11,9 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
 import cell_models  # noqa: E402
 
-# Each case changes one line of the patched RTL and names a message that the
-# framing run, which holds the clear cases, must print
+# Each case changes one line of the patched RTL and names a message that a
+# run must print. The run is framing, which holds the clear cases, unless the
+# case names another.
 CASES = {
     # At the ports this variant matches a design that counts each frame error
     # one core edge sooner, which no rule excludes, and the bench passes it
@@ -52,11 +53,18 @@ CASES = {
         "mutant":   ".toggle         (apb_clear_toggle),\n    .source_reset_n (1'b1),",
         "expected": "APB reset with the clear toggle at 1",
     },
+    "start_unmasked": {
+        "file":     "rtl/tosb_test.sv",
+        "line":     ".toggle         (apb_start_toggle),\n    .source_reset_n (apb_presetn),",
+        "mutant":   ".toggle         (apb_start_toggle),\n    .source_reset_n (1'b1),",
+        "test":     "resets",
+        "expected": "BIST_CTRL written just before apb_presetn fell",
+    },
 }
 PATCHES  = ["eco/rtl.patch", "eco/tb.patch"]
 MODELS   = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_128x64.sv",
             "tb/models/fakeregfile_128x64.sv"]
-PLUSARGS = ["+test=framing", "+period_ns=0.941"]
+PERIOD   = "+period_ns=0.941"
 TIMEOUT  = 900
 
 if shutil.which("verilator") is None:
@@ -113,13 +121,15 @@ for name in names:
     # ========================================================================
     # Run
     # ========================================================================
-    run = subprocess.run([str(work / "obj" / "bench")] + PLUSARGS, capture_output=True, text=True, timeout=TIMEOUT)
+    test = case.get("test", "framing")
+    run = subprocess.run([str(work / "obj" / "bench"), f"+test={test}", PERIOD], capture_output=True, text=True,
+                         timeout=TIMEOUT)
     (work / "run.log").write_text(run.stdout + run.stderr)
     flagged = [line for line in run.stdout.splitlines() if line.startswith("ERROR") and case["expected"] in line]
     verdict = [line for line in run.stdout.splitlines() if line.startswith("BENCH")]
     print("\n".join(flagged[:3] + verdict))
     if "BENCH FAIL" not in run.stdout or not flagged:
-        print(f"{name}: the bench did not fail with '{case['expected']}'")
+        print(f"{name}: the {test} run did not fail with '{case['expected']}'")
         missed.append(name)
 
 if missed:
