@@ -62,3 +62,5 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``012_release_build.rst``: the release build from a clean checkout with the fixed outline, whose ECO route stopped on DRT-1231, signed off from the detailed route, and three rejected trials at the clock tree.
 - ``013_eco_route.rst``: the cause of DRT-1231 and the ECO routed clean on the release build, signed off (SIGNOFF PASS); the core_clk skew traced and two clock-tree trials judged at global route.
 - ``014_release_build.rst``: the release build from a clean checkout with the macro pin buffer and the ECO's clock trim, signed off (SIGNOFF PASS) with every clock inside its skew target; trials 13c and 13d of the tree step.
+- ``015_release_review.rst``: release 1.2's router markers read against the LEF, sign-off DRC on their windows with six more seeds, and the pins of the sign-off ``clocks`` check.
+- ``016_eco1.rst``: the revision-2 ECO on release 1.2's database, its patch, trials of its route and the clean-checkout build of both levels.

@@ -16,11 +16,24 @@ checkout with an empty build folder, and the sign-off command signs it off:
 SIGNOFF PASS with 28 checks passed** (run 14, `runs/014_release_build.rst`).
 The second clock buffer beside each macro's clock pins and the ECO's clock
 trim bring `core_clk` skew at SS over every sink to 54.5 ps, inside the
-60 ps target, and `apb_pclk` and `tap_tck` to 4.1 and 1.9 ps. One of the
-project's own targets stays open and stands in `signoff/pending`: the
-hold-buffer count (2,507 against 2,000). Release 1.1 (commit 2b30e74, run 13)
-was signed off with three open targets; release 1.0 (commit d536ea3, run 12)
-was not signed off.
+60 ps target, and `apb_pclk` and `tap_tck` to 4.1 and 1.9 ps. Two of the
+project's own items stay open and stand in `signoff/pending`: the
+hold-buffer count (2,507 against 2,000) and the router markers that are
+drawn (two line-end overlaps on M4, and the fake SRAM LEF's own pin). Release
+1.1 (commit 2b30e74, run 13) was signed off with three open targets; release
+1.0 (commit d536ea3, run 12) was not signed off.
+
+**Revision 2 (release 1.3) is not signed off yet.** It clears `FRAME_ERRORS`
+on an APB write and raises the revision (`ID` 0x0B5B0002, `IDCODE`
+0x20B5B001), as a functional ECO on release 1.2's routed database
+(specification, section 2.7; interface specification, sections 6.4 and
+6.5). The specification, its design review, the RTL and bench patches in
+`eco/`, the proofs, the ECO script `eco/eco1.tcl` and its sign-off
+configuration `signoff/tosb_eco1.toml` have landed; the ECO has been laid
+out on run 14's database in trials (`runs/016_eco1.rst`), and neither its
+sign-off nor a clean-checkout `make signoff` of both levels has run at this
+commit. Release 1.2's RTL, bench and flow scripts are unchanged, so `make`
+still rebuilds it.
 
 ![Routed block of run 14, the release build after its ECO](runs/route.png)
 
@@ -57,7 +70,7 @@ open items.
 | 4 KB tile landing under full-rate reads | <= 160 cycles | 140 cycles | met |
 | Operand and accumulator read latency | 5 cycles | 5 cycles | met |
 | BIST on all 14 macros, RTL and final netlist | < 40,000 cycles | 5,645 cycles (RTL); 5,159 through APB and 6,497 through the TAP (final netlist) | met |
-| Starting utilization | 52% | 52.06% at the floorplan, 58.2% routed | met |
+| Starting utilization | 52% | 52.06% at the floorplan, 58.2% routed (standard cells, taps and macros over the core, fill left out; the sign-off `placement` check) | met |
 | SLVT share | <= 28% of cells | 0% (LVT only) | met |
 | Scan | 16 chains within 3%, lockup latches | 715 to 716 flops, 4 lockup latches, shift passes on the final netlist | met |
 | No unknown control output after reset | none | none on RTL and netlist (Icarus) | met |
@@ -110,6 +123,48 @@ finding: commit 7f4a3bd for the missing-`smem_last` rule (a failing bench
 run) and commit d6ed5ae for the `smem_ready` decision (a setup miss at
 global route).
 
+## Revision 2: the ECO
+
+The ECO is made as a production ECO: `eco/eco1.tcl` edits release 1.2's
+final database, finding every object by query (the `frame_errors`
+registers, the APB decode from the `apb_paddr` input buffers, the ID select
+as the D net of `apb_prdata[16]`, the IDCODE capture term of
+`data_shift[28]`, the core reset after its synchronizer, the nearest chain
+of each clock and the leaf nets of the flops that the new ones mirror). It
+adds 52 cells and one hold buffer in the free sites beside the logic they
+connect to, removes the two cells that the change replaces (an `AO221` of
+`apb_prdata[0]` and an `AO21` of `data_shift[28]`, each for the same gate
+without the constant's input), and moves no other cell. Release 1.2's nets
+are held `dont_touch` during repair. The equivalence of the patched
+database with the patched RTL's synthesis, and its structure and crossings,
+were checked by the sign-off command on the unrouted patch (`equiv`,
+`structure` and `crossings` passed).
+
+The block has no spare cells, so this is an all-layer ECO. A metal-only ECO
+would have needed spares for the new cells: 8 scan flops (`SDFHx1`), and 44
+gates (18 `AND2`, 7 `INV`, 3 `OR2`, 3 `AO21`, 2 `OR4`, 2 `NOR2`, and one each
+of `AND5`, `AO22`, `NAND2`, `NAND3`, `NOR3`, `OA21`, `OAI21`, `XOR2` and
+`XNOR2`), besides a delay cell for hold.
+
+Revision 2's verification and its listed misses:
+
+- The patched bench checks every clear case of the interface
+  specification's section 6.4 at the ports, with a monitor on every
+  `FRAME_ERRORS` read, and `tests/cases/bench_clear_mutant.py` shows it
+  failing on six of seven wrong variants. It passes the seventh, a clear
+  that drops the error counted at its own edge, because the ports do not
+  show the edge at which an error is counted; that case is a listed miss of
+  the bench. `make eco1-proofs` proves the rule on the frame unit, and
+  `make eco1-proof-cases` shows the proof failing on that variant.
+- The sign-off mutants check on the patched design caught 28 of 30 and 19
+  of 20. A new survivor, the clear receiver's first synchronizer flop
+  inverted, is proved equal at the receiver's ports by `make eco1-proofs`,
+  but only from an all-zero start, as the earlier mutant proofs are.
+- The ECO route's first pass sweeps the whole die; on run 14's database it
+  left read-back markers that release 1.2 did not show (49, then 32 with
+  the repair passes' marker cost), so the repair passes, which work at
+  every marker on the die, are needed (`runs/016_eco1.rst`).
+
 ## Known weaknesses
 
 - Two mutants survive the bench, in scale tile 0's hold-buffer `spare`
@@ -143,10 +198,15 @@ global route).
   runs 13 and 14 did not need it.
 - Read back from the database, the router's checker shows markers on a
   route that ended clean in the router's own session: 409 on run 14's
-  detailed route and 428 after the ECO (55 new, all naming a net that the
-  ECO changed). Whether they are real errors was not settled; the sign-off
-  DRC found none in its windows, and the ECO's own check fails only on a
-  new marker away from changed wiring.
+  detailed route and 428 after the ECO. Every one was read against the LEF
+  (`runs/015_release_review.rst`): 407 are not drawn errors, 13 are drawn
+  at the limit of the corner rule and meet it, 2 line-end overlaps on M4
+  lie 0.25 nm inside the LEF's end-of-line keep-out, and 6 come from the
+  fake SRAM LEF's `rd_out[88]` pin beside its own VSS strap. The two M4
+  overlaps and the macro markers were not fixed and stand in
+  `signoff/pending`. Six DRC draws besides run 14's (seeds 1, 2, 8, 13, 16
+  and 17) checked the windows of 416 of the 428, and passed; 12 markers in
+  three windows were in no draw.
 - Run 14 was the second start of the clean-checkout build. The first, on an
   earlier machine, was pulled from commit 517e940 to 0e1aa54 during its
   detailed route and was stopped during that route when the machine was
@@ -157,12 +217,17 @@ global route).
   is greedy, and it may resize only the buffers named for it (any buffer of
   `apb_pclk` and `tap_tck`, the two beside each macro on `core_clk`).
 - The sign-off command's `clocks` check reports a `clock_skew_ns` figure of
-  77.1 ps for this block, which it does not judge against a limit. It
-  counts 11,480 clock pins, against the 11,357 register and macro clock
-  pins of the project's clock-tree check, whose 54.5 ps is the figure of the
-  60 ps target. What the command's figure spans was not examined.
-- The DRC deck ran on 76 of the die's 378 windows, so the marker count is a
-  sample.
+  77.1 ps, which it does not judge. It counts the pins of all three clocks
+  (11,480), and it reads each pin at the midpoint of its early and late
+  arrival on the pin's active edge, so the two `core_clk` lockup latches
+  count on their falling edge, 29 to 57 ps behind the rising edges. Without
+  them it spans 45.5 ps. The project's check, whose 54.5 ps at SS is the
+  figure of the 60 ps target, reads the latches on the rising edge; it had
+  counted the 14 macro clock pins twice, and now counts 11,343 `core_clk`
+  sinks with the same skew (`runs/015_release_review.rst`).
+- The DRC deck runs on 76 of the die's 378 windows in a sign-off run, so its
+  count is a sample; the seeds above cover 87 of the 90 windows that hold
+  router markers.
 - `make ir` takes each instance's power from the last sign-off run by name, so
   cells added since take their master's mean, and a changed activity is not
   seen until the next sign-off run.
@@ -174,7 +239,7 @@ global route).
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: reference-model self-test, `signoff` on lock, design, bench, mutants and coverage, the flow through detailed placement, `signoff --early` on the placed database and the floorplan check |
+| `make test` | The CI test: reference-model self-test, `signoff` on lock, design, bench, mutants and coverage, the same on lock, design and bench for revision 2, the flow through detailed placement, `signoff --early` on the placed database and the floorplan check |
 | `make own-checks` | The project's own checks: four-state reset run, scan shift through every chain, BIST through APB and the TAP on the netlist with a faulty-macro case, layout targets and clock trees |
 | `make place` | Synthesis, floorplan, power grid, scan swap and placement into `build/tosb/` |
 | `make ir` | Static drop of both rails on the global-route database, with the last sign-off run's power |
@@ -183,7 +248,12 @@ global route).
 | `make bench-cases model-cases mutant-proof-cases` | Bad inputs that the bench, the message model and the mutant proof must fail on (outside CI) |
 | `make final views` | The flow through detailed route, the ECO stage on extracted parasitics, the final database, GDS and hand-off views |
 | `make view-checks` | The abstract against the routed block, and each timing model against flat timing of the block |
-| `make signoff` | The flow, the whole sign-off run and the project's own checks |
+| `make signoff` | The flow, the whole sign-off run and the project's own checks, for release 1.2's block and for revision 2's ECO on it |
+| `make eco1-sources eco1-synth` | Revision 2's patched RTL and bench under `build/tosb_eco1/src`, and their synthesis |
+| `make eco1-bench` | The patched bench on the patched RTL (in `make test`) |
+| `make eco1-db eco1-final eco1-views` | The ECO on release 1.2's final database, then the final database, GDS and hand-off views of revision 2 in `build/tosb_eco1/` |
+| `make eco1-signoff-run eco1-checks` | Revision 2's sign-off run, and the project's own checks and view checks on it with the abstract's pins held to release 1.2's |
+| `make eco1-proofs eco1-proof-cases eco1-bench-cases` | The proofs of the clear's rule and of the clear receiver's surviving mutant, and the bad inputs that the proof and the bench must fail on (outside CI) |
 
 `build/` holds every result and can be a link to a cache folder. Each flow
 stage is redone only when its inputs' content changes.
