@@ -815,4 +815,6 @@ Field                  Meaning
 The table file gives the setup, one line per chain, and then every element of
 each chain with the same fields. Run 6 has 16 chains of 715 or 716 flops,
 11,454 flops in all, and 4 lockup latches on chains 1 and 4, where the
-``apb_pclk`` and ``tap_tck`` stretches are entered and left.
+``apb_pclk`` and ``tap_tck`` stretches are entered and left. Revision 2 adds
+8 flops to chain 1, which then holds 724 flops, 73 of them on ``apb_pclk``,
+11,462 in all (block specification, section 8.6).

@@ -151,8 +151,13 @@ counted at that edge, and 0 otherwise, so the clear never drops an error
 counted at its own edge. Errors counted before that edge are cleared, even
 those that no read has shown. The ports do not show the edge at which an
 error is counted, so the testbench checks the outcomes that the ports allow,
-and this rule is proved on the frame unit (section 9.5). The new flops are scan flops on the chains of their own clock, so the
-change adds no lockup latch.
+and this rule is proved on the frame unit (section 9.5).
+
+The two receivers' ``apb_presetn`` synchronizers are equal, and synthesis
+merges them, so revision 2 adds 8 flops: the toggle on ``apb_pclk``, and the
+clear's three synchronizer flops, its last-seen copy and its three-bit
+release hold on ``core_clk``. They are scan flops on chain 1 (section 8.6),
+each among flops of its own clock, so the change adds no lockup latch.
 
 Revision 1 differs only in these points. ``FRAME_ERRORS`` is read-only: a
 write to it completes without an error and changes nothing, and only a core
@@ -807,6 +812,13 @@ other, and only the eight asynchronously reset flops of the TAP controller and
 IR are off the chains, held in reset by ``scan_mode``. A synchronizer's first
 stage is stitched straight into its own second stage, so in every mode it
 feeds that stage and nothing else, and no chain ends on one.
+
+Revision 2's ECO stitches its eight new flops into chain 1 (section 2.7):
+the clear toggle inside that chain's ``apb_pclk`` stretch, and the clear's
+synchronizer and release hold, first stage straight into second, ahead of
+the start's synchronizer. Chain 1 then holds 724 flops, 73 of them on
+``apb_pclk``, the block 11,462, and the longest chain is 1.26% longer than
+the shortest. Eight is even, so chain 1's inversion is unchanged.
 
 The scan flops have only a QN output, so every flop inverts the shifted bit.
 A chain of 715 flops gives the complement of ``scan_in`` at ``scan_out`` and
