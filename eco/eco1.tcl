@@ -674,23 +674,19 @@ report_timing_of 9_eco1_placed "flow SDC, release 1.2's parasitics and no wire o
 # ============================================================================
 # Incremental detailed route
 # ============================================================================
-# As in the block's ECO stage: a first pass in wide workers that routes only
-# the nets without wires, then repair passes that rip up only the nets at a
-# violation. The router also counts the markers that release 1.2's stored
-# route shows when read back, and its repair passes would take up the nets
-# at every one of them across the die. So after the first pass the route is
-# read back as release 1.2's was, and the repair passes run only if it shows
-# a marker that release 1.2 did not. A pass that stops on DRT-1231 takes up
-# the wires of the net on that pin alone and starts again, at most three
-# times; no other net is taken up ahead of the route.
-set first_pass {35 0 3 8 0 8 0.95 3 1}
-set passes {
-  {7 0 8 8 32 16 0.95 0 0} {7 -1 8 8 32 16 0.95 0 0} {7 -2 8 8 32 16 0.95 0 0}
-  {7 -3 8 8 32 16 0.95 0 0} {7 -4 8 8 32 16 0.95 0 0} {7 -5 8 8 32 16 0.95 0 0}
-  {7 -6 8 8 32 16 0.95 0 0} {7 0 8 16 32 24 0.95 0 0} {7 -1 8 16 32 24 0.95 0 0}
-  {7 -2 8 16 32 24 0.95 0 0} {7 -3 8 16 32 24 0.95 0 0} {7 -4 8 16 32 24 0.95 0 0}
-  {7 -5 8 16 32 32 0.95 0 0} {7 -6 8 16 32 32 0.95 0 0}
-}
+# As in the block's ECO stage, a first pass in wide workers routes only the
+# nets without wires. The router also counts the markers that release
+# 1.2's stored route shows when read back, so after the first pass the route
+# is read back as release 1.2's was, and only markers that release 1.2 did
+# not show are worked on. A pass that stops on DRT-1231 takes up the wires of the net on
+# that pin alone and starts again, at most three times; no other net is
+# taken up ahead of the route.
+#
+# The first pass takes the block's repair passes' marker cost and
+# iterations, so that it clears its own shorts among the nets that it
+# routes (trial 16b: 49 new markers, 40 of them shorts, after the block's
+# first pass of 3 iterations without a marker cost; trial 16c: 32).
+set first_pass {35 0 8 8 32 16 0.95 3 1}
 
 proc route_pass {pass} {
   utl::teeStringBegin
@@ -721,32 +717,11 @@ proc new_markers {name} {
   return $found
 }
 
-# Runs the passes of the queue until none is left or the router's count
-# reaches 0 or stalls for three passes
-proc route_passes {queue} {
+# The first pass, started again after a DRT-1231 stop
+proc route_first_pass {} {
   set restarts 0
-  set lowest ""
-  set stalled 0
-  set counts {}
   start_router
-  while {[llength $queue] > 0} {
-    set pass [lindex $queue 0]
-    if {$pass ne $::first_pass && ([drt::detailed_route_num_drvs] == 0 || $stalled >= 3)} {
-      break
-    }
-    set pin [route_pass $pass]
-    if {$pin eq ""} {
-      set queue [lrange $queue 1 end]
-      set count [drt::detailed_route_num_drvs]
-      lappend counts $count
-      if {$lowest eq "" || $count < $lowest} {
-        set lowest $count
-        set stalled 0
-      } else {
-        incr stalled
-      }
-      continue
-    }
+  while {[set pin [route_pass $::first_pass]] ne ""} {
     incr restarts
     if {$restarts > 3} {
       error "eco1: DRT-1231 at $pin after $restarts restarts"
@@ -762,19 +737,33 @@ proc route_passes {queue} {
     }
     puts "eco1: DRT-1231 at $pin; wires of [$net getName] taken up, restart $restarts"
     start_router
-    if {$pass ne $::first_pass} {
-      set queue [list $::first_pass {*}$queue]
-    }
   }
+  puts "eco1: router violations after the first pass: [drt::detailed_route_num_drvs]"
   drt::step_end
-  puts "eco1: router violations after each pass: $counts"
 }
 
-route_passes [list $first_pass]
+# Each new marker's nets lose their wires and the first pass lays them
+# again, up to three times. The repair passes would instead take up nets at
+# every marker on the die, and on release 1.2 they stopped on DRT-1231 at an
+# untouched flop 140 um from the change (trial 16c).
+route_first_pass
 set new_markers [new_markers 9_eco1_drc_first.rpt]
 puts "eco1: [llength $new_markers] new router markers after the first pass"
-if {[llength $new_markers] > 0} {
-  route_passes [list $first_pass {*}$passes]
+for {set round 1} {$round <= 3 && [llength $new_markers] > 0} {incr round} {
+  set taken {}
+  foreach marker $new_markers {
+    foreach name [lrange $marker 3 end] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [lsearch -exact $taken $name] < 0 && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend taken $name
+      }
+    }
+  }
+  puts "eco1: round $round: wires of [llength $taken] nets at new markers taken up"
+  route_first_pass
+  set new_markers [new_markers 9_eco1_drc_round$round.rpt]
+  puts "eco1: [llength $new_markers] new router markers after round $round"
 }
 
 # ============================================================================
