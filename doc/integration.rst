@@ -358,3 +358,20 @@ the block are not port budgets.
 The abstract blocks M1 to M9 over the whole outline, except for one spacing
 around each pin and a slot 0.096 um wide, one M7 wire with its spacing on both
 sides, centred on each reserved M7 track over the full height.
+
+9. Revision 2
+=============
+
+Revision 2 (release 1.3) is revision 1 with one functional change made as
+an ECO on release 1.2's routed database: an APB write to ``FRAME_ERRORS``
+clears the frame error count, ``ID`` reads 0x0B5B0002 and ``IDCODE``
+0x20B5B001 (interface specification, sections 6.4 and 6.5). Software that
+reads the revision can tell the two apart, and software written for
+revision 1 runs unchanged on revision 2, whose only new behaviour is the
+clear on a write that revision 1 ignored. The outline, pins, pin order,
+layers, reserved tracks and keep-outs are those of release 1.2, and the
+abstract's pins are held equal to release 1.2's by ``make eco1-checks``. The
+views of revision 2 are written by ``make eco1-views`` into
+``build/tosb_eco1/views/`` with the same names as release 1.2's. Revision 2
+adds eight scan flops to chain 1 (724 flops), so a tester program takes the
+chain lengths from revision 2's scan-chain description.

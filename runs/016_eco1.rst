@@ -84,8 +84,14 @@ Trial      Threads  Router                              Outcome
                                                         shorts between two nets on M2 and M3);
                                                         stopped
 16c        13       first pass with the repair passes'  711 violations, read back: 32 new markers
-                    marker cost and 8 iterations, read  (31 shorts); the repair passes followed
-                    back, then the repair passes
+                    marker cost and 8 iterations, read  (31 shorts); the repair passes, after a
+                    back, then the repair passes        new first pass (1,409), stopped on
+                                                        DRT-1231 at the same untouched pin as
+                                                        16a, 140 um from the change; stopped
+16d        13       the same first pass, then up to     32 new markers after the first pass, 15
+                    three rounds in which the nets of   after round 1 (22 nets taken up);
+                    each new marker are taken up and    round 2 (10 nets) was running when
+                    laid again by the first pass        this record was written
 =========  =======  ==================================  ==========================================
 
 The router counts, besides its own, the markers that release 1.2's stored
@@ -104,3 +110,38 @@ its own build folder empty) reached the block's ECO route, also on 13
 threads, and the kernel stopped that route for want of memory (27 GB of the
 machine's 47). Its stages up to the detailed route are kept by their stamps;
 its ECO route has to run again.
+
+In trial 16d no marker of release 1.2 went away and none of its nets was
+taken up but those named by a new marker. The new markers after each step
+are given in the following table.
+
+=============  =========  =========  =========  ===========  ==============
+Step           Shorts M2  Shorts M3  Shorts M4  Shorts, all  Cut spacing V3
+=============  =========  =========  =========  ===========  ==============
+First pass     17         12         2          31           1
+Round 1        2          9          3          14           1
+=============  =========  =========  =========  ===========  ==============
+
+4. State
+========
+
+The ECO's logic is complete and checked on the unrouted patch (section 3),
+but its route does not yet close: the first pass lays the 102 nets inside
+their global-route guides without moving any other wire, and leaves shorts
+between two nets, mostly nets whose pins the patch changed. The block's
+repair passes cannot be used as they are, because they work at every
+marker that the router counts on the die, release 1.2's read-back markers
+included, and take up untouched nets there. The rounds of trial 16d shrink
+the new markers but had not cleared them when this record was written.
+Neither the ECO's final database, its sign-off run, its own checks nor its
+views exist yet, and the clean-checkout ``make signoff`` of both levels has
+not run past the block's detailed route (its ECO route was stopped for
+memory, section 3, and started again and stopped to free the machine for
+trial 16d).
+
+Two routes are left to try, each judged by the read-back markers after it:
+the rounds without the global-route guides (``followGuide`` 0 in the first
+pass), which lets a taken-up net leave the crowded gcells that its guide
+runs through, and the method of routing the changed nets in a scratch
+database in which every other net is a special net, so that the router sees
+no other net's markers, and copying their wires back.

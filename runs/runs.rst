@@ -29,6 +29,7 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 13b    0c6def2   groute       4           +0.5 / 0       +2.0 / 0        0           not run    7,089       40,632
 13b    0c6def2   routed       4           +19.2 / 0      -1.1 / -3.3     0           0          7,089       40,632
 14     db1420b   sign-off     4           +16.9 / 0      +4.5 / 0        0           0          7,125       40,993
+16d    decf042   ECO patch    4           +19.0 / 0      +4.5 / 0        not routed  not run    not read    41,044
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
@@ -40,7 +41,9 @@ is run 12's detailed route after the ECO stage, timed by the sign-off run
 placed database with ``FLOW_MACRO_PIN_BUFFER = 1``; its routed row is timed
 with the flow SDC and extracted parasitics, before any ECO, and its DRC
 count is the router's. Run 14 is the release build from a clean checkout,
-through the ECO, timed by the sign-off run (worst mode and corner).
+through the ECO, timed by the sign-off run (worst mode and corner). Run 16d
+is revision 2's patch on run 14's final database, placed and unrouted,
+timed by its stage with release 1.2's SPEF and no wire on the new nets.
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
 are repaired after the tree. Run 4 (groute: global route) is timed with propagated clocks and
 global-route parasitics, with the stage scripts of that run uncommitted.

@@ -160,10 +160,22 @@ Revision 2's verification and its listed misses:
   of 20. A new survivor, the clear receiver's first synchronizer flop
   inverted, is proved equal at the receiver's ports by `make eco1-proofs`,
   but only from an all-zero start, as the earlier mutant proofs are.
-- The ECO route's first pass sweeps the whole die; on run 14's database it
-  left read-back markers that release 1.2 did not show (49, then 32 with
-  the repair passes' marker cost), so the repair passes, which work at
-  every marker on the die, are needed (`runs/016_eco1.rst`).
+- **The ECO's route does not close yet, so revision 2 has no final
+  database, sign-off run, own checks or views.** The router's first pass
+  lays the 102 changed nets inside their guides without moving other wires
+  and leaves shorts between two nets (32 read-back markers that release
+  1.2 does not show, after the first pass on run 14's database). The
+  block's repair passes work at every marker on the die, release 1.2's
+  read-back markers included, and stopped on DRT-1231 at an untouched flop
+  140 um from the change. Taking up only the nets of the new markers and
+  laying them again (trial 16d) went from 32 to 15 in its first round, and its second round was running at this commit
+  (`runs/016_eco1.rst`, section 4, which names the two routes left).
+- The clean-checkout `make signoff` of both levels was started from a fresh
+  clone at f9203f3 with an empty build folder. It reproduced run 14 up to
+  the detailed route (10,530 violations after the first pass, as run 14),
+  and its ECO route was stopped twice: once by the kernel for want of
+  memory while an ECO trial routed beside it, and once by hand to free the
+  machine. It has to run again from the block's ECO route.
 
 ## Known weaknesses
 
