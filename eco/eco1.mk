@@ -15,12 +15,14 @@ ECO1_STAMPS  := $(ECO1_BUILD)/stamps
 ECO1_JSON    := $(ECO1_BUILD)/design.json
 ECO1_CONFIG  := signoff/$(ECO1_NAME).toml
 ECO1_PATCHES := eco/rtl.patch eco/tb.patch
-ECO1_BASE    := $(FLOW_FINAL)
+# Release 1.2's build folder, also when the block's flow runs in the ECO's
+ECO1_BLOCK   ?= $(FLOW_BUILD)
+ECO1_BASE    := $(ECO1_BLOCK)/final/$(FLOW_DESIGN).odb
 # Bench runs that only the patched bench has
 ECO1_RUNS    :=
 
 # The block's flow, pointed at the ECO's build folder
-ECO1_FLOW     = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) FLOW_DESIGN_JSON=$(ECO1_JSON)
+ECO1_FLOW     = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO1_BUILD) FLOW_DESIGN_JSON=$(ECO1_JSON) ECO1_BLOCK=$(ECO1_BLOCK)
 
 .PHONY: eco1-sources eco1-synth
 
@@ -56,10 +58,10 @@ ECO1_HOLD_MARGIN := 6
 ECO1_LOGS        := $(ECO1_BUILD)/logs
 ECO1_REPORTS     := $(ECO1_BUILD)/reports
 ECO1_DB          := $(ECO1_BUILD)/9_eco1.odb
-ECO1_SPEF        := $(FLOW_FINAL_DIR)/$(FLOW_DESIGN)_slow.spef $(FLOW_FINAL_DIR)/$(FLOW_DESIGN)_fast.spef
+ECO1_SPEF        := $(ECO1_BLOCK)/final/$(FLOW_DESIGN)_slow.spef $(ECO1_BLOCK)/final/$(FLOW_DESIGN)_fast.spef
 # Release 1.2's router markers as its ECO stage read them after the route.
 # The final database adds only fill, and a check of it read the same 428.
-ECO1_MARKERS     := $(FLOW_REPORTS)/7_eco_drc_after.rpt
+ECO1_MARKERS     := $(ECO1_BLOCK)/reports/7_eco_drc_after.rpt
 
 $(ECO1_STAMPS)/9_eco1: $(ECO1_BASE) flow-force
 	@mkdir -p $(ECO1_STAMPS)

@@ -595,11 +595,15 @@ stitch [list $clear_meta $clear_synced $clear_late $clear_seen {*}$release]
 # Repair and placement
 # ============================================================================
 # Release 1.2's nets stay as they are, so that repair works only on the
-# nets that this change adds
+# nets that this change adds or loads. Nets that gained a load must stay
+# repairable: held, the frame error flag's net reached 388 ps of slew at SS
+# against 320 (trial 16d).
 set_dont_touch [get_nets *]
 unset_dont_touch [get_nets {VDD VSS}]
-foreach net $created_nets {
-  unset_dont_touch [get_nets [$net getName]]
+foreach net [lsort -unique $changed_nets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
 }
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)

@@ -89,9 +89,9 @@ Trial      Threads  Router                              Outcome
                                                         DRT-1231 at the same untouched pin as
                                                         16a, 140 um from the change; stopped
 16d        13       the same first pass, then up to     32 new markers after the first pass, 15
-                    three rounds in which the nets of   after round 1 (22 nets taken up);
-                    each new marker are taken up and    round 2 (10 nets) was running when
-                    laid again by the first pass        this record was written
+                    three rounds in which the nets of   after round 1 (22 nets taken up), 0
+                    each new marker are taken up and    after round 2 (10 nets); 94 minutes in
+                    laid again by the first pass        all, signed off in section 5
 =========  =======  ==================================  ==========================================
 
 The router counts, besides its own, the markers that release 1.2's stored
@@ -120,28 +120,69 @@ Step           Shorts M2  Shorts M3  Shorts M4  Shorts, all  Cut spacing V3
 =============  =========  =========  =========  ===========  ==============
 First pass     17         12         2          31           1
 Round 1        2          9          3          14           1
+Round 2        0          0          0          0            0
 =============  =========  =========  =========  ===========  ==============
 
-4. State
+4. Sign-off of Trial 16d
+========================
+
+The final stage, GDS and views of the block's flow ran on trial 16d's
+database (``make eco1-final eco1-views``), then::
+
+    signoff run signoff/tosb_eco1.toml -j 9 --record
+
+It ended SIGNOFF FAIL with 28 checks passed and one failed, ``electrical``:
+4 pins over the slew limit at SS in every mode, the worst
+``eco1_frame_counted/B`` at 388 ps against 320 ps and ``place5559/A`` at
+337 ps. The first is the frame error flag's QN net, which gained the
+clear's load while release 1.2's nets were held from repair, so repair
+could not buffer it. The other three pins were not traced, and are taken to
+be of the same kind, on nets that the patch loaded. ``eco/eco1.tcl`` now leaves every net that
+the patch loads open to repair; that change was not run. The item stands
+in ``signoff/pending``. The figures that ``--record`` wrote to
+``runs/signoff.csv`` were not committed, because the run failed. Every other check passed, among them ``frozen`` (6 of
+6), ``goals`` (8 of 8), ``equiv``, ``rtl``, ``gatesim`` (24 of 24),
+``mutants``, ``coverage``, ``crossings``, ``drc`` (0 violations), ``lvs``,
+``routing``, ``slack`` (78 of 78) and ``clocks``. The figures are compared
+with release 1.2's (run 14) in the following table.
+
+=========================================  ==============  ==============
+Figure                                     Release 1.2     Trial 16d
+=========================================  ==============  ==============
+Cells added, removed, resized, moved       ---             53, 2, 0, 0
+Nets rerouted (goal at most 500)           ---             432
+Standard cells                             40,993          41,044
+Cell area (um2)                            7,124.7         7,131.4
+Setup, worst mode and corner               +16.9 ps        +17.5 ps
+Hold, worst mode and corner (FF)           +4.5 ps         +4.5 ps
+``core_clk`` skew at SS, project check     54.5 ps         54.4 ps
+``apb_pclk``, ``tap_tck`` skew at SS       4.1, 1.9 ps     4.4, 1.9 ps
+``core_clk`` skew at FF                    38.5 ps         38.5 ps
+Clock-pin slew at TT                       36.8 ps         36.8 ps
+Chains, shortest and longest               715, 716        715, 724
+Static drop, VDD                           1.22%           1.22%
+Power at the workload                      67.59 mW        67.60 mW
+Wire length                                413,733 um      414,146 um
+DRC (sign-off deck)                        0               0
+=========================================  ==============  ==============
+
+The nets rerouted are the 102 that the patch changed or added, the 32 of
+the rounds (some of them among the 102), and the nets that the router's
+first passes laid again around them. The project's own checks on the
+ECO's database passed: the four-state runs, the scan shift through all 16
+chains (11,462 flops), BIST through APB and the TAP with the new ID and
+IDCODE, with the faulty-bank case failing on bank 5, the layout targets
+and the clock trees at SS and FF (11,350 ``core_clk`` sinks). The abstract's
+1,279 pins equal release 1.2's (``eco/compare_pins.py``).
+
+5. State
 ========
 
-The ECO's logic is complete and checked on the unrouted patch (section 3),
-but its route does not yet close: the first pass lays the 102 nets inside
-their global-route guides without moving any other wire, and leaves shorts
-between two nets, mostly nets whose pins the patch changed. The block's
-repair passes cannot be used as they are, because they work at every
-marker that the router counts on the die, release 1.2's read-back markers
-included, and take up untouched nets there. The rounds of trial 16d shrink
-the new markers but had not cleared them when this record was written.
-Neither the ECO's final database, its sign-off run, its own checks nor its
-views exist yet, and the clean-checkout ``make signoff`` of both levels has
-not run past the block's detailed route (its ECO route was stopped for
-memory, section 3, and started again and stopped to free the machine for
-trial 16d).
-
-Two routes are left to try, each judged by the read-back markers after it:
-the rounds without the global-route guides (``followGuide`` 0 in the first
-pass), which lets a taken-up net leave the crowded gcells that its guide
-runs through, and the method of routing the changed nets in a scratch
-database in which every other net is a special net, so that the router sees
-no other net's markers, and copying their wires back.
+The ECO's route closes with the rounds of trial 16d, and its sign-off
+fails only on the four slew pins above. The ECO stage has to run again with
+the repair fix, and then the clean-checkout ``make signoff`` of both levels
+with ``--record`` and the release run. The clean-checkout build has not run
+past the block's detailed route: its ECO route was stopped for memory
+(section 3), started again and stopped to free the machine for trial 16d.
+Trial 16d's stage took 94 minutes on 13 threads, of which the three first
+passes of the router took about 25 minutes each.

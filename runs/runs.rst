@@ -30,6 +30,7 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 13b    0c6def2   routed       4           +19.2 / 0      -1.1 / -3.3     0           0          7,089       40,632
 14     db1420b   sign-off     4           +16.9 / 0      +4.5 / 0        0           0          7,125       40,993
 16d    decf042   ECO patch    4           +19.0 / 0      +4.5 / 0        not routed  not run    not read    41,044
+16d    decf042   sign-off     4           +17.5 / 0      +4.5 / 0        0           0          7,131       41,044
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
@@ -43,7 +44,9 @@ with the flow SDC and extracted parasitics, before any ECO, and its DRC
 count is the router's. Run 14 is the release build from a clean checkout,
 through the ECO, timed by the sign-off run (worst mode and corner). Run 16d
 is revision 2's patch on run 14's final database, placed and unrouted,
-timed by its stage with release 1.2's SPEF and no wire on the new nets.
+timed by its stage with release 1.2's SPEF and no wire on the new nets, and
+then routed and timed by its sign-off run (worst mode and corner), which
+failed on 4 slew pins.
 Slack is in ps. Hold misses before the clock tree sit on macro inputs only and
 are repaired after the tree. Run 4 (groute: global route) is timed with propagated clocks and
 global-route parasitics, with the stage scripts of that run uncommitted.

@@ -29,11 +29,15 @@ on an APB write and raises the revision (`ID` 0x0B5B0002, `IDCODE`
 (specification, section 2.7; interface specification, sections 6.4 and
 6.5). The specification, its design review, the RTL and bench patches in
 `eco/`, the proofs, the ECO script `eco/eco1.tcl` and its sign-off
-configuration `signoff/tosb_eco1.toml` have landed; the ECO has been laid
-out on run 14's database in trials (`runs/016_eco1.rst`), and neither its
-sign-off nor a clean-checkout `make signoff` of both levels has run at this
-commit. Release 1.2's RTL, bench and flow scripts are unchanged, so `make`
-still rebuilds it.
+configuration `signoff/tosb_eco1.toml` have landed. Laid out on run 14's
+final database (trial 16d, `runs/016_eco1.rst`), the ECO added 53 cells,
+removed 2, moved none and rerouted 432 nets, and its sign-off run ended
+**SIGNOFF FAIL** with 28 checks passed and one failed: 4 pins over the slew
+limit at SS, on nets that the patch loaded while release 1.2's nets were
+held from repair. The fix is in `eco/eco1.tcl` and has not run; the item
+stands in `signoff/pending`. The clean-checkout `make signoff` of both
+levels has not run past the block's detailed route. Release 1.2's RTL,
+bench and flow scripts are unchanged, so `make` still rebuilds it.
 
 ![Routed block of run 14, the release build after its ECO](runs/route.png)
 
@@ -160,16 +164,22 @@ Revision 2's verification and its listed misses:
   of 20. A new survivor, the clear receiver's first synchronizer flop
   inverted, is proved equal at the receiver's ports by `make eco1-proofs`,
   but only from an all-zero start, as the earlier mutant proofs are.
-- **The ECO's route does not close yet, so revision 2 has no final
-  database, sign-off run, own checks or views.** The router's first pass
-  lays the 102 changed nets inside their guides without moving other wires
-  and leaves shorts between two nets (32 read-back markers that release
-  1.2 does not show, after the first pass on run 14's database). The
+- The ECO's route: the router's first pass lays the 102 changed nets
+  inside their guides without moving other wires and leaves shorts between
+  two nets (32 read-back markers that release 1.2 does not show). The
   block's repair passes work at every marker on the die, release 1.2's
   read-back markers included, and stopped on DRT-1231 at an untouched flop
-  140 um from the change. Taking up only the nets of the new markers and
-  laying them again (trial 16d) went from 32 to 15 in its first round, and its second round was running at this commit
-  (`runs/016_eco1.rst`, section 4, which names the two routes left).
+  140 um from the change. The stage therefore takes up only the nets of the
+  new markers and lays them again, which went from 32 to 15 to 0 in two
+  rounds (trial 16d). Each round is a first pass over the whole die, about
+  25 minutes on 13 threads.
+- Revision 2's sign-off (trial 16d) failed on 4 slew pins at SS. Its own
+  checks passed: four-state, scan shift through all 16 chains (11,462
+  flops, chain 1 of 724), BIST through APB and the TAP with the new ID and
+  IDCODE and the faulty-bank case, layout targets, clock trees (`core_clk`
+  54.4 ps at SS over 11,350 sinks, `apb_pclk` 4.4, `tap_tck` 1.9), and the
+  abstract's 1,279 pins equal release 1.2's. Setup +17.5 ps, hold +4.5 ps,
+  67.60 mW, 1.22% drop, DRC 0 (`runs/016_eco1.rst`, section 4).
 - The clean-checkout `make signoff` of both levels was started from a fresh
   clone at f9203f3 with an empty build folder. It reproduced run 14 up to
   the detailed route (10,530 violations after the first pass, as run 14),
