@@ -173,7 +173,10 @@ ECO's database passed: the four-state runs, the scan shift through all 16
 chains (11,462 flops), BIST through APB and the TAP with the new ID and
 IDCODE, with the faulty-bank case failing on bank 5, the layout targets
 and the clock trees at SS and FF (11,350 ``core_clk`` sinks). The abstract's
-1,279 pins equal release 1.2's (``eco/compare_pins.py``).
+1,279 pins equal release 1.2's (``eco/compare_pins.py``), and the view
+checks passed: the abstract against the routed block, and the 8 timing
+models against flat timing, the largest difference of a port's slack
+2.7 ps against 5 ps.
 
 5. State
 ========

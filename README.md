@@ -178,7 +178,8 @@ Revision 2's verification and its listed misses:
   flops, chain 1 of 724), BIST through APB and the TAP with the new ID and
   IDCODE and the faulty-bank case, layout targets, clock trees (`core_clk`
   54.4 ps at SS over 11,350 sinks, `apb_pclk` 4.4, `tap_tck` 1.9), and the
-  abstract's 1,279 pins equal release 1.2's. Setup +17.5 ps, hold +4.5 ps,
+  abstract's 1,279 pins equal release 1.2's; the view checks pass (8 of 8
+  models within 2.7 ps of flat timing). Setup +17.5 ps, hold +4.5 ps,
   67.60 mW, 1.22% drop, DRC 0 (`runs/016_eco1.rst`, section 4).
 - The clean-checkout `make signoff` of both levels was started from a fresh
   clone at f9203f3 with an empty build folder. It reproduced run 14 up to
