@@ -30,7 +30,8 @@ on an APB write and raises the revision (`ID` 0x0B5B0002, `IDCODE`
 6.5). The specification, its design review, the RTL and bench patches in
 `eco/`, the proofs, the ECO script `eco/eco1.tcl` and its sign-off
 configuration `signoff/tosb_eco1.toml` have landed. Laid out on run 14's
-final database (trial 16d, `runs/016_eco1.rst`), the ECO added 53 cells,
+final database (trial 16d, with `eco/eco1.tcl` of commit decf042,
+`runs/016_eco1.rst`), the ECO added 53 cells,
 removed 2, moved none and rerouted 432 nets, and its sign-off run ended
 **SIGNOFF FAIL** with 28 checks passed and one failed: 4 pins over the slew
 limit at SS, on nets that the patch loaded while release 1.2's nets were
