@@ -363,6 +363,11 @@ proc core_reset_tree {} {
   if {$root eq ""} {
     error "eco1: no core reset after u_core_reset"
   }
+  return [buffer_tree $root]
+}
+
+# A net and every net that buffers it
+proc buffer_tree {root} {
   set tree [list $root]
   for {set index 0} {$index < [llength $tree]} {incr index} {
     foreach iterm [[lindex $tree $index] getITerms] {
@@ -373,6 +378,23 @@ proc core_reset_tree {} {
     }
   }
   return $tree
+}
+
+# Of a net and its buffered copies, the one with a load nearest a place
+proc nearest_copy {root place} {
+  set best ""
+  foreach net [buffer_tree $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set gap [distance [center_of [$iterm getInst]] $place]
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $net $gap]
+      }
+    }
+  }
+  return [lindex $best 0]
 }
 
 proc nearest_net {nets place} {
@@ -503,9 +525,15 @@ set frame_keep [output_net $frame_keep eco1_frame_keep]
 # Frame error count
 # ============================================================================
 # A clear restarts the count from the error counted at its own edge: bit 0
-# takes the error, the others 0.
+# takes the error, the others 0. The flag is taken from the buffered copy
+# that already reaches the count: read from the flag's own QN net, 145 um
+# away, the branch put 388 ps of slew on that net at SS against 320 (trial
+# 16d).
+set count0_place [center_of [lindex $frame_count 0]]
+set frame_flag [nearest_copy [pin_net $frame_error QN] $count0_place]
+puts "eco1: frame error flag read from [$frame_flag getName], driven by [[driver_of $frame_flag] getName]"
 set counted [add_cell eco1_frame_counted NOR2x1_ASAP7_75t_L \
-  [dict create A $frame_keep B [pin_net $frame_error QN]] [center_of [lindex $frame_count 0]]]
+  [dict create A $frame_keep B $frame_flag] $count0_place]
 set counted [output_net $counted eco1_frame_counted]
 insert_at_d [lindex $frame_count 0] eco1_frame_count0 AO21x1_ASAP7_75t_L \
   [dict create A2 $frame_keep B $counted] A1
