@@ -134,12 +134,18 @@ database (``make eco1-final eco1-views``), then::
 It ended SIGNOFF FAIL with 28 checks passed and one failed, ``electrical``:
 4 pins over the slew limit at SS in every mode, the worst
 ``eco1_frame_counted/B`` at 388 ps against 320 ps and ``place5559/A`` at
-337 ps. The first is the frame error flag's QN net, which gained the
-clear's load while release 1.2's nets were held from repair, so repair
-could not buffer it. The other three pins were not traced, and are taken to
-be of the same kind, on nets that the patch loaded. ``eco/eco1.tcl`` now leaves every net that
-the patch loads open to repair; that change was not run. The item stands
-in ``signoff/pending``. The figures that ``--record`` wrote to
+337 ps. All four pins are on one net, read afterwards on trial 16d's final
+database with its SS parasitics: the QN net of the frame error flag
+``u_intake.u_frame.frame_error`` (an ``SDFHx1`` at x 29.9, y 148.5 um),
+whose loads in release 1.2 are a hold buffer on a scan link and
+``place5559``, a ``BUFx3`` that carries the flag to the frame count. The
+patch hung the new count gate ``eco1_frame_counted``, placed beside
+``frame_errors[0]`` at x 47.0, y 3.5 um, on that QN net, so the flop drove
+a new branch of about 160 um, and its four pins read 388, 337, 334 and
+334 ps. Release 1.2's nets were held from repair, and repair ran without a
+wire on the new branch, so it could not have seen the slew either. The
+item stood in ``signoff/pending``.
+The figures that ``--record`` wrote to
 ``runs/signoff.csv`` were not committed, because the run failed. Every other check passed, among them ``frozen`` (6 of
 6), ``goals`` (8 of 8), ``equiv``, ``rtl``, ``gatesim`` (24 of 24),
 ``mutants``, ``coverage``, ``crossings``, ``drc`` (0 violations), ``lvs``,
@@ -178,7 +184,33 @@ checks passed: the abstract against the routed block, and the 8 timing
 models against flat timing, the largest difference of a port's slack
 2.7 ps against 5 ps.
 
-5. State
+5. The Slew Fix (Trial 16e, Up to the Route)
+============================================
+
+Two changes in ``eco/eco1.tcl``: the nets that the patch loads are no longer
+held from repair (commit 1dd131e), and the new count gate reads the flag
+from the buffered copy that already reaches the count (commit 670a9a1).
+The second is the fix at the cause: the script takes, of the flag's QN net
+and the nets that buffers drive from it, the one with a load nearest
+``frame_errors[0]``, which is ``net5558``, the output of ``place5559``
+(its load ``_45515_`` lies at x 51.6, y 7.6 um). The flag's QN net then
+keeps release 1.2's loads.
+
+Trial 16e ran the stage up to the route on run 14's database (a copy of
+``eco/eco1.tcl`` cut before the detailed route, 2 threads, beside the
+clean-checkout build's ECO route). The patch read the flag from
+``net5558``, and repair, now free on the loaded nets, added two
+``BUFx2`` fanout buffers on the scan-enable nets ``scan_en_0_2_net`` and
+``scan_en_0_9_net``, whose 24 loads the new flops raised over the flow's
+fanout limit of 24, and one hold buffer on the new scan link into
+``u_test.u_apb_start.u_toggle_sync.meta``: 55 cells added, 2 removed, 0
+resized, 0 moved, 104 nets to route. With placement estimates for every
+net (``estimate_parasitics -placement``, flow SDC), no pin of the placed
+patch was over the slew or capacitance limit at either corner. The
+route and sign-off of this stage are those of the clean-checkout build
+(run 17).
+
+6. State
 ========
 
 The ECO's route closes with the rounds of trial 16d, and its sign-off
