@@ -719,6 +719,14 @@ report_timing_of 9_eco1_placed "flow SDC, release 1.2's parasitics and no wire o
 # routes (trial 16b: 49 new markers, 40 of them shorts, after the block's
 # first pass of 3 iterations without a marker cost; trial 16c: 32).
 set first_pass {35 0 8 8 32 16 0.95 3 1}
+# The rounds lay the nets at new markers with the same pass, but free of
+# their global-route guides (the last argument), as the router's own repair
+# passes are. In trial 16e one short on M3 between two nets that pass
+# through the same column (a data net and a clock leaf, at 31.43 um,
+# 39.83 to 39.94 um) came back in rounds 1, 2 and 3 although both nets were
+# taken up each time: the guides hold both to a gcell whose other tracks
+# belong to nets of release 1.2 that are not taken up.
+set round_pass {35 0 8 8 32 16 0.95 3 0}
 
 proc route_pass {pass} {
   utl::teeStringBegin
@@ -750,10 +758,13 @@ proc new_markers {name} {
 }
 
 # The first pass, started again after a DRT-1231 stop
-proc route_first_pass {} {
+proc route_first_pass {{pass ""}} {
+  if {$pass eq ""} {
+    set pass $::first_pass
+  }
   set restarts 0
   start_router
-  while {[set pin [route_pass $::first_pass]] ne ""} {
+  while {[set pin [route_pass $pass]] ne ""} {
     incr restarts
     if {$restarts > 3} {
       error "eco1: DRT-1231 at $pin after $restarts restarts"
@@ -774,26 +785,82 @@ proc route_first_pass {} {
   drt::step_end
 }
 
-# Each new marker's nets lose their wires and the first pass lays them
-# again, up to three times. The repair passes would instead take up nets at
-# every marker on the die, and on release 1.2 they stopped on DRT-1231 at an
-# untouched flop 140 um from the change (trial 16c).
-route_first_pass
-set new_markers [new_markers 9_eco1_drc_first.rpt]
-puts "eco1: [llength $new_markers] new router markers after the first pass"
-for {set round 1} {$round <= 3 && [llength $new_markers] > 0} {incr round} {
-  set taken {}
-  foreach marker $new_markers {
-    foreach name [lrange $marker 3 end] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [lsearch -exact $taken $name] < 0 && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend taken $name
+# A net that reaches a clock pin
+proc clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal nets on the pins of cells within a margin of a marker's box: the
+# neighbours among which the router can find another way
+proc nets_near {markers margin} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set boxes {}
+  foreach marker $markers {
+    set box [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]+)?} [lindex $marker 2]]
+    if {[llength $box] != 4} {
+      error "eco1: cannot read the box of the marker '$marker'"
+    }
+    lassign $box x1 y1 x2 y2
+    lappend boxes [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+                        [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+  }
+  set names {}
+  foreach inst [$::block getInsts] {
+    set bbox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$bbox xMax] < $x1 || [$bbox xMin] > $x2 || [$bbox yMax] < $y1 || [$bbox yMin] > $y2} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![clock_net $net]} {
+          lappend names [$net getName]
+        }
       }
     }
   }
+  return [lsort -unique $names]
+}
+
+# Each new marker's nets lose their wires and the round pass lays them
+# again, up to five times. From the third round on, a marker that two
+# rounds left is taken to be one where the router repeats its choice among
+# the same neighbours, so the signal nets on the pins of cells within 0.5 um
+# of each new marker lose their wires too (trial 16e: 34 new markers after
+# the first pass, 11 after round 1, 5 after round 2, 7 after round 3, when
+# the rounds ended at three). Clock nets are taken
+# up only where a marker names them. The repair passes would instead take
+# up nets at every marker on the die, and on release 1.2 they stopped on
+# DRT-1231 at an untouched flop 140 um from the change (trial 16c).
+route_first_pass
+set new_markers [new_markers 9_eco1_drc_first.rpt]
+puts "eco1: [llength $new_markers] new router markers after the first pass"
+for {set round 1} {$round <= 5 && [llength $new_markers] > 0} {incr round} {
+  set names {}
+  foreach marker $new_markers {
+    lappend names {*}[lrange $marker 3 end]
+  }
+  if {$round >= 3} {
+    set near [nets_near $new_markers 0.5]
+    puts "eco1: round $round: [llength $near] signal nets on cells within 0.5 um of the new markers"
+    lappend names {*}$near
+  }
+  set taken {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [lsearch -exact $taken $name] < 0 && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend taken $name
+    }
+  }
   puts "eco1: round $round: wires of [llength $taken] nets at new markers taken up"
-  route_first_pass
+  route_first_pass $round_pass
   set new_markers [new_markers 9_eco1_drc_round$round.rpt]
   puts "eco1: [llength $new_markers] new router markers after round $round"
 }
