@@ -31,14 +31,22 @@ on an APB write and raises the revision (`ID` 0x0B5B0002, `IDCODE`
 `eco/`, the proofs, the ECO script `eco/eco1.tcl` and its sign-off
 configuration `signoff/tosb_eco1.toml` have landed. Laid out on run 14's
 final database (trial 16d, with `eco/eco1.tcl` of commit decf042,
-`runs/016_eco1.rst`), the ECO added 53 cells,
-removed 2, moved none and rerouted 432 nets, and its sign-off run ended
-**SIGNOFF FAIL** with 28 checks passed and one failed: 4 pins over the slew
-limit at SS, on nets that the patch loaded while release 1.2's nets were
-held from repair. The fix is in `eco/eco1.tcl` and has not run; the item
-stands in `signoff/pending`. The clean-checkout `make signoff` of both
-levels has not run past the block's detailed route. Release 1.2's RTL,
-bench and flow scripts are unchanged, so `make` still rebuilds it.
+`runs/016_eco1.rst`), the ECO added 53 cells, removed 2, moved none and
+rerouted 432 nets, and its sign-off run ended **SIGNOFF FAIL** with 28
+checks passed and one failed: 4 pins over the slew limit at SS. The fix
+at the cause (the new count gate reads the frame error flag from its
+buffered copy, commit 670a9a1) clears them on placement estimates, but
+moves the new wires, and the ECO's route no longer closes: in run 17, a
+clean-checkout build on a new machine (`runs/017_clean_build_eco1.rst`),
+release 1.2 was rebuilt and signed off again (SIGNOFF PASS, 28 checks,
+every recorded figure equal to run 14's, every own check and view check
+passing), and the ECO stage ended with 7 new router markers after three
+guided rounds (commit 9cbc8fd), and with 2 after its second round and 12
+after its third when the rounds were freed from their guides (commit
+67ed4ab), around one clock leaf of bank 1's hold buffer. The ECO's
+sign-off, its own checks and its release run have not run on this patch.
+Release 1.2's RTL, bench and flow scripts are unchanged, so `make` still
+rebuilds it.
 
 ![Routed block of run 14, the release build after its ECO](runs/route.png)
 
@@ -173,7 +181,7 @@ Revision 2's verification and its listed misses:
   140 um from the change. The stage therefore takes up only the nets of the
   new markers and lays them again, which went from 32 to 15 to 0 in two
   rounds (trial 16d). Each round is a first pass over the whole die, about
-  25 minutes on 13 threads.
+  12 minutes on 13 threads with the machine otherwise idle (run 17).
 - Revision 2's sign-off (trial 16d) failed on 4 slew pins at SS. Its own
   checks passed: four-state, scan shift through all 16 chains (11,462
   flops, chain 1 of 724), BIST through APB and the TAP with the new ID and
@@ -182,12 +190,11 @@ Revision 2's verification and its listed misses:
   abstract's 1,279 pins equal release 1.2's; the view checks pass (8 of 8
   models within 2.7 ps of flat timing). Setup +17.5 ps, hold +4.5 ps,
   67.60 mW, 1.22% drop, DRC 0 (`runs/016_eco1.rst`, section 4).
-- The clean-checkout `make signoff` of both levels was started from a fresh
-  clone at f9203f3 with an empty build folder. It reproduced run 14 up to
-  the detailed route (10,530 violations after the first pass, as run 14),
-  and its ECO route was stopped twice: once by the kernel for want of
-  memory while an ECO trial routed beside it, and once by hand to free the
-  machine. It has to run again from the block's ECO route.
+- The clean-checkout `make signoff` of both levels (run 17, from commit
+  9cbc8fd on a new machine with an empty build folder) built and signed
+  off release 1.2 as run 14 in 89 minutes to the last view, and stopped at
+  the ECO's route (7 new markers). The ECO stage of commit 67ed4ab, rerun
+  alone on that build, had not closed its route when this was written.
 
 ## Known weaknesses
 
