@@ -129,7 +129,8 @@ First pass   (104 unrouted)  706                  34
 Round 1      23              1,414                5
 Round 2      4               2,090                2
 Round 3      20 (18 near)    2,818                12
-Round 4      73 (70 near)    running              running
+Round 4      73 (70 near)    3,679                27
+Round 5      394 (388 near)  4,661                62
 ===========  ==============  ===================  ===========
 
 Free of the guides, round 1 cleared the short at x 31.43 um that the
@@ -144,7 +145,8 @@ the same clock leaf and the pin of the flop ``entry_data[379]`` that
 section 3's stage also ended with, and shorts and end-of-line markers of
 the neighbours' nets around them. The cells within 0.5 um of a marker in
 the hold buffer's dense rows carry 10 to 20 nets each, so the take-up
-grew from 20 to 73 nets a round.
+grew from 20 to 73 to 394 nets a round, and the new markers from 12 to 27
+to 62. The stage stopped with 62 new markers after round 5, at 15:35.
 
 5. State
 ========
@@ -152,9 +154,12 @@ grew from 20 to 73 nets a round.
 Release 1.2 builds and signs off from a clean checkout on this machine
 exactly as run 14. The ECO stage of commit 9cbc8fd does not close its
 route (7 new markers after three guided rounds). The stage of commit
-67ed4ab came to 2 new markers after its second round and then rose to 12
-when the neighbours' nets were taken up; its rounds 4 and 5 were running
-when this record was written, and their figures are not in it. The
+67ed4ab came to 2 new markers after its second round and then rose to
+12, 27 and 62 when the neighbours' nets were taken up: the neighbour
+take-up does not converge and is to be dropped, while the free rounds
+alone (rounds 1 and 2) did better than the guided ones (2 markers against
+5 after two rounds). The next attempt is free rounds on the markers' own
+nets alone, up to five; it has not run. The
 markers that stay are all within 12 um of each other around the hold
 buffer's clock leaf ``clknet_4_4`` of ``g_entry[1]`` in bank 1, near
 x 40 um, y 8 to 16 um, where the new count gate's flag net and the clear

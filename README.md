@@ -41,9 +41,11 @@ clean-checkout build on a new machine (`runs/017_clean_build_eco1.rst`),
 release 1.2 was rebuilt and signed off again (SIGNOFF PASS, 28 checks,
 every recorded figure equal to run 14's, every own check and view check
 passing), and the ECO stage ended with 7 new router markers after three
-guided rounds (commit 9cbc8fd), and with 2 after its second round and 12
-after its third when the rounds were freed from their guides (commit
-67ed4ab), around one clock leaf of bank 1's hold buffer. The ECO's
+guided rounds (commit 9cbc8fd), and with 2 after its second round when
+the rounds were freed from their guides (commit 67ed4ab), then 12, 27 and
+62 as its later rounds also took up the neighbouring cells' nets, around
+one clock leaf of bank 1's hold buffer. Free rounds on the markers' own
+nets alone have not run. The ECO's
 sign-off, its own checks and its release run have not run on this patch.
 Release 1.2's RTL, bench and flow scripts are unchanged, so `make` still
 rebuilds it.
@@ -194,7 +196,8 @@ Revision 2's verification and its listed misses:
   9cbc8fd on a new machine with an empty build folder) built and signed
   off release 1.2 as run 14 in 89 minutes to the last view, and stopped at
   the ECO's route (7 new markers). The ECO stage of commit 67ed4ab, rerun
-  alone on that build, had not closed its route when this was written.
+  alone on that build, stopped with 62 new markers after five rounds
+  (`runs/017_clean_build_eco1.rst`, section 4).
 
 ## Known weaknesses
 
