@@ -785,59 +785,14 @@ proc route_first_pass {{pass ""}} {
   drt::step_end
 }
 
-# A net that reaches a clock pin
-proc clock_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Signal nets on the pins of cells within a margin of a marker's box: the
-# neighbours among which the router can find another way
-proc nets_near {markers margin} {
-  set dbu [$::block getDbUnitsPerMicron]
-  set boxes {}
-  foreach marker $markers {
-    set box [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]+)?} [lindex $marker 2]]
-    if {[llength $box] != 4} {
-      error "eco1: cannot read the box of the marker '$marker'"
-    }
-    lassign $box x1 y1 x2 y2
-    lappend boxes [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
-                        [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
-  }
-  set names {}
-  foreach inst [$::block getInsts] {
-    set bbox [$inst getBBox]
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {[$bbox xMax] < $x1 || [$bbox xMin] > $x2 || [$bbox yMax] < $y1 || [$bbox yMin] > $y2} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![clock_net $net]} {
-          lappend names [$net getName]
-        }
-      }
-    }
-  }
-  return [lsort -unique $names]
-}
-
 # Each new marker's nets lose their wires and the round pass lays them
-# again, up to five times. From the third round on, a marker that two
-# rounds left is taken to be one where the router repeats its choice among
-# the same neighbours, so the signal nets on the pins of cells within 0.5 um
-# of each new marker lose their wires too (trial 16e: 34 new markers after
-# the first pass, 11 after round 1, 5 after round 2, 7 after round 3, when
-# the rounds ended at three). Clock nets are taken
-# up only where a marker names them. The repair passes would instead take
-# up nets at every marker on the die, and on release 1.2 they stopped on
-# DRT-1231 at an untouched flop 140 um from the change (trial 16c).
+# again, up to five times. Taking up the nets of the cells around each
+# marker as well made things worse (run 17, commit 67ed4ab: 2 new markers
+# after round 2, then 12, 27 and 62 as the take-up grew to 394 nets), so
+# only the nets that a marker names are taken up. The repair passes would
+# instead take up nets at every marker on the die, and on release 1.2 they
+# stopped on DRT-1231 at an untouched flop 140 um from the change (trial
+# 16c).
 route_first_pass
 set new_markers [new_markers 9_eco1_drc_first.rpt]
 puts "eco1: [llength $new_markers] new router markers after the first pass"
@@ -845,11 +800,6 @@ for {set round 1} {$round <= 5 && [llength $new_markers] > 0} {incr round} {
   set names {}
   foreach marker $new_markers {
     lappend names {*}[lrange $marker 3 end]
-  }
-  if {$round >= 3} {
-    set near [nets_near $new_markers 0.5]
-    puts "eco1: round $round: [llength $near] signal nets on cells within 0.5 um of the new markers"
-    lappend names {*}$near
   }
   set taken {}
   foreach name $names {
