@@ -158,8 +158,9 @@ route (7 new markers after three guided rounds). The stage of commit
 12, 27 and 62 when the neighbours' nets were taken up: the neighbour
 take-up does not converge and is to be dropped, while the free rounds
 alone (rounds 1 and 2) did better than the guided ones (2 markers against
-5 after two rounds). The next attempt is free rounds on the markers' own
-nets alone, up to five; it has not run. The
+5 after two rounds). The next attempt, free rounds on the markers' own
+nets alone, up to five, is commit 684e445; it was started on this build at
+16:47, and its figures are not in this record. The
 markers that stay are all within 12 um of each other around the hold
 buffer's clock leaf ``clknet_4_4`` of ``g_entry[1]`` in bank 1, near
 x 40 um, y 8 to 16 um, where the new count gate's flag net and the clear
