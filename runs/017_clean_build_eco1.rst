@@ -159,8 +159,14 @@ route (7 new markers after three guided rounds). The stage of commit
 take-up does not converge and is to be dropped, while the free rounds
 alone (rounds 1 and 2) did better than the guided ones (2 markers against
 5 after two rounds). The next attempt, free rounds on the markers' own
-nets alone, up to five, is commit 684e445; it was started on this build at
-16:47, and its figures are not in this record. The
+nets alone, up to five, is commit 684e445. It was started on this build at
+16:47. Its first pass and rounds 1 and 2 matched attempt B (34, 5, 2 new
+markers). Round 3 took up 2 nets and left 4; round 4 took up 1 net (the
+clock leaf ``clknet_4_4`` of ``g_entry[1]``) and left the same 4. Those 4
+are the end-of-line markers on M2 at x 39.95 um, y 11.68 um, between that
+clock leaf and a pin shape of the flop ``entry_data[379]``; section 3's
+stage ended with the same 4. Relaying the clock leaf alone puts its line
+end in the same place. Round 5 was still running when this was written. The
 markers that stay are all within 12 um of each other around the hold
 buffer's clock leaf ``clknet_4_4`` of ``g_entry[1]`` in bank 1, near
 x 40 um, y 8 to 16 um, where the new count gate's flag net and the clear

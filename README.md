@@ -44,8 +44,10 @@ passing), and the ECO stage ended with 7 new router markers after three
 guided rounds (commit 9cbc8fd), and with 2 after its second round when
 the rounds were freed from their guides (commit 67ed4ab), then 12, 27 and
 62 as its later rounds also took up the neighbouring cells' nets, around
-one clock leaf of bank 1's hold buffer. Free rounds on the markers' own
-nets alone (commit 684e445) have no result yet. The ECO's
+one clock leaf of bank 1's hold buffer. With free rounds on the markers' own
+nets alone (commit 684e445), 4 new markers remained after rounds 3 and
+4. They are end-of-line markers on M2 between one clock leaf and a
+flop's pin shape. The ECO's
 sign-off, its own checks and its release run have not run on this patch.
 Release 1.2's RTL, bench and flow scripts are unchanged, so `make` still
 rebuilds it.
