@@ -166,7 +166,8 @@ clock leaf ``clknet_4_4`` of ``g_entry[1]``) and left the same 4. Those 4
 are the end-of-line markers on M2 at x 39.95 um, y 11.68 um, between that
 clock leaf and a pin shape of the flop ``entry_data[379]``; section 3's
 stage ended with the same 4. Relaying the clock leaf alone puts its line
-end in the same place. Round 5 was still running when this was written. The
+end in the same place. Round 5 took up the leaf again and left the same 4;
+the stage stopped there, at 18:05. The
 markers that stay are all within 12 um of each other around the hold
 buffer's clock leaf ``clknet_4_4`` of ``g_entry[1]`` in bank 1, near
 x 40 um, y 8 to 16 um, where the new count gate's flag net and the clear
