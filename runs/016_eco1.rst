@@ -213,11 +213,13 @@ route and sign-off of this stage are those of the clean-checkout build
 6. State
 ========
 
-The ECO's route closes with the rounds of trial 16d, and its sign-off
-fails only on the four slew pins above. The ECO stage has to run again with
-the repair fix, and then the clean-checkout ``make signoff`` of both levels
-with ``--record`` and the release run. The clean-checkout build has not run
-past the block's detailed route: its ECO route was stopped for memory
-(section 3), started again and stopped to free the machine for trial 16d.
-Trial 16d's stage took 94 minutes on 13 threads, of which the three first
-passes of the router took about 25 minutes each.
+Trial 16d's route closed in two rounds and its sign-off failed only on the
+four slew pins of section 4. Trial 16e's patch clears them on placement
+estimates, but moves the new wires, and its route did not close in the
+same way: in run 17 (``runs/017_clean_build_eco1.rst``) three different
+route attempts left 7, 62 and 4 new router markers, and the stage then
+took the last 4 as an open item. The clean-checkout build of this run had
+not run past the block's detailed route: its ECO route was stopped for
+memory (section 3), started again and stopped to free the machine for
+trial 16d. Trial 16d's stage took 94 minutes on 13 threads, of which the
+three first passes of the router took about 25 minutes each.
