@@ -112,16 +112,14 @@ eco1-checks: eco1-views
 	$(FLOW_PYTHON) eco/compare_pins.py $(FLOW_VIEWS)/$(FLOW_DESIGN).lef $(ECO1_BUILD)/views/$(FLOW_DESIGN).lef || status=1; \
 	exit $$status
 
-# The patched bench on the patched RTL, as CI runs it, wrong variants of
-# the clear that it must fail on, and the route's marker acceptance on bad
-# inputs
+# The patched bench on the patched RTL, as CI runs it, and wrong variants
+# of the clear that it must fail on
 .PHONY: eco1-bench eco1-bench-cases
 eco1-bench: eco1-sources macro-views
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/eco1_bench
 
 eco1-bench-cases: eco1-sources
 	python3 tests/cases/bench_clear_mutant.py
-	bash tests/cases/eco1_accepted_markers.sh
 
 # ============================================================================
 # Proofs of revision 2

@@ -745,51 +745,44 @@ proc start_router {} {
   detailed_route -single_step_dr -output_drc $::env(REPORT_DIR)/9_eco1_drc.rpt -verbose 1
 }
 
-# Markers that the stage accepts, each as rule, layer, the one net that it
-# names and a window {x1 y1 x2 y2} in um that must hold its box. Three
-# different route attempts (run 17: guided rounds, free rounds that also
-# took up the neighbouring cells' nets, and free rounds on the markers' own
-# nets) ended with the same end-of-line markers on M2, between the clock
-# leaf of bank 1's g_entry[1] and the M2 blockage of the scan flop
-# entry_data[379]; each relay of the leaf put its line end in the same
-# place. They are an open item of the ECO (eco_markers in signoff/pending),
-# not a pass: any other new marker still stops the stage, and the rounds
-# do not take these up again.
-set accepted_markers {
-  {Lef58EolKeepOut       M2 clknet_4_4__leaf_u_operand.g_bank[1].u_bank.u_hold.g_entry[1].entry_clk {39.94 11.67 39.98 11.71}}
-  {Lef58SpacingEndOfLine M2 clknet_4_4__leaf_u_operand.g_bank[1].u_bank.u_hold.g_entry[1].entry_clk {39.94 11.67 39.98 11.71}}
+# Steered relays: a net whose line end the rounds keep putting into the
+# keep-out of a cell's own blockage is laid again alone, with a routing
+# blockage held over that track piece. Three different route attempts
+# (run 17: guided rounds, free rounds that also took up the neighbouring
+# cells' nets, and free rounds on the markers' own nets) ended with the same
+# four end-of-line markers on M2 at x 39.947 to 39.973 um, y 11.682 to
+# 11.700 um: the clock leaf of bank 1's g_entry[1] reached the CLK pin of
+# the scan flop entry_data[379] (SDFHx1, flipped) on the M2 track of the
+# cell's own M2 blockage, which starts at x 39.973 um, and left its M2 end
+# 26 nm short of it. Release 1.2 reaches the same pin 144 nm higher. The
+# blockage below, from the pin's right edge to the cell's blockage on that
+# track, bars that access; in a scratch trial on run 18's routed patch (one
+# relay of the leaf, 4 threads) the leaf reached the pin at y 11.799 um
+# and the read-back showed no new marker. Each entry: the net, the layer
+# and the blockage's box in um. The relay runs in place of a round when
+# every new marker names only steered nets, and the blockage is removed
+# before the route is read back.
+set steered_relays {
+  {clknet_4_4__leaf_u_operand.g_bank[1].u_bank.u_hold.g_entry[1].entry_clk M2 {39.915 11.682 39.973 11.700}}
 }
 
-proc accepted {type layer box nets} {
-  set plain {}
-  foreach net $nets {
-    lappend plain [string map {\\ ""} $net]
-  }
-  lassign [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]+)?} $box] x1 y1 x2 y2
-  foreach entry $::accepted_markers {
-    lassign $entry rule on net window
-    lassign $window wx1 wy1 wx2 wy2
-    if {$type eq $rule && $layer eq $on && [llength $plain] == 1 && [lindex $plain 0] eq $net
-        && $x1 >= $wx1 && $y1 >= $wy1 && $x2 <= $wx2 && $y2 <= $wy2} {
-      return 1
+proc steered_net {name} {
+  set plain [string map {\\ ""} $name]
+  foreach entry $::steered_relays {
+    if {[lindex $entry 0] eq $plain} {
+      return $entry
     }
   }
-  return 0
+  return ""
 }
 
-# Markers of the stored route that release 1.2's do not hold, without the
-# accepted ones, which are kept in ::accepted_found
+# Markers of the stored route that release 1.2's do not hold
 proc new_markers {name} {
   drt::check_drc -output_file $::env(REPORT_DIR)/$name
   set found {}
-  set ::accepted_found {}
   dict for {key nets} [drc_markers $::env(REPORT_DIR)/$name] {
     if {![dict exists $::markers_before $key]} {
-      if {[accepted {*}$key $nets]} {
-        lappend ::accepted_found "$key $nets"
-      } else {
-        lappend found "$key $nets"
-      }
+      lappend found "$key $nets"
     }
   }
   return $found
@@ -830,7 +823,7 @@ proc route_first_pass {{pass ""}} {
 # only the nets that a marker names are taken up. The repair passes would
 # instead take up nets at every marker on the die, and on release 1.2 they
 # stopped on DRT-1231 at an untouched flop 140 um from the change (trial
-# 16c). Accepted markers (above) are not counted as new and not taken up.
+# 16c).
 route_first_pass
 set new_markers [new_markers 9_eco1_drc_first.rpt]
 puts "eco1: [llength $new_markers] new router markers after the first pass"
@@ -839,16 +832,43 @@ for {set round 1} {$round <= 5 && [llength $new_markers] > 0} {incr round} {
   foreach marker $new_markers {
     lappend names {*}[lrange $marker 3 end]
   }
+  set unique {}
+  foreach name $names {
+    if {[lsearch -exact $unique $name] < 0} {
+      lappend unique $name
+    }
+  }
+  set names $unique
+  set steered {}
+  foreach name $names {
+    if {[set entry [steered_net $name]] ne ""} {
+      lappend steered $entry
+    }
+  }
+  set blockages {}
+  if {[llength $steered] == [llength $names]} {
+    foreach entry $steered {
+      lassign $entry net_name layer_name box
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      lassign $box x1 y1 x2 y2
+      lappend blockages [odb::dbObstruction_create $block $layer \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+      puts "eco1: round $round: steered relay of $net_name, blockage on $layer_name at $box"
+    }
+  }
   set taken {}
   foreach name $names {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [lsearch -exact $taken $name] < 0 && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       lappend taken $name
     }
   }
   puts "eco1: round $round: wires of [llength $taken] nets at new markers taken up"
   route_first_pass $round_pass
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
   set new_markers [new_markers 9_eco1_drc_round$round.rpt]
   puts "eco1: [llength $new_markers] new router markers after round $round"
 }
@@ -859,15 +879,11 @@ for {set round 1} {$round <= 5 && [llength $new_markers] > 0} {incr round} {
 # Read back, the route must show no router marker that release 1.2 did not
 set new_markers [new_markers 9_eco1_drc_after.rpt]
 set markers_after [drc_markers $reports/9_eco1_drc_after.rpt]
-report_to 9_eco1_markers.rpt "Router markers: [dict size $markers_before] on release 1.2, [dict size $markers_after] after the ECO, [llength $new_markers] new, [llength $accepted_found] new and accepted (eco_markers in signoff/pending)" {
+report_to 9_eco1_markers.rpt "Router markers: [dict size $markers_before] on release 1.2, [dict size $markers_after] after the ECO, [llength $new_markers] new" {
   foreach marker $new_markers {
-    sta::report_line "new       $marker"
-  }
-  foreach marker $accepted_found {
-    sta::report_line "accepted  $marker"
+    sta::report_line $marker
   }
 }
-puts "eco1: [llength $new_markers] new router markers, [llength $accepted_found] accepted"
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
