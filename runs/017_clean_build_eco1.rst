@@ -172,3 +172,5 @@ markers that stay are all within 12 um of each other around the hold
 buffer's clock leaf ``clknet_4_4`` of ``g_entry[1]`` in bank 1, near
 x 40 um, y 8 to 16 um, where the new count gate's flag net and the clear
 logic's nets cross the bank's entry clocks.
+
+Run 18 (``runs/018_clean_build_release13.rst``) goes on from here.

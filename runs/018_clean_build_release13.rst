@@ -1,0 +1,116 @@
+=====================================================================
+Run 18: Release 1.2 and Revision 2 from an Empty Build Folder
+=====================================================================
+
+1. What Ran
+===========
+
+The machine was replaced again, and every build folder with it. Run 18
+built both levels from an empty build folder on 15 cores and 48 GiB, with
+nothing else running on the machine except where this record says so:
+
+- ``make final views macro-views`` at commit 70adfb0 (18:26 to 19:52),
+  release 1.2's block from synthesis to GDS and its hand-off views;
+- ``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=7`` at commit
+  ac5cde9 (from 19:54), whose stages of release 1.2 were all up to date,
+  since no input of them changed between the two commits. It ran the
+  block's sign-off beside the ECO stage, then the ECO's sign-off, the
+  ECO's views and the block's own checks side by side, then the ECO's own
+  checks (the phases of the ``signoff`` target in the Makefile).
+
+Commit 5a1f5c8 is the only change to the ECO since run 17: the stage
+accepts the four end-of-line markers that run 17's three route attempts
+left (section 3).
+
+2. Release 1.2's Block
+======================
+
+Stage times (wall clock, from the build log; the flow's threads are 8, 13
+for the detailed route and the ECO route):
+
+=====================  =========
+Stage                  Time (s)
+=====================  =========
+Synthesis              15
+Floorplan, grid        39
+Scan, placement        108
+Clock tree             232
+Global route           233
+Detailed route         1,761
+ECO route              1,895
+Final, GDS             84
+Views (8 corners)      about 480
+=====================  =========
+
+Synthesis to the last view took 86 minutes. The block's sign-off,
+``signoff run signoff/tosb.toml -j 7 --record``, ended **SIGNOFF PASS
+tosb: 28 passed** (19:54 to 20:13, beside the ECO stage). ``--record``
+left ``runs/signoff.csv`` unchanged: every figure equals run 14's (setup
++16.9 ps, hold +4.5 ps, 67.59 mW, cell area 7,124.7 um2).
+
+The project's own checks and view checks on the block (``make
+block-checks``, beside the ECO's sign-off and views) passed: scan shift
+through all 16 chains (11,454 flops, 715 to 716 a chain, 4 lockup
+latches), BIST through APB and the TAP with the faulty-bank case failing
+on bank 5 alone, the layout targets, the clock trees at SS and FF, the
+abstract against the routed block and the 8 timing models against flat
+timing.
+
+3. The ECO with the Four Markers Accepted (Commit 5a1f5c8)
+===========================================================
+
+Run 17's three route attempts left at best 4 new router markers. Commit
+5a1f5c8 let the ECO stage accept exactly those 4, by rule, layer, net and
+window, and listed them as an open item. The stage (19:54 to 20:47,
+3,209 s, 13 threads, beside the block's sign-off) repeated run 17's
+third attempt: 55 cells added, 2 removed, 0 resized, 0 moved, 104 nets to
+route; 706 router violations after the first pass and 34 new markers;
+rounds 1 to 3 took up 23, 4 and 2 nets and left 5, 2 and 0 new markers
+besides the 4 accepted ones, which were the end-of-line keep-out and
+end-of-line spacing markers on M2 at x 39.947 to 39.973 um, y 11.682 to
+11.700 um, all naming the clock leaf
+``clknet_4_4__leaf_u_operand.g_bank[1].u_bank.u_hold.g_entry[1].entry_clk``
+and the instance ``entry_data[379]``.
+
+Its sign-off, ``signoff run signoff/tosb_eco1.toml -j 7 --record``
+(20:49 to 21:13), ended **SIGNOFF FAIL tosb_eco1: 28 passed; failed:
+routing**. The ``routing`` check reported the same 4 markers
+(``rules/Lef58EolKeepOut/M2``: 3, ``rules/Lef58SpacingEndOfLine/M2``: 1,
+between the leaf and ``inst:...entry_data[379]``), while it reports none
+of release 1.2's 428 read-back markers. Every other check passed: setup
++18.1 ps, hold +4.5 ps, 67.60 mW, 55 cells added, 0 moved, 432 nets
+rerouted, ``drc`` 0. The figures that ``--record`` wrote for this failed
+run were not kept. The ECO's own checks and view checks on this database
+passed (scan shift through 16 chains of 11,462 flops, BIST through APB
+and the TAP with the faulty-bank case, layout targets, clock trees,
+abstract with 1,279 pins equal to release 1.2's, 8 timing models).
+
+The markers were read in the routed database (``openroad -python``, the
+leaf's wire shapes and the cells within 0.5 um). The flop
+``entry_data[379]`` is an ``SDFHx1`` placed flipped (MX) at x 39.798,
+y 11.610 um. Its LEF blockage on M2 at 0.175 to 0.743 um, 0.180 to
+0.198 um lies, flipped, at x 39.973 to 40.541 um, y 11.682 to
+11.700 um. In the ECO the leaf reached the flop's CLK pin (M1, x 39.870 to
+39.915 um) with a ``VIA12`` at y 11.691 um, ran on that M2 track to a
+``VIA23`` and ``VIA34`` at x 39.933 um and left on M4 to the east; its M2
+end at x 39.947 um stood 26 nm from the blockage's end. In release 1.2
+the same leaf reaches the pin at y 11.835 um, with its M2 end 67 nm from
+the flop's SE pin. The markers are a drawn line end against the cell's
+own metal, and each relay of the leaf kept the same access.
+
+4. The Steered Relay (Commit 63f5007)
+======================================
+
+A scratch trial on the stage's routed database (run 18's
+``9_eco1.odb``, fill removed, 4 threads) put an M2 routing blockage at
+x 39.915 to 39.973 um, y 11.682 to 11.700 um, from the CLK pin's right
+edge to the cell's blockage on that track, took up the leaf alone and
+ran one pass of the rounds' router settings (17 minutes), then removed
+the blockage and read the route back: the leaf reached the pin at
+y 11.799 um, ran west on M2 to x 39.708 um and down on M3, and the read
+back showed 428 markers, all of them release 1.2's, and no new one.
+
+Commit 63f5007 drops the acceptance and makes this a step of the stage:
+when every new marker after a round names only a listed net, the next
+round takes up that net alone under the listed blockage, which is removed
+before the route is read back. The stage still stops on any new marker.

@@ -148,11 +148,14 @@ registers, the APB decode from the `apb_paddr` input buffers, the ID select
 as the D net of `apb_prdata[16]`, the IDCODE capture term of
 `data_shift[28]`, the core reset after its synchronizer, the nearest chain
 of each clock and the leaf nets of the flops that the new ones mirror). It
-adds 52 cells and one hold buffer in the free sites beside the logic they
+adds 52 cells of the change and three of repair (two `BUFx2` fanout
+buffers on the scan-enable nets that the new flops load, and one `HB4`
+hold buffer on a new scan link) in the free sites beside the logic they
 connect to, removes the two cells that the change replaces (an `AO221` of
 `apb_prdata[0]` and an `AO21` of `data_shift[28]`, each for the same gate
-without the constant's input), and moves no other cell. Release 1.2's nets
-are held `dont_touch` during repair. The equivalence of the patched
+without the constant's input), and moves no other cell. During repair,
+release 1.2's nets are held `dont_touch`, except the nets that the patch
+adds or loads, which are open to repair. The equivalence of the patched
 database with the patched RTL's synthesis, and its structure and crossings,
 were checked by the sign-off command on the unrouted patch (`equiv`,
 `structure` and `crossings` passed).
@@ -161,7 +164,7 @@ The block has no spare cells, so this is an all-layer ECO. A metal-only ECO
 would have needed spares for the new cells: 8 scan flops (`SDFHx1`), and 44
 gates (18 `AND2`, 7 `INV`, 3 `OR2`, 3 `AO21`, 2 `OR4`, 2 `NOR2`, and one each
 of `AND5`, `AO22`, `NAND2`, `NAND3`, `NOR3`, `OA21`, `OAI21`, `XOR2` and
-`XNOR2`), besides a delay cell for hold.
+`XNOR2`), besides the two fanout buffers and the delay cell for hold.
 
 Revision 2's verification and its listed misses:
 
