@@ -62,25 +62,35 @@ ECO1_SPEF        := $(ECO1_BLOCK)/final/$(FLOW_DESIGN)_slow.spef $(ECO1_BLOCK)/f
 # Release 1.2's router markers as its ECO stage read them after the route.
 # The final database adds only fill, and a check of it read the same 428.
 ECO1_MARKERS     := $(ECO1_BLOCK)/reports/7_eco_drc_after.rpt
+# The routed patch before the steered relays, and the relays' thread
+# count, that of the scratch trial that cleared them (run 18)
+ECO1_ROUNDS_DB   := $(ECO1_BUILD)/9_eco1_rounds.odb
+ECO1_STEER_THREADS := 4
 
 $(ECO1_STAMPS)/9_eco1: $(ECO1_BASE) flow-force
 	@mkdir -p $(ECO1_STAMPS)
-	$(call flow_stamp,$@,$(ECO1_BASE) $(ECO1_SPEF) $(ECO1_MARKERS) $(FLOW_SDC_FILES) eco/eco1.tcl flow/eco_common.tcl \
-	  flow/report.tcl flow/common.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_REPAIR_SETTINGS) \
-	  $(ECO1_HOLD_MARGIN) $(ECO1_THREADS))
+	$(call flow_stamp,$@,$(ECO1_BASE) $(ECO1_SPEF) $(ECO1_MARKERS) $(FLOW_SDC_FILES) eco/eco1.tcl eco/eco1_steer.tcl \
+	  flow/eco_common.tcl flow/report.tcl flow/common.tcl $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_REPAIR_SETTINGS) \
+	  $(ECO1_HOLD_MARGIN) $(ECO1_THREADS) $(ECO1_STEER_THREADS))
 
 $(ECO1_DB): $(ECO1_STAMPS)/9_eco1
 	@mkdir -p $(ECO1_LOGS) $(ECO1_REPORTS)
 	@echo "eco1: patch, repair and route on $(ECO1_BASE)"
 	@start=$$(date +%s); \
-	if ! env $(flow_env) REPORT_DIR='$(ECO1_REPORTS)' THREADS='$(ECO1_THREADS)' INPUT='$(ECO1_BASE)' OUTPUT='$@' \
+	rm -f $@ $(ECO1_ROUNDS_DB) $(ECO1_REPORTS)/9_eco1_steer.txt; \
+	if ! env $(flow_env) REPORT_DIR='$(ECO1_REPORTS)' THREADS='$(ECO1_THREADS)' INPUT='$(ECO1_BASE)' OUTPUT='$(ECO1_ROUNDS_DB)' \
 	    SPEF_SLOW='$(word 1,$(ECO1_SPEF))' SPEF_FAST='$(word 2,$(ECO1_SPEF))' DRC_BEFORE='$(ECO1_MARKERS)' \
 	    SETUP_MARGIN='$(FLOW_SETUP_MARGIN)' HOLD_MARGIN='$(ECO1_HOLD_MARGIN)' \
 	    $(FLOW_OPENROAD) -no_splash -exit -threads $(ECO1_THREADS) eco/eco1.tcl > $(ECO1_LOGS)/9_eco1.log 2>&1; then \
 	  tail -40 $(ECO1_LOGS)/9_eco1.log; echo "eco1: failed, see $(ECO1_LOGS)/9_eco1.log"; exit 1; \
 	fi; \
+	echo "eco1: rounds done in $$(( $$(date +%s) - start )) s"; \
+	if ! env $(flow_env) REPORT_DIR='$(ECO1_REPORTS)' THREADS='$(ECO1_STEER_THREADS)' INPUT='$(ECO1_ROUNDS_DB)' OUTPUT='$@' \
+	    $(FLOW_OPENROAD) -no_splash -exit -threads $(ECO1_STEER_THREADS) eco/eco1_steer.tcl > $(ECO1_LOGS)/9_eco1_steer.log 2>&1; then \
+	  tail -40 $(ECO1_LOGS)/9_eco1_steer.log; echo "eco1: failed, see $(ECO1_LOGS)/9_eco1_steer.log"; exit 1; \
+	fi; \
 	echo "eco1: done in $$(( $$(date +%s) - start )) s"
-	@grep "^eco1:" $(ECO1_LOGS)/9_eco1.log
+	@grep -h "^eco1:" $(ECO1_LOGS)/9_eco1.log $(ECO1_LOGS)/9_eco1_steer.log
 
 .PHONY: eco1-db eco1-final eco1-views
 eco1-db: $(ECO1_DB)

@@ -757,11 +757,14 @@ proc start_router {} {
 # 26 nm short of it. Release 1.2 reaches the same pin 144 nm higher. The
 # blockage below, from the pin's right edge to the cell's blockage on that
 # track, bars that access; in a scratch trial on run 18's routed patch (one
-# relay of the leaf, 4 threads) the leaf reached the pin at y 11.799 um
-# and the read-back showed no new marker. Each entry: the net, the layer
-# and the blockage's box in um. The relay runs in place of a round when
-# every new marker names only steered nets, and the blockage is removed
-# before the route is read back.
+# relay of the leaf, 4 threads, in a fresh session) the leaf reached the
+# pin at y 11.799 um and the read-back showed no new marker. The router
+# reads the design once a session, so a blockage made after its first pass
+# is not seen (run 18: the relay in this session left the same 4 markers).
+# The rounds therefore stop when every new marker names only listed nets,
+# and eco/eco1_steer.tcl makes the relay in a session of its own, from
+# the entries that this stage writes. Each entry: the net, the layer and
+# the blockage's box in um.
 set steered_relays {
   {clknet_4_4__leaf_u_operand.g_bank[1].u_bank.u_hold.g_entry[1].entry_clk M2 {39.915 11.682 39.973 11.700}}
 }
@@ -845,16 +848,9 @@ for {set round 1} {$round <= 5 && [llength $new_markers] > 0} {incr round} {
       lappend steered $entry
     }
   }
-  set blockages {}
   if {[llength $steered] == [llength $names]} {
-    foreach entry $steered {
-      lassign $entry net_name layer_name box
-      set layer [[ord::get_db_tech] findLayer $layer_name]
-      lassign $box x1 y1 x2 y2
-      lappend blockages [odb::dbObstruction_create $block $layer \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-      puts "eco1: round $round: steered relay of $net_name, blockage on $layer_name at $box"
-    }
+    puts "eco1: round $round: every new marker names a steered net, left to the steered relay"
+    break
   }
   set taken {}
   foreach name $names {
@@ -866,9 +862,6 @@ for {set round 1} {$round <= 5 && [llength $new_markers] > 0} {incr round} {
   }
   puts "eco1: round $round: wires of [llength $taken] nets at new markers taken up"
   route_first_pass $round_pass
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
   set new_markers [new_markers 9_eco1_drc_round$round.rpt]
   puts "eco1: [llength $new_markers] new router markers after round $round"
 }
@@ -876,22 +869,49 @@ for {set round 1} {$round <= 5 && [llength $new_markers] > 0} {incr round} {
 # ============================================================================
 # Markers, fill and database
 # ============================================================================
-# Read back, the route must show no router marker that release 1.2 did not
+# Read back, the route must show no router marker that release 1.2 did
+# not, other than those left to the steered relay
 set new_markers [new_markers 9_eco1_drc_after.rpt]
 set markers_after [drc_markers $reports/9_eco1_drc_after.rpt]
-report_to 9_eco1_markers.rpt "Router markers: [dict size $markers_before] on release 1.2, [dict size $markers_after] after the ECO, [llength $new_markers] new" {
+set steer {}
+set other {}
+foreach marker $new_markers {
+  set names [lrange $marker 3 end]
+  set entries {}
+  foreach name $names {
+    if {[set entry [steered_net $name]] ne ""} {
+      lappend entries $entry
+    }
+  }
+  if {[llength $names] > 0 && [llength $entries] == [llength $names]} {
+    foreach entry $entries {
+      if {[lsearch -exact $steer $entry] < 0} {
+        lappend steer $entry
+      }
+    }
+  } else {
+    lappend other $marker
+  }
+}
+report_to 9_eco1_markers.rpt "Router markers after the rounds: [dict size $markers_before] on release 1.2, [dict size $markers_after] after the ECO, [llength $new_markers] new, [expr {[llength $new_markers] - [llength $other]}] of them left to the steered relay" {
   foreach marker $new_markers {
     sta::report_line $marker
   }
 }
+set handle [open $reports/9_eco1_steer.txt w]
+puts $handle "pass $round_pass"
+foreach entry $steer {
+  puts $handle "relay $entry"
+}
+close $handle
+puts "eco1: [llength $new_markers] new router markers after the rounds, [llength $steer] nets left to the steered relay"
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
 report_cells 9_eco1 "Cells after the ECO"
-if {[llength $new_markers] > 0} {
+if {[llength $other] > 0} {
   write_db [file rootname $::env(OUTPUT)]_failed.odb
-  error "eco1: [llength $new_markers] new router markers, see $reports/9_eco1_markers.rpt"
+  error "eco1: [llength $other] new router markers, see $reports/9_eco1_markers.rpt"
 }
 write_db $::env(OUTPUT)
-write_def [file rootname $::env(OUTPUT)].def
