@@ -110,7 +110,24 @@ the blockage and read the route back: the leaf reached the pin at
 y 11.799 um, ran west on M2 to x 39.708 um and down on M3, and the read
 back showed 428 markers, all of them release 1.2's, and no new one.
 
-Commit 63f5007 drops the acceptance and makes this a step of the stage:
+Commit 63f5007 dropped the acceptance and made this a round of the stage:
 when every new marker after a round names only a listed net, the next
 round takes up that net alone under the listed blockage, which is removed
-before the route is read back. The stage still stops on any new marker.
+before the route is read back. Run from 21:27 (``make eco1-final``, the
+machine otherwise idle), the stage repeated section 3's first pass and
+rounds 1 to 3 exactly (706 violations, then 34, 5, 2 and 4 new markers,
+23, 4 and 2 nets taken up). Rounds 4 and 5 were the steered relay, and
+each left the same 4 markers; the stage was stopped during round 5. The
+stage's log shows why: the router read the design (``DRT-0150``) once,
+before the first pass, and each later call only updated it, so a
+blockage made after the first pass never reached it. In the scratch
+trial the blockage was made before the router's first read.
+
+Commit 383d85d moves the relay into a session of its own. ``eco/eco1.tcl``
+stops its rounds when every new marker names a listed net, writes the
+routed patch (``9_eco1_rounds.odb``, after fill, as section 3's
+database) and the relays left (``reports/9_eco1_steer.txt``), and
+``eco/eco1_steer.tcl`` loads it, makes the blockages, takes up the nets,
+runs one pass of the rounds' settings on 4 threads, the scratch trial's
+count, removes the blockages and reads the route back; any new marker
+still stops the stage. It was started at 22:34.

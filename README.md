@@ -28,29 +28,24 @@ on an APB write and raises the revision (`ID` 0x0B5B0002, `IDCODE`
 0x20B5B001), as a functional ECO on release 1.2's routed database
 (specification, section 2.7; interface specification, sections 6.4 and
 6.5). The specification, its design review, the RTL and bench patches in
-`eco/`, the proofs, the ECO script `eco/eco1.tcl` and its sign-off
-configuration `signoff/tosb_eco1.toml` have landed. Laid out on run 14's
-final database (trial 16d, with `eco/eco1.tcl` of commit decf042,
-`runs/016_eco1.rst`), the ECO added 53 cells, removed 2, moved none and
-rerouted 432 nets, and its sign-off run ended **SIGNOFF FAIL** with 28
-checks passed and one failed: 4 pins over the slew limit at SS. The fix
-at the cause (the new count gate reads the frame error flag from its
-buffered copy, commit 670a9a1) clears them on placement estimates, but
-moves the new wires, and the ECO's route no longer closes: in run 17, a
-clean-checkout build on a new machine (`runs/017_clean_build_eco1.rst`),
-release 1.2 was rebuilt and signed off again (SIGNOFF PASS, 28 checks,
-every recorded figure equal to run 14's, every own check and view check
-passing), and the ECO stage ended with 7 new router markers after three
-guided rounds (commit 9cbc8fd), and with 2 after its second round when
-the rounds were freed from their guides (commit 67ed4ab), then 12, 27 and
-62 as its later rounds also took up the neighbouring cells' nets, around
-one clock leaf of bank 1's hold buffer. With free rounds on the markers' own
-nets alone (commit 684e445), 4 new markers remained after rounds 3 and
-4. They are end-of-line markers on M2 between one clock leaf and a
-flop's pin shape. The ECO's
-sign-off, its own checks and its release run have not run on this patch.
-Release 1.2's RTL, bench and flow scripts are unchanged, so `make` still
-rebuilds it.
+`eco/`, the proofs, the ECO scripts `eco/eco1.tcl` and `eco/eco1_steer.tcl`
+and its sign-off configuration `signoff/tosb_eco1.toml` have landed. The
+ECO adds 55 cells, removes 2, moves none and reroutes 432 nets. Its route
+is the open item: in run 17 three route attempts left 7, 62 and at best 4
+new router markers, and in run 18 (`runs/018_clean_build_release13.rst`)
+the ECO's sign-off with those 4 markers accepted by the stage ended
+**SIGNOFF FAIL** with 28 checks passed and one failed, `routing`, on
+exactly those 4: end-of-line markers on M2 where a clock leaf of bank 1's
+hold buffer ends 26 nm from the M2 blockage of the scan flop
+`entry_data[379]`. Every other check passed (setup +18.1 ps, hold
++4.5 ps, 67.60 mW, DRC 0), as did the ECO's own checks and view checks.
+A relay of that leaf alone under an M2 routing blockage cleared them in a
+scratch trial; commit 383d85d makes that relay a stage of its own, and
+its build had not ended when these figures were written. Run 18 also
+rebuilt release 1.2 from an empty build folder on a replaced machine and
+signed it off again (SIGNOFF PASS, 28 checks, every recorded figure equal
+to run 14's, every own check and view check passing). Release 1.2's RTL,
+bench and flow scripts are unchanged, so `make` still rebuilds it.
 
 ![Routed block of run 14, the release build after its ECO](runs/route.png)
 
