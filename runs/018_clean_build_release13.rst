@@ -131,3 +131,21 @@ database) and the relays left (``reports/9_eco1_steer.txt``), and
 runs one pass of the rounds' settings on 4 threads, the scratch trial's
 count, removes the blockages and reads the route back; any new marker
 still stops the stage. It was started at 22:34.
+
+The stage of commit 383d85d (22:34 to 23:55, 4,842 s: 3,313 s for the
+patch, repair, first pass and rounds on 13 threads, the rest for the
+steered relay on 4) repeated the first pass and rounds 1 to 3 of
+section 3, stopped its rounds with the 4 markers on the leaf alone, and
+the relay in its own session gave 702 router violations in the pass and,
+read back, 428 markers, all of them release 1.2's: **no new marker**.
+
+===================  ==============  ===================  ===========
+Pass                 Nets taken up   Router violations    New markers
+                                     (cumulative count)
+===================  ==============  ===================  ===========
+First pass           (104 unrouted)  706                  34
+Round 1              23              1,414                5
+Round 2              4               2,090                2
+Round 3              2               2,780                4
+Steered relay        1               702 (new session)    0
+===================  ==============  ===================  ===========

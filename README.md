@@ -39,9 +39,11 @@ exactly those 4: end-of-line markers on M2 where a clock leaf of bank 1's
 hold buffer ends 26 nm from the M2 blockage of the scan flop
 `entry_data[379]`. Every other check passed (setup +18.1 ps, hold
 +4.5 ps, 67.60 mW, DRC 0), as did the ECO's own checks and view checks.
-A relay of that leaf alone under an M2 routing blockage cleared them in a
-scratch trial; commit 383d85d makes that relay a stage of its own, and
-its build had not ended when these figures were written. Run 18 also
+A relay of that leaf alone under an M2 routing blockage, in a router
+session of its own, clears them: with commit 383d85d the ECO stage ends
+with no new router marker (428 read back, all of them release 1.2's).
+The ECO's sign-off on that route had not ended when these figures were
+written. Run 18 also
 rebuilt release 1.2 from an empty build folder on a replaced machine and
 signed it off again (SIGNOFF PASS, 28 checks, every recorded figure equal
 to run 14's, every own check and view check passing). Release 1.2's RTL,
