@@ -42,8 +42,10 @@ hold buffer ends 26 nm from the M2 blockage of the scan flop
 A relay of that leaf alone under an M2 routing blockage, in a router
 session of its own, clears them: with commit 383d85d the ECO stage ends
 with no new router marker (428 read back, all of them release 1.2's).
-The ECO's sign-off on that route had not ended when these figures were
-written. Run 18 also
+On that route, commit 13d6f02, the ECO's sign-off
+(`signoff run signoff/tosb_eco1.toml -j 7 --record`, run 18) ends
+**SIGNOFF PASS tosb_eco1: 29 passed**. Its own checks, view checks and
+release run had not ended when these figures were written. Run 18 also
 rebuilt release 1.2 from an empty build folder on a replaced machine and
 signed it off again (SIGNOFF PASS, 28 checks, every recorded figure equal
 to run 14's, every own check and view check passing). Release 1.2's RTL,
@@ -177,15 +179,21 @@ Revision 2's verification and its listed misses:
   of 20. A new survivor, the clear receiver's first synchronizer flop
   inverted, is proved equal at the receiver's ports by `make eco1-proofs`,
   but only from an all-zero start, as the earlier mutant proofs are.
-- The ECO's route: the router's first pass lays the 102 changed nets
-  inside their guides without moving other wires and leaves shorts between
-  two nets (32 read-back markers that release 1.2 does not show). The
-  block's repair passes work at every marker on the die, release 1.2's
-  read-back markers included, and stopped on DRT-1231 at an untouched flop
-  140 um from the change. The stage therefore takes up only the nets of the
-  new markers and lays them again, which went from 32 to 15 to 0 in two
-  rounds (trial 16d). Each round is a first pass over the whole die, about
-  12 minutes on 13 threads with the machine otherwise idle (run 17).
+- The ECO's route: the router's first pass lays the 104 nets without
+  wires and leaves 34 read-back markers that release 1.2 does not show.
+  The block's repair passes work at every marker on the die, release
+  1.2's read-back markers included, and stopped on DRT-1231 at an
+  untouched flop 140 um from the change (trial 16c). The stage therefore
+  takes up only the nets that new markers name and lays them again free of
+  their guides (rounds 1 to 3: 23, 4 and 2 nets, 5, 2 and 4 markers). The
+  last 4 are a clock leaf's M2 line end 26 nm from the M2 blockage of the
+  scan flop `entry_data[379]`, which every relay of the leaf put back;
+  `eco/eco1_steer.tcl` lays that leaf again under an M2 routing blockage
+  in a router session of its own (the router reads the design once a
+  session), and the route then shows no new marker (run 18). Each round is
+  a pass over the whole die, about 12 minutes on 13 threads; the stage
+  takes 81 minutes on an idle machine. The blockage is a listed entry of
+  the script for this one patch, not a general rule.
 - Revision 2's sign-off (trial 16d) failed on 4 slew pins at SS. Its own
   checks passed: four-state, scan shift through all 16 chains (11,462
   flops, chain 1 of 724), BIST through APB and the TAP with the new ID and
