@@ -42,7 +42,7 @@ hold buffer ends 26 nm from the M2 blockage of the scan flop
 A relay of that leaf alone under an M2 routing blockage, in a router
 session of its own, clears them: with commit 383d85d the ECO stage ends
 with no new router marker (428 read back, all of them release 1.2's).
-On that route, commit 13d6f02, the ECO's sign-off
+On that route (scripts of commit 383d85d), the ECO's sign-off
 (`signoff run signoff/tosb_eco1.toml -j 7 --record`, run 18) ends
 **SIGNOFF PASS tosb_eco1: 29 passed**. Its own checks, view checks and
 release run had not ended when these figures were written. Run 18 also
