@@ -149,3 +149,128 @@ Round 2              4               2,090                2
 Round 3              2               2,780                4
 Steered relay        1               702 (new session)    0
 ===================  ==============  ===================  ===========
+
+5. Revision 2's Sign-off
+========================
+
+``make eco1-final``, then ``make -j2 eco1-signoff-run eco1-views
+SIGNOFF_ARGS=--record SIGNOFF_THREADS=7`` (the ECO's sign-off beside its
+views, 23:56 to 00:20), then ``make eco1-checks`` beside the release run
+``signoff run signoff/tosb_eco1.toml -j 7 --release --out
+build/signoff/eco1_release``. The recording run ended **SIGNOFF PASS
+tosb_eco1: 29 passed**, and ``--record`` wrote its 18 figures to
+``runs/signoff.csv``.
+
+The tables below were printed by ``scripts/eco_figures.py`` from the
+report of release 1.2's sign-off in section 2 and of this run.
+
+================  ===========  ===========  ======
+Slack (ps)        Release 1.2  Release 1.3  Change
+================  ===========  ===========  ======
+setup func SS     +16.9        +18.1        +1.2
+setup func TT     +147.7       +147.8       +0.1
+setup func FF     +208.1       +209.7       +1.6
+setup shift SS    +4106.8      +4107.9      +1.2
+setup shift TT    +4317.1      +4316.9      -0.2
+setup shift FF    +4424.6      +4423.0      -1.7
+setup capture SS  +16.9        +18.1        +1.2
+setup capture TT  +147.7       +147.8       +0.1
+setup capture FF  +208.1       +209.7       +1.6
+setup bist SS     +16.9        +18.1        +1.2
+setup bist TT     +147.7       +147.8       +0.1
+setup bist FF     +208.1       +209.7       +1.6
+hold func SS      +6.8         +8.0         +1.2
+hold func TT      +10.2        +10.3        +0.1
+hold func FF      +4.5         +4.5         +0.0
+hold shift SS     +6.8         +8.0         +1.2
+hold shift TT     +10.2        +10.3        +0.1
+hold shift FF     +4.5         +4.5         +0.0
+hold capture SS   +6.8         +8.0         +1.2
+hold capture TT   +10.2        +10.3        +0.1
+hold capture FF   +4.5         +4.5         +0.0
+hold bist SS      +6.8         +8.0         +1.2
+hold bist TT      +10.2        +10.3        +0.1
+hold bist FF      +4.5         +4.5         +0.0
+================  ===========  ===========  ======
+
+======================================  ===========  ===========
+Figure                                  Release 1.2  Release 1.3
+======================================  ===========  ===========
+Cells added                             ---          55
+Cells removed                           ---          2
+Cells resized                           ---          0
+Cells moved                             ---          0
+Nets rerouted                           ---          432
+Standard cells placed                   40,993       41,046
+Cell area (um2)                         7,124.7      7,131.6
+Flops in synthesis                      11,462       11,470
+Wire length (um)                        413,733      414,017
+Vias                                    415,090      415,637
+Router violations                       0            0
+DRC violations (sign-off deck)          0            0
+Clock skew, sign-off clocks check (ps)  77.1         77.1
+Port skew, worst clock (ps)             23.6         23.6
+Clock-pin slew at TT (ps)               36.8         36.8
+Static drop, worst rail (%)             1.22         1.22
+Static drop, worst rail (mV)            8.53         8.53
+Power at the workload (mW)              67.59        67.60
+Leakage (mW)                            0.0657       0.0658
+======================================  ===========  ===========
+
+The nets rerouted (432, the sign-off's count of nets whose wiring
+differs from release 1.2's) are more than the nets that the stage took
+up on purpose: the 104 nets that the patch left without wires (its new
+nets and the nets whose pins it changed), 29 nets that new markers named
+in rounds 1 to 3, and the clock leaf of the steered relay. The rest are
+release 1.2's nets whose wires the router's passes changed while laying
+those; they were not traced net by net.
+
+The project's clock-tree check (late arrival, func mode, extracted
+parasitics; ``core_clk`` over every register and macro pin), from
+``make block-checks`` and ``make eco1-checks`` of this run:
+
+==================  ===========  ===========
+Skew (ps)           Release 1.2  Release 1.3
+==================  ===========  ===========
+core_clk SS         54.5         54.5
+apb_pclk SS         4.1          4.0
+tap_tck SS          1.9          1.9
+core_clk FF         38.5         38.5
+apb_pclk FF         3.5          3.5
+tap_tck FF          2.4          2.4
+==================  ===========  ===========
+
+``core_clk`` reaches 11,343 register and macro pins on release 1.2 and
+11,350 on release 1.3 (the 7 new core flops). Scan chains: 16 of 715 to
+716 flops (11,454) on release 1.2; 16 of 715 to 724 (11,462, the longest
+1.26% over the shortest, against at most 3%) on release 1.3, whose
+chain 1 took the 8 new flops. Static drop (sign-off ``ir``) is 1.22% on
+both, and power at the workload 67.59 and 67.60 mW.
+
+``make eco1-checks`` passed: four-state runs on the patched RTL and the
+ECO's netlist, scan shift through all 16 chains with 4 lockup latches,
+BIST through APB (5,159 core cycles) and the TAP (6,497) with the new
+``ID`` and ``IDCODE``, the faulty-bank case failing on bank 5 alone, the
+layout targets, the clock trees at SS and FF, the abstract against the
+routed block, its 1,279 pins equal to release 1.2's abstract, and the 8
+timing models against flat timing (largest difference of a port's slack
+2.7 ps, against 5 ps).
+
+The release run, ``signoff run signoff/tosb_eco1.toml -j 7 --release
+--out build/signoff/eco1_release`` (00:21 to 00:48, beside ``make
+eco1-checks``), ended **SIGNOFF PASS tosb_eco1: 30 passed**; its
+``record`` check compared 20 of 20 figures with ``runs/signoff.csv``.
+
+6. State
+========
+
+Release 1.3 is signed off, from the scripts of commit 383d85d on release
+1.2's build of this run. Run 18 was not a single ``make signoff`` from a
+clean clone: release 1.2's build and the first ECO stage ran at commits
+70adfb0 and ac5cde9, and the closing ECO stage, its final stage, views,
+sign-off and checks ran at commit 383d85d on the same build folder, whose
+stages of release 1.2 were up to date (their inputs did not change). A
+``make signoff`` of both levels from a clean clone of this commit has not
+run; it would take about 86 minutes for release 1.2, 81 for the ECO stage
+beside the block's sign-off, and about 45 for the ECO's sign-off, views
+and checks.

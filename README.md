@@ -23,33 +23,27 @@ drawn (two line-end overlaps on M4, and the fake SRAM LEF's own pin). Release
 1.1 (commit 2b30e74, run 13) was signed off with three open targets; release
 1.0 (commit d536ea3, run 12) was not signed off.
 
-**Revision 2 (release 1.3) is not signed off yet.** It clears `FRAME_ERRORS`
-on an APB write and raises the revision (`ID` 0x0B5B0002, `IDCODE`
-0x20B5B001), as a functional ECO on release 1.2's routed database
-(specification, section 2.7; interface specification, sections 6.4 and
-6.5). The specification, its design review, the RTL and bench patches in
-`eco/`, the proofs, the ECO scripts `eco/eco1.tcl` and `eco/eco1_steer.tcl`
-and its sign-off configuration `signoff/tosb_eco1.toml` have landed. The
-ECO adds 55 cells, removes 2, moves none and reroutes 432 nets. Its route
-is the open item: in run 17 three route attempts left 7, 62 and at best 4
-new router markers, and in run 18 (`runs/018_clean_build_release13.rst`)
-the ECO's sign-off with those 4 markers accepted by the stage ended
-**SIGNOFF FAIL** with 28 checks passed and one failed, `routing`, on
-exactly those 4: end-of-line markers on M2 where a clock leaf of bank 1's
-hold buffer ends 26 nm from the M2 blockage of the scan flop
-`entry_data[379]`. Every other check passed (setup +18.1 ps, hold
-+4.5 ps, 67.60 mW, DRC 0), as did the ECO's own checks and view checks.
-A relay of that leaf alone under an M2 routing blockage, in a router
-session of its own, clears them: with commit 383d85d the ECO stage ends
-with no new router marker (428 read back, all of them release 1.2's).
-On that route (scripts of commit 383d85d), the ECO's sign-off
-(`signoff run signoff/tosb_eco1.toml -j 7 --record`, run 18) ends
-**SIGNOFF PASS tosb_eco1: 29 passed**. Its own checks, view checks and
-release run had not ended when these figures were written. Run 18 also
-rebuilt release 1.2 from an empty build folder on a replaced machine and
-signed it off again (SIGNOFF PASS, 28 checks, every recorded figure equal
-to run 14's, every own check and view check passing). Release 1.2's RTL,
-bench and flow scripts are unchanged, so `make` still rebuilds it.
+**Release 1.3 (revision 2) is signed off: SIGNOFF PASS tosb_eco1 with 29
+checks passed on the recording run and 30 on the release run** (run 18,
+`runs/018_clean_build_release13.rst`, built with the scripts of commit
+383d85d, figures committed in `runs/signoff.csv` at commit 0fbab8d). It
+clears `FRAME_ERRORS` on an APB write and raises the revision (`ID`
+0x0B5B0002, `IDCODE` 0x20B5B001), as a functional ECO on release 1.2's
+routed database (specification, section 2.7; interface specification,
+sections 6.4 and 6.5). The ECO adds 55 cells, removes 2, resizes and
+moves none and reroutes 432 nets (goals 200 and 500), adds no router
+marker (428 read back, all of them release 1.2's), and keeps setup at
++18.1 ps, hold at +4.5 ps, `core_clk` skew at 54.5 ps at SS and power at
+67.60 mW. Its own checks and view checks pass, and its abstract's 1,279
+pins equal release 1.2's. The ECO's route needed a steered relay of one
+clock leaf under an M2 routing blockage, in a router session of its own
+(`eco/eco1_steer.tcl`), after three route attempts had left 7, 62 and 4
+new markers and a stage that accepted the 4 failed the sign-off `routing`
+check. Run 18 also rebuilt release 1.2 from an empty build folder on a
+replaced machine and signed it off again (SIGNOFF PASS, 28 checks, every
+recorded figure equal to run 14's, every own check and view check
+passing). Release 1.2's RTL, bench and flow scripts are unchanged, so
+`make signoff` builds and signs off both levels.
 
 ![Routed block of run 14, the release build after its ECO](runs/route.png)
 
@@ -94,9 +88,39 @@ open items.
 | Coverage | 90% lines and branches | 100% lines, 99.3% branches | met |
 | Power at the workload | reported | 67.6 mW, macros at the specified 41.3 mW | estimate |
 
+Release 1.3's targets, from run 18 (`runs/018_clean_build_release13.rst`):
+`make eco1-final`, `make -j2 eco1-signoff-run eco1-views
+SIGNOFF_ARGS=--record SIGNOFF_THREADS=7`, `make eco1-checks` and
+`signoff run signoff/tosb_eco1.toml -j 7 --release --out
+build/signoff/eco1_release`, on release 1.2's build of the same run.
+Every target of release 1.2's table above was judged again by the same
+checks; the rows below are those that the ECO adds or changes.
+
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| Cells moved | 0 | 0 | met |
+| Cells added | at most 200 | 55 (52 of the change, 2 fanout buffers, 1 hold buffer); 2 removed, 0 resized | met |
+| Nets rerouted | at most 500 | 432 | met |
+| New router markers | none | none (428 read back, all of them release 1.2's) | met |
+| Setup at SS, every mode | slack >= 0 | +18.1 ps | met |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +4.5 ps (FF) | met |
+| `core_clk`, `apb_pclk`, `tap_tck` skew at SS | <= 60 ps; 11.6 and 5.0 ps | 54.5, 4.0 and 1.9 ps | met |
+| Scan | 16 chains within 3% | 715 to 724 flops (1.26%), 4 lockup latches, shift passes | met |
+| BIST through APB and the TAP | < 40,000 cycles | 5,159 and 6,497 core cycles, new `ID` and `IDCODE` read | met |
+| Abstract pins | equal to release 1.2's | 1,279 equal | met |
+| Static IR drop, power | 2.4% at the workload; reported | 1.22%; 67.60 mW | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | met |
+
 ## Status
 
-The block is signed off: the recording run ended SIGNOFF PASS with 28 checks
+Release 1.3 is signed off (run 18): its recording run ended SIGNOFF PASS
+tosb_eco1 with 29 checks passed, and its release run ended SIGNOFF PASS
+with 30 checks passed, its `record` check comparing 20 of 20 figures with
+the record. Its open items are release 1.2's two rows in
+`signoff/pending` (hold buffers and the read-back router markers, which
+the ECO leaves as they were: 428, none new).
+
+Release 1.2 is signed off: the recording run ended SIGNOFF PASS with 28 checks
 passed, and the release run ended SIGNOFF PASS with 29 checks passed, its
 `record` check comparing 20 of 20 figures with the record. The project's own
 checks pass the four-state runs, the scan shift through all 16 chains, BIST
@@ -175,10 +199,12 @@ Revision 2's verification and its listed misses:
   show the edge at which an error is counted; that case is a listed miss of
   the bench. `make eco1-proofs` proves the rule on the frame unit, and
   `make eco1-proof-cases` shows the proof failing on that variant.
-- The sign-off mutants check on the patched design caught 28 of 30 and 19
-  of 20. A new survivor, the clear receiver's first synchronizer flop
-  inverted, is proved equal at the receiver's ports by `make eco1-proofs`,
-  but only from an all-zero start, as the earlier mutant proofs are.
+- The sign-off mutants check on the patched design (run 18) caught 29 of
+  30 and 19 of 20; the two survivors are release 1.2's (Known
+  weaknesses). The clear receiver's first synchronizer flop inverted, a
+  survivor in trial 16d, was proved equivalent by the command in run 18;
+  `make eco1-proofs` also proves it equal at the receiver's ports, but
+  only from an all-zero start, as the earlier mutant proofs are.
 - The ECO's route: the router's first pass lays the 104 nets without
   wires and leaves 34 read-back markers that release 1.2 does not show.
   The block's repair passes work at every marker on the die, release
@@ -194,20 +220,18 @@ Revision 2's verification and its listed misses:
   a pass over the whole die, about 12 minutes on 13 threads; the stage
   takes 81 minutes on an idle machine. The blockage is a listed entry of
   the script for this one patch, not a general rule.
-- Revision 2's sign-off (trial 16d) failed on 4 slew pins at SS. Its own
-  checks passed: four-state, scan shift through all 16 chains (11,462
-  flops, chain 1 of 724), BIST through APB and the TAP with the new ID and
-  IDCODE and the faulty-bank case, layout targets, clock trees (`core_clk`
-  54.4 ps at SS over 11,350 sinks, `apb_pclk` 4.4, `tap_tck` 1.9), and the
-  abstract's 1,279 pins equal release 1.2's; the view checks pass (8 of 8
-  models within 2.7 ps of flat timing). Setup +17.5 ps, hold +4.5 ps,
-  67.60 mW, 1.22% drop, DRC 0 (`runs/016_eco1.rst`, section 4).
-- The clean-checkout `make signoff` of both levels (run 17, from commit
-  9cbc8fd on a new machine with an empty build folder) built and signed
-  off release 1.2 as run 14 in 89 minutes to the last view, and stopped at
-  the ECO's route (7 new markers). The ECO stage of commit 67ed4ab, rerun
-  alone on that build, stopped with 62 new markers after five rounds
-  (`runs/017_clean_build_eco1.rst`, section 4).
+- Revision 2's sign-off on trial 16d's route failed on 4 slew pins at SS
+  (`runs/016_eco1.rst`, section 4); the patch of commit 670a9a1 cleared
+  them. In run 17 its route did not close (three attempts, at best 4 new
+  markers, `runs/017_clean_build_eco1.rst`). In run 18 the stage accepted
+  those 4 markers once, and the sign-off's `routing` check failed on them,
+  so the acceptance was dropped for the steered relay
+  (`runs/018_clean_build_release13.rst`, sections 3 and 4).
+- Run 18's figures of both levels: release 1.2 rebuilt from an empty build
+  folder and signed off as run 14 (86 minutes from synthesis to the last
+  view), the ECO stage in 81 minutes, and revision 2's sign-off, own
+  checks and view checks passing (`runs/018_clean_build_release13.rst`,
+  section 5).
 
 ## Known weaknesses
 
