@@ -71,4 +71,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``015_release_review.rst``: release 1.2's router markers read against the LEF, sign-off DRC on their windows with six more seeds, and the pins of the sign-off ``clocks`` check.
 - ``016_eco1.rst``: the revision-2 ECO on release 1.2's database, its patch, trials of its route and the clean-checkout build of both levels.
 - ``017_clean_build_eco1.rst``: release 1.2 and revision 2's ECO built from a clean checkout on a new machine; release 1.2 signed off as run 14, the ECO route's rounds freed from their guides.
-- ``018_clean_build_release13.rst``: both levels built again from an empty build folder on a replaced machine; release 1.2 signed off as run 14; the ECO with its four end-of-line markers accepted failed the sign-off ``routing`` check, and the steered relay of the clock leaf.
+- ``018_clean_build_release13.rst``: both levels built again from an empty build folder on a replaced machine; release 1.2 signed off as run 14; the ECO with its four end-of-line markers accepted failed the sign-off ``routing`` check; with a steered relay of the clock leaf in a router session of its own the route adds no marker, and release 1.3 is signed off (SIGNOFF PASS, 29 and 30 checks).
