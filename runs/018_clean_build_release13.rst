@@ -274,3 +274,9 @@ stages of release 1.2 were up to date (their inputs did not change). A
 run; it would take about 86 minutes for release 1.2, 81 for the ECO stage
 beside the block's sign-off, and about 45 for the ECO's sign-off, views
 and checks.
+
+The layout picture of release 1.3, ``runs/route_release13.png``, was drawn
+by ``flow/image.py`` (KLayout) from ``build/tosb_eco1/final/tosb.def``,
+by hand, since the flow draws the picture of release 1.2's ECO stage
+only. ``runs/018_excerpts.txt`` holds the ECO stage's lines, its marker
+report and the sign-off verdicts of this run, copied from the logs.
