@@ -47,6 +47,8 @@ passing). Release 1.2's RTL, bench and flow scripts are unchanged, so
 
 ![Routed block of run 14, the release build after its ECO](runs/route.png)
 
+![Release 1.3, revision 2's ECO on release 1.2, run 18](runs/route_release13.png)
+
 ## Targets and results
 
 Every figure below comes from run 14 (`runs/014_release_build.rst`), a
