@@ -273,7 +273,9 @@ stages of release 1.2 were up to date (their inputs did not change). A
 ``make signoff`` of both levels from a clean clone of this commit has not
 run; it would take about 86 minutes for release 1.2, 81 for the ECO stage
 beside the block's sign-off, and about 45 for the ECO's sign-off, views
-and checks.
+and checks. Run 19 (``019_single_make_signoff.rst``) later ran it, from
+a fresh clone of commit 927ac65, and signed off both levels with the same
+figures.
 
 The layout picture of release 1.3, ``runs/route_release13.png``, was drawn
 by ``flow/image.py`` (KLayout) from ``build/tosb_eco1/final/tosb.def``,

@@ -31,8 +31,12 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 14     db1420b   sign-off     4           +16.9 / 0      +4.5 / 0        0           0          7,125       40,993
 16d    decf042   ECO patch    4           +19.0 / 0      +4.5 / 0        not routed  not run    not read    41,044
 16d    decf042   sign-off     4           +17.5 / 0      +4.5 / 0        0           0          7,131       41,044
+19     927ac65   sign-off     4           +16.9 / 0      +4.5 / 0        0           0          7,125       40,993
+19     927ac65   sign-off     4           +18.1 / 0      +4.5 / 0        0           0          7,132       41,046
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
+Run 19's two rows are release 1.2 and release 1.3 (its ECO), both built by
+one ``make signoff`` from a fresh clone; runs 17 and 18 have no rows.
 Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
 and its DRC count is that of the kit's deck on the windows it checked.
 Run 10 is run 6's routed database after the ECO stage, timed by the final
@@ -72,3 +76,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``016_eco1.rst``: the revision-2 ECO on release 1.2's database, its patch, trials of its route and the clean-checkout build of both levels.
 - ``017_clean_build_eco1.rst``: release 1.2 and revision 2's ECO built from a clean checkout on a new machine; release 1.2 signed off as run 14, the ECO route's rounds freed from their guides.
 - ``018_clean_build_release13.rst``: both levels built again from an empty build folder on a replaced machine; release 1.2 signed off as run 14; the ECO with its four end-of-line markers accepted failed the sign-off ``routing`` check; with a steered relay of the clock leaf in a router session of its own the route adds no marker, and release 1.3 is signed off (SIGNOFF PASS, 29 and 30 checks).
+- ``019_single_make_signoff.rst``: one ``make signoff`` of both levels from a fresh clone with an empty build folder, SIGNOFF PASS for both and every project check passing, figures equal to run 18's.

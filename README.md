@@ -24,9 +24,19 @@ drawn (two line-end overlaps on M4, and the fake SRAM LEF's own pin). Release
 1.0 (commit d536ea3, run 12) was not signed off.
 
 **Release 1.3 (revision 2) is signed off: SIGNOFF PASS tosb_eco1 with 29
-checks passed on the recording run and 30 on the release run** (run 18,
-`runs/018_clean_build_release13.rst`, built with the scripts of commit
-383d85d, figures committed in `runs/signoff.csv` at commit 0fbab8d). It
+checks passed on the recording run and 30 on the release run.** It was
+first signed off in run 18 (`runs/018_clean_build_release13.rst`, built
+with the scripts of commit 383d85d, figures committed in
+`runs/signoff.csv` at commit 0fbab8d). Run 19
+(`runs/019_single_make_signoff.rst`) then built and signed off both levels
+by one `make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=7` from a fresh
+clone of commit 927ac65 with an empty build folder, in 3 hours 48 minutes:
+SIGNOFF PASS for `tosb` (28 checks) and `tosb_eco1` (29), every project
+check passing on both, `runs/signoff.csv` unchanged, and the release runs
+of both passing (29 and 30 checks). Its routed DEF files, netlists,
+abstracts and extracted parasitics equal run 18's byte for byte (the
+parasitics apart from their date line); its GDS files differ from run
+18's only in the library's and structures' time stamps. It
 clears `FRAME_ERRORS` on an APB write and raises the revision (`ID`
 0x0B5B0002, `IDCODE` 0x20B5B001), as a functional ECO on release 1.2's
 routed database (specification, section 2.7; interface specification,
@@ -63,8 +73,15 @@ defaults of `FLOW_ROUTE_THREADS` and `FLOW_ECO_THREADS`), the hand-off views,
 the recording sign-off run, the project's own checks and the view checks.
 The release run ran after the recording run, so that it compared its figures
 with this run's record. The recorded figures are in `runs/signoff.csv`.
-Commits after db1420b change only documents, run records and the list of
-open items.
+Commits after db1420b leave release 1.2's RTL, bench, constraints and flow
+scripts as they are; they add release 1.3's ECO and its sign-off
+configuration, split release 1.2's configuration into a shared block file
+and its own, and change documents, run records, the list of open items,
+the `signoff` target and some of the project's check scripts (their
+labels, the clock check's count of macro pins, and options that point
+them at the ECO's design and its `ID` and `IDCODE` values). Runs 17, 18 and 19 rebuilt release 1.2 from empty
+build folders and signed it off with the same figures; run 19 did so in
+the same `make signoff` that built release 1.3.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -90,13 +107,14 @@ open items.
 | Coverage | 90% lines and branches | 100% lines, 99.3% branches | met |
 | Power at the workload | reported | 67.6 mW, macros at the specified 41.3 mW | estimate |
 
-Release 1.3's targets, from run 18 (`runs/018_clean_build_release13.rst`):
-`make eco1-final`, `make -j2 eco1-signoff-run eco1-views
-SIGNOFF_ARGS=--record SIGNOFF_THREADS=7`, `make eco1-checks` and
-`signoff run signoff/tosb_eco1.toml -j 7 --release --out
-build/signoff/eco1_release`, on release 1.2's build of the same run.
-Every target of release 1.2's table above was judged again by the same
-checks; the rows below are those that the ECO adds or changes.
+Release 1.3's targets, from run 19 (`runs/019_single_make_signoff.rst`):
+one `make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=7` from a fresh
+clone of commit 927ac65 with an empty build folder, and `signoff run
+signoff/tosb_eco1.toml -j 7 --release --out build/signoff/eco1_release`
+after it. Every figure equals run 18's
+(`runs/018_clean_build_release13.rst`), where release 1.3 was first
+signed off. Every target of release 1.2's table above was judged again by
+the same checks; the rows below are those that the ECO adds or changes.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -115,11 +133,12 @@ checks; the rows below are those that the ECO adds or changes.
 
 ## Status
 
-Release 1.3 is signed off (run 18): its recording run ended SIGNOFF PASS
-tosb_eco1 with 29 checks passed, and its release run ended SIGNOFF PASS
-with 30 checks passed, its `record` check comparing 20 of 20 figures with
-the record. Its open items are release 1.2's two rows in
-`signoff/pending` (hold buffers and the read-back router markers, which
+Release 1.3 is signed off (run 18, and again in run 19 by one `make
+signoff` of both levels from a fresh clone with an empty build folder):
+its recording run ended SIGNOFF PASS tosb_eco1 with 29 checks passed, and
+its release run ended SIGNOFF PASS with 30 checks passed, its `record`
+check comparing 20 of 20 figures with the record. Its open items are
+release 1.2's two rows in `signoff/pending` (hold buffers and the read-back router markers, which
 the ECO leaves as they were: 428, none new).
 
 Release 1.2 is signed off: the recording run ended SIGNOFF PASS with 28 checks
@@ -234,6 +253,11 @@ Revision 2's verification and its listed misses:
   view), the ECO stage in 81 minutes, and revision 2's sign-off, own
   checks and view checks passing (`runs/018_clean_build_release13.rst`,
   section 5).
+- Run 19's single `make signoff` from a fresh clone of commit 927ac65:
+  3 hours 48 minutes on 15 cores (release 1.2 to its last view in 90
+  minutes, the ECO stage in 90 minutes beside the block's sign-off, then
+  the ECO's sign-off, views and checks), every figure equal to run 18's
+  (`runs/019_single_make_signoff.rst`).
 
 ## Known weaknesses
 
