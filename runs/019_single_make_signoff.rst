@@ -122,8 +122,9 @@ Release 1.3 (``signoff/tosb_eco1.toml``):
 
 Byte comparison with run 18's build folder (``cmp`` and ``md5sum``; the
 GDS record by record with a short Python reader, not committed): the
-final DEF and netlist of both levels and the two abstracts are equal; the
-extracted SPEF of the ECO differs only in its ``*DATE`` line; each GDS
+final DEF and netlist, the abstract and the 16 timing-model files of each
+level are equal; the four SPEF files (slow and fast, both levels) differ
+only in their ``*DATE`` lines; each GDS
 has the same length and differs only in its ``BGNLIB`` record and the
 ``BGNSTR`` records (93 and 94 of them), which hold the time stamps.
 

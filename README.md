@@ -23,8 +23,11 @@ drawn (two line-end overlaps on M4, and the fake SRAM LEF's own pin). Release
 1.1 (commit 2b30e74, run 13) was signed off with three open targets; release
 1.0 (commit d536ea3, run 12) was not signed off.
 
-**Release 1.3 (revision 2) is signed off: SIGNOFF PASS tosb_eco1 with 29
-checks passed on the recording run and 30 on the release run.** It was
+**Release 1.3 (revision 2) is commit 927ac65, built by `make signoff`
+from a clean checkout with an empty build folder together with release
+1.2, and signed off: SIGNOFF PASS tosb_eco1 with 29 checks passed on the
+recording run and 30 on the release run** (run 19; later commits change
+documents and run records only). It was
 first signed off in run 18 (`runs/018_clean_build_release13.rst`, built
 with the scripts of commit 383d85d, figures committed in
 `runs/signoff.csv` at commit 0fbab8d). Run 19
@@ -34,8 +37,8 @@ clone of commit 927ac65 with an empty build folder, in 3 hours 48 minutes:
 SIGNOFF PASS for `tosb` (28 checks) and `tosb_eco1` (29), every project
 check passing on both, `runs/signoff.csv` unchanged, and the release runs
 of both passing (29 and 30 checks). Its routed DEF files, netlists,
-abstracts and extracted parasitics equal run 18's byte for byte (the
-parasitics apart from their date line); its GDS files differ from run
+abstracts, timing models and extracted parasitics of both levels equal
+run 18's byte for byte (the parasitics apart from their date line); its GDS files differ from run
 18's only in the library's and structures' time stamps. It
 clears `FRAME_ERRORS` on an APB write and raises the revision (`ID`
 0x0B5B0002, `IDCODE` 0x20B5B001), as a functional ECO on release 1.2's
@@ -61,9 +64,14 @@ passing). Release 1.2's RTL, bench and flow scripts are unchanged, so
 
 ## Targets and results
 
-Every figure below comes from run 14 (`runs/014_release_build.rst`), a
-fresh clone at commit db1420b with an empty build folder, in which these
-ran:
+Every figure below comes from run 14 (`runs/014_release_build.rst`), and
+run 19 (`runs/019_single_make_signoff.rst`), the single `make signoff` of
+both levels from a fresh clone of commit 927ac65, measured them again with
+the same checks: its 20 recorded sign-off figures equal run 14's (the
+release run's `record` check), its skew, scan, BIST and layout figures
+equal the table's, and its slack in every mode and corner, routed DEF and
+netlist equal run 18's. Run 14 was a fresh
+clone at commit db1420b with an empty build folder, in which these ran:
 
     make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=7
     signoff run signoff/tosb.toml -j 7 --release --out build/signoff/release
