@@ -36,6 +36,7 @@ model-test:
 bench-cases:
 	python3 tests/cases/bench_short_trst.py
 	python3 tests/cases/bench_rtl_mutants.py
+	python3 tests/cases/bench_clear_mutant.py
 
 # ============================================================================
 # Flow stages
@@ -45,7 +46,6 @@ bench-cases:
 -include model/model.mk
 include formal/formal.mk
 include scripts/checks.mk
--include eco/eco1.mk
 
 early: $(BUILD)/tosb/4_place.odb macro-views
 	signoff run $(CONFIG) --early $(BUILD)/tosb/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early
@@ -53,14 +53,13 @@ early: $(BUILD)/tosb/4_place.odb macro-views
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: model-test function eco1-bench early floorplan-check
+test: model-test function early floorplan-check
 
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Release 1.2's block and revision 2's ECO on it. The block's sign-off runs
-# beside the ECO's stages, and the ECO's sign-off beside its views and the
-# block's own checks. Every verdict is reported before make fails on any.
+# The block's sign-off runs beside its own checks. Every verdict is reported
+# before make fails on any.
 SIGNOFF_THREADS ?= 8
 # Further arguments of the sign-off command, such as --record or --release
 SIGNOFF_ARGS ?=
@@ -68,11 +67,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-block-run block-checks
 
 signoff: final views macro-views
-	@status=0; \
-	$(MAKE) --no-print-directory -j2 signoff-block-run eco1-final || status=1; \
-	$(MAKE) --no-print-directory -j3 eco1-signoff-run eco1-views block-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-checks || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j2 signoff-block-run block-checks
 
 signoff-block-run: final views macro-views
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)

@@ -255,8 +255,19 @@ def test_drain_takes_free_slots_in_order():
 # ============================================================================
 def test_register_map():
     status = m.BistStatus(done=True, passed=True, fail=0, cycles=6000)
-    assert m.apb_read(0x000, status, 0) == (0x0B5B0001, 0)
+    assert m.apb_read(0x000, status, 0) == (0x0B5B0002, 0)
     assert m.apb_read(0x008, status, 0) == (0b110, 0)
     assert m.apb_read(0x014, status, 3) == (3, 0)
     assert m.apb_read(0x018, status, 0) == (0, 1)
     assert m.tap_status(m.BistStatus(fail=1 << 13)) == 1 << 16
+
+
+def test_frame_errors_clear():
+    intake = m.Intake()
+    run_copy(intake, 2, m.E4M3, last_at=2)
+    assert intake.frame_errors == 1
+    assert m.apb_write_clears(0x014) and not m.apb_write_clears(0x004)
+    intake.clear_frame_errors()
+    assert intake.frame_errors == 0
+    intake.clear_frame_errors(error_at_edge=True)
+    assert intake.frame_errors == 1

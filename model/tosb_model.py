@@ -19,8 +19,8 @@ BYTES_PER_ROW = {E4M3: 132, E2M1: 136}
 GROUP_ROWS = {E4M3: 8, E2M1: 4}
 COUNT_MAX = 0xFFFF
 
-ID_VALUE = 0x0B5B0001
-IDCODE_VALUE = 0x10B5B001
+ID_VALUE = 0x0B5B0002
+IDCODE_VALUE = 0x20B5B001
 REG_ID = 0x000
 REG_BIST_CTRL = 0x004
 REG_BIST_STATUS = 0x008
@@ -221,6 +221,10 @@ class Intake:
         self.active = None
         self.index = 0
 
+    # A FRAME_ERRORS clear keeps the error counted at its own edge
+    def clear_frame_errors(self, error_at_edge=False):
+        self.frame_errors = int(error_at_edge)
+
     # Completions come in copy order, after the copy's final beat
     def complete(self, group, count):
         if not self.ended:
@@ -326,6 +330,11 @@ def apb_read(address, status, frame_errors):
     if offset == REG_FRAME_ERRORS:
         return frame_errors & 0xFFFF, 0
     return 0, 1
+
+
+def apb_write_clears(address):
+    """True if an APB write to address clears the frame error count."""
+    return address & 0xFFC == REG_FRAME_ERRORS
 
 
 def tap_status(status):

@@ -115,6 +115,7 @@ module tosb
   logic [DESC_DEPTH-1:0] pending_tags;
   logic                  intake_idle;
   logic [15:0]           frame_errors;
+  logic                  frame_clear;
 
   tosb_intake u_intake (
     .clk              (core_clk),
@@ -145,6 +146,7 @@ module tosb
     .copy_tag         (copy_tag),
     .pending_tags     (pending_tags),
     .idle             (intake_idle),
+    .frame_clear      (frame_clear),
     .frame_errors     (frame_errors)
   );
 
@@ -286,6 +288,7 @@ module tosb
     .bist_request     (bist_request),
     .core_quiet       (core_quiet),
     .bist_own         (bist_own),
+    .frame_clear      (frame_clear),
     .frame_errors     (frame_errors),
     .elem_test_ce     (elem_test_ce),
     .elem_test_we     (elem_test_we),

@@ -24,7 +24,8 @@ module tosb_apb_regs
   input  logic [MACROS-1:0] fail,
   input  logic [15:0]       cycles,
   input  logic [15:0]       frame_errors,
-  output logic              start_toggle
+  output logic              start_toggle,
+  output logic              clear_toggle
 );
 
   // ==========================================================================
@@ -36,7 +37,8 @@ module tosb_apb_regs
   localparam logic [9:0]  WORD_BIST_FAIL    = 10'h003;
   localparam logic [9:0]  WORD_BIST_CYCLES  = 10'h004;
   localparam logic [9:0]  WORD_FRAME_ERRORS = 10'h005;
-  localparam logic [31:0] ID_VALUE          = 32'h0B5B_0001;
+  // Revision 2: FRAME_ERRORS is cleared by a write
+  localparam logic [31:0] ID_VALUE          = 32'h0B5B_0002;
 
   logic [9:0]  word;
   logic        mapped;
@@ -61,6 +63,7 @@ module tosb_apb_regs
   // ==========================================================================
   logic setup;
   logic write_start;
+  logic write_clear;
   logic read_clk;
 
   // Read data and the error response are registered in the setup phase,
@@ -100,6 +103,20 @@ module tosb_apb_regs
       start_toggle <= 1'b0;
     else if (write_start)
       start_toggle <= !start_toggle;
+  end
+
+  // ==========================================================================
+  // FRAME_ERRORS clear
+  // ==========================================================================
+  // Any write to FRAME_ERRORS clears the count, whatever its data. The clear
+  // crosses as the start does.
+  assign write_clear = pready && psel && penable && pwrite && (word == WORD_FRAME_ERRORS);
+
+  always_ff @(posedge pclk) begin
+    if (!presetn)
+      clear_toggle <= 1'b0;
+    else if (write_clear)
+      clear_toggle <= !clear_toggle;
   end
 
 endmodule

@@ -41,6 +41,7 @@ module tosb_intake
   input  logic [DESC_DEPTH-1:0] pending_tags,
 
   output logic                  idle,
+  input  logic                  frame_clear,
   output logic [15:0]           frame_errors
 );
 
@@ -143,6 +144,7 @@ module tosb_intake
     .copy_row         (copy_row),
     .copy_pair        (copy_pair),
     .copy_scale_valid (copy_scale_valid),
+    .frame_clear      (frame_clear),
     .frame_errors     (frame_errors)
   );
 

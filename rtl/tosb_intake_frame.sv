@@ -34,6 +34,8 @@ module tosb_intake_frame
   output logic [1:0]         copy_pair,
   output logic               copy_scale_valid,
 
+  // One-cycle clear of the frame error count, from the APB (revision 2)
+  input  logic               frame_clear,
   output logic [15:0]        frame_errors
 );
 
@@ -142,7 +144,8 @@ module tosb_intake_frame
   // Frame error count
   // ==========================================================================
   // The count follows the error by one cycle, which keeps the beat decode
-  // off the counter's carry chain.
+  // off the counter's carry chain. A clear restarts the count from the error
+  // counted at its own edge, so no error is lost to it.
   logic frame_error;
 
   always_ff @(posedge clk) begin
@@ -152,7 +155,9 @@ module tosb_intake_frame
     end
     else begin
       frame_error <= early_last || missing_last;
-      if (frame_error && frame_errors != '1)
+      if (frame_clear)
+        frame_errors <= {15'd0, frame_error};
+      else if (frame_error && frame_errors != '1)
         frame_errors <= frame_errors + 16'd1;
     end
   end

@@ -22,7 +22,8 @@ module tosb_tap
   localparam logic [3:0]  IR_BIST_CTRL   = 4'h8;
   localparam logic [3:0]  IR_BIST_STATUS = 4'h9;
   localparam logic [3:0]  IR_CAPTURE     = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE   = 32'h10B5_B001;
+  // Version 2: FRAME_ERRORS is cleared by an APB write
+  localparam logic [31:0] IDCODE_VALUE   = 32'h20B5_B001;
 
   // Controller states in the encoding of the standard's example
   localparam logic [3:0] EXIT2_DR         = 4'h0;

@@ -33,6 +33,7 @@ module tosb_test
   output logic                                bist_request,
   input  logic                                core_quiet,
   output logic                                bist_own,
+  output logic                                frame_clear,
   input  logic [15:0]                         frame_errors,
 
   // Macro test ports
@@ -73,6 +74,18 @@ module tosb_test
     .toggle         (apb_start_toggle),
     .source_reset_n (apb_presetn),
     .request        (apb_request)
+  );
+
+  // A write to FRAME_ERRORS crosses as a toggle of its own, masked by the
+  // APB reset like the start (revision 2)
+  logic apb_clear_toggle;
+
+  tosb_toggle_sync u_apb_clear (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .toggle         (apb_clear_toggle),
+    .source_reset_n (apb_presetn),
+    .request        (frame_clear)
   );
 
   tosb_toggle_sync u_tap_start (
@@ -189,7 +202,8 @@ module tosb_test
     .fail         (apb_status[STATUS_TAP_W-1:3]),
     .cycles       (apb_status[STATUS_TAP_W+15:STATUS_TAP_W]),
     .frame_errors (apb_status[STATUS_W-1:STATUS_TAP_W+16]),
-    .start_toggle (apb_start_toggle)
+    .start_toggle (apb_start_toggle),
+    .clear_toggle (apb_clear_toggle)
   );
 
   // ==========================================================================

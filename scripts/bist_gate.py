@@ -21,8 +21,8 @@ PACKAGE     = "tb/tosb_tb_pkg.sv"
 PATHS       = ("apb", "tap")
 MACROS      = 14
 CYCLE_LIMIT = 40000
-ID_APB      = 0x0B5B0001
-ID_TAP      = 0x10B5B001
+ID_APB      = 0x0B5B0002
+ID_TAP      = 0x20B5B001
 TIMEOUT     = 5400
 CLOCK_TO_OUTPUT_NS = 0.05
 

@@ -108,6 +108,11 @@ reason = "each BIST start request is a toggle, cleared by its own domain's reset
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_test.*apb_clear_toggle"]
+reason = "a FRAME_ERRORS clear is a toggle, cleared by the APB reset and taken into core_clk by three flops, one more than the reset mask that it shares with the BIST start"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_test.u_apb_status.request", "u_test.u_tap_status.request"]
 reason = "a status snapshot is offered by a request toggle, taken into the APB or TCK domain by two flops"
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# bench_clear_mutant.py  Revision-2 bench on wrong variants of the clear
+# bench_clear_mutant.py  Bench on wrong variants of the clear
 # ----------------------------------------------------------------------------
 import json
 import pathlib
@@ -11,7 +11,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
 import cell_models  # noqa: E402
 
-# Each case changes one line of the patched RTL and names a message that a
+# Each case changes one line of the RTL and names a message that a
 # run must print. The run is framing, which holds the clear cases, unless the
 # case names another.
 CASES = {
@@ -61,7 +61,6 @@ CASES = {
         "expected": "BIST_CTRL written just before apb_presetn fell",
     },
 }
-PATCHES  = ["eco/rtl.patch", "eco/tb.patch"]
 MODELS   = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_128x64.sv",
             "tb/models/fakeregfile_128x64.sv"]
 PERIOD   = "+period_ns=0.941"
@@ -83,22 +82,15 @@ for name in names:
     work.mkdir(parents=True)
 
     # ========================================================================
-    # Patched and mutated copy
+    # Mutated copy
     # ========================================================================
     source = work / "src"
     shutil.copytree("rtl", source / "rtl")
     shutil.copytree("tb", source / "tb")
-    for patch in PATCHES:
-        if pathlib.Path(patch).stat().st_size == 0:
-            continue
-        applied = subprocess.run(["patch", "-s", "-p1", "-d", str(source), "-i", str(pathlib.Path(patch).resolve())],
-                                 capture_output=True, text=True)
-        if applied.returncode != 0:
-            sys.exit(f"CASE FAIL: {patch} does not apply: {applied.stdout}{applied.stderr}")
     target = source / case["file"]
     text = target.read_text()
     if text.count(case["line"]) != 1:
-        sys.exit(f"CASE FAIL: {name}: '{case['line']}' is not once in the patched {case['file']}")
+        sys.exit(f"CASE FAIL: {name}: '{case['line']}' is not once in {case['file']}")
     target.write_text(text.replace(case["line"], case["mutant"]))
     print(f"{name}: {case['file']}: {' '.join(case['line'].split())} -> {' '.join(case['mutant'].split())}")
 

@@ -8,7 +8,7 @@ import shutil
 import subprocess
 import sys
 
-SOURCE  = pathlib.Path("build/tosb_eco1/src/rtl")
+SOURCE  = pathlib.Path("rtl")
 PROOF   = pathlib.Path("formal/frame_clear.sby")
 FRAME   = "tosb_intake_frame.sv"
 LINE    = "frame_errors <= {15'd0, frame_error};"
@@ -19,16 +19,16 @@ TIMEOUT = 600
 if shutil.which("sby") is None:
     sys.exit("CASE FAIL: sby not found")
 if not (SOURCE / FRAME).is_file():
-    sys.exit(f"CASE FAIL: {SOURCE / FRAME} not found, run make eco1-sources")
+    sys.exit(f"CASE FAIL: {SOURCE / FRAME} not found")
 
-# Patched copy with the error of the clear's own edge dropped
+# Copy with the error of the clear's own edge dropped
 shutil.rmtree(WORK, ignore_errors=True)
 WORK.mkdir(parents=True)
 shutil.copytree(SOURCE, WORK / "rtl")
 target = WORK / "rtl" / FRAME
 text = target.read_text()
 if text.count(LINE) != 1:
-    sys.exit(f"CASE FAIL: '{LINE}' is not once in the patched {FRAME}")
+    sys.exit(f"CASE FAIL: '{LINE}' is not once in {FRAME}")
 target.write_text(text.replace(LINE, MUTANT))
 print(f"{FRAME}: {LINE} -> {MUTANT}")
 
