@@ -66,7 +66,12 @@ proc unrouted_count {block} {
   return $count
 }
 
-remove_fillers
+# Plain fillers only: the decap stays, as the router saw it
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set placement_before [placement_of $block]
 global_route -start_incremental -allow_congestion
 

@@ -86,6 +86,7 @@ FLOW_FLOORPLAN   := $(FLOW_BUILD)/2_floorplan.odb
 FLOW_PDN         := $(FLOW_BUILD)/3_pdn.odb
 FLOW_BUMPS       := $(FLOW_REPORTS)/bumps.toml
 FLOW_SCAN        := $(FLOW_BUILD)/4_1_scan.odb
+FLOW_SPARES      := $(FLOW_BUILD)/4_1_spares.odb
 FLOW_GLOBAL      := $(FLOW_BUILD)/4_2_global.odb
 FLOW_STITCH      := $(FLOW_BUILD)/4_3_stitch.odb
 FLOW_PLACED      := $(FLOW_BUILD)/4_place.odb
@@ -128,7 +129,7 @@ flow_image = $(call flow_run,$(notdir $(basename $(2)))_image,$(FLOW_KLAYOUT) -z
                -rd lefs='$(FLOW_TECH_LEF) $(FLOW_STD_LEFS) $(FLOW_MACRO_LEFS)' \
                -rd def='$(1)' -rd out='$(2)')
 
-.PHONY: flow-force synth floorplan pdn scan place flow-ci floorplan-check flow-clean
+.PHONY: flow-force synth floorplan pdn scan spares place flow-ci floorplan-check flow-clean
 flow-force:
 
 .PRECIOUS: $(FLOW_STAMPS)/%_image
@@ -138,7 +139,7 @@ flow-force:
 # ============================================================================
 $(FLOW_STAMPS)/1_synth: flow-force
 	@test -n "$(FLOW_RTL_FILES)" || { echo "flow: no RTL files in $(FLOW_DESIGN_JSON)"; exit 1; }
-	$(call flow_stamp,$@,$(FLOW_RTL_FILES) flow/synth.tcl flow/cell_count.py $(FLOW_ABC_SCRIPT) \
+	$(call flow_stamp,$@,$(FLOW_RTL_FILES) flow/synth.tcl flow/revision_ties.v flow/cell_count.py $(FLOW_ABC_SCRIPT) \
 	  $(FLOW_SLOW_LIBS),$(FLOW_SYNTH_SETTINGS))
 
 $(FLOW_NETLIST): $(FLOW_STAMPS)/1_synth
@@ -212,12 +213,24 @@ $(FLOW_SCAN): $(FLOW_STAMPS)/4_1_scan
 
 scan: $(FLOW_SCAN)
 
-$(FLOW_STAMPS)/4_2_global: $(FLOW_SCAN) flow-force
-	$(call flow_stamp,$@,$(FLOW_SCAN) $(FLOW_SDC_FILES) flow/global_place.tcl flow/scan_nets.tcl flow/common.tcl \
+# Spare cell groups for metal-only changes, fixed in place before the
+# placer runs, and the revision ties beside their spare twins
+$(FLOW_STAMPS)/4_1_spares: $(FLOW_SCAN) flow-force
+	$(call flow_stamp,$@,$(FLOW_SCAN) flow/spares.py flow/common.py,)
+
+$(FLOW_SPARES): $(FLOW_STAMPS)/4_1_spares
+	$(call flow_run,4_1_spares,env $(flow_env) INPUT='$(FLOW_SCAN)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/spares.py)
+	@grep "^spares:" $(FLOW_LOGS)/4_1_spares.log | tail -3
+
+spares: $(FLOW_SPARES)
+
+$(FLOW_STAMPS)/4_2_global: $(FLOW_SPARES) flow-force
+	$(call flow_stamp,$@,$(FLOW_SPARES) $(FLOW_SDC_FILES) flow/global_place.tcl flow/scan_nets.tcl flow/common.tcl \
 	  $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS),$(FLOW_PLACE_SETTINGS))
 
 $(FLOW_GLOBAL): $(FLOW_STAMPS)/4_2_global
-	$(call flow_run,4_2_global,env $(flow_env) INPUT='$(FLOW_SCAN)' OUTPUT='$@' \
+	$(call flow_run,4_2_global,env $(flow_env) INPUT='$(FLOW_SPARES)' OUTPUT='$@' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_THREADS) flow/global_place.tcl)
 
 # Chains are stitched by location once global placement has put the flops
@@ -288,6 +301,7 @@ FLOW_ROUTE_SETTINGS  = $(FLOW_SIGNAL_LAYERS) $(FLOW_ROUTE_PASSES)
 
 FLOW_CTS         := $(FLOW_BUILD)/5_cts.odb
 FLOW_GROUTE      := $(FLOW_BUILD)/6_groute.odb
+FLOW_DECAP       := $(FLOW_BUILD)/6_decap.odb
 FLOW_ROUTED      := $(FLOW_BUILD)/7_route.odb
 FLOW_ROUTE_SPEF  := $(FLOW_BUILD)/7_route.spef
 FLOW_ECO_ROUTE   := $(FLOW_BUILD)/7_eco_route.odb
@@ -307,7 +321,7 @@ flow_summary = @cat $(FLOW_REPORTS)/$(1)_cells.rpt; \
                sed -n 2p $(FLOW_REPORTS)/$(1)_setup.rpt; \
                sed -n 2,3p $(FLOW_REPORTS)/$(1)_hold.rpt
 
-.PHONY: cts groute route eco final views
+.PHONY: cts groute decap route eco final views
 
 # ============================================================================
 # 5. Clock trees
@@ -342,14 +356,25 @@ $(FLOW_GROUTE): $(FLOW_STAMPS)/6_groute
 
 groute: $(FLOW_GROUTE)
 
+# Decap in the free rows, where the router sees it
+$(FLOW_STAMPS)/6_decap: $(FLOW_GROUTE) flow-force
+	$(call flow_stamp,$@,$(FLOW_GROUTE) flow/decap.py flow/common.py,)
+
+$(FLOW_DECAP): $(FLOW_STAMPS)/6_decap
+	$(call flow_run,6_decap,env $(flow_env) INPUT='$(FLOW_GROUTE)' OUTPUT='$@' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit flow/decap.py)
+	@grep "^decap:" $(FLOW_LOGS)/6_decap.log
+
+decap: $(FLOW_DECAP)
+
 # ============================================================================
 # 7. Detailed route and fill
 # ============================================================================
-$(FLOW_STAMPS)/7_route: $(FLOW_GROUTE) flow-force
-	$(call flow_stamp,$@,$(FLOW_GROUTE) $(FLOW_SDC_FILES) flow/route.tcl flow/report.tcl flow/common.tcl,$(FLOW_ROUTE_SETTINGS))
+$(FLOW_STAMPS)/7_route: $(FLOW_DECAP) flow-force
+	$(call flow_stamp,$@,$(FLOW_DECAP) $(FLOW_SDC_FILES) flow/route.tcl flow/report.tcl flow/common.tcl,$(FLOW_ROUTE_SETTINGS))
 
 $(FLOW_ROUTED): $(FLOW_STAMPS)/7_route
-	$(call flow_run,7_route,env $(flow_env) INPUT='$(FLOW_GROUTE)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
+	$(call flow_run,7_route,env $(flow_env) INPUT='$(FLOW_DECAP)' OUTPUT='$@' THREADS='$(FLOW_ROUTE_THREADS)' \
 	  ROUTE_ITERATIONS='$(FLOW_ROUTE_PASSES)' \
 	  $(FLOW_OPENROAD) -no_splash -exit -threads $(FLOW_ROUTE_THREADS) flow/route.tcl)
 	@cat $(FLOW_REPORTS)/7_route_cells.rpt

@@ -28,8 +28,9 @@ check_antennas -report_file $reports/7_route_antennas.rpt
 # ============================================================================
 # Fill
 # ============================================================================
-# Plain filler cells close every gap in the rows. Decap cells stay out,
-# because placed after routing they can break spacing to the wires.
+# Plain filler cells close every gap that the decap stage left. Decap is
+# placed before the route, because placed after it can break spacing to
+# the wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect

@@ -98,9 +98,10 @@ def data_loads(net):
     return loads
 
 
+# Spare flops stay off the chains
 flops = {}
 for inst in block.getInsts():
-    if not master_name(inst).startswith("SDFH"):
+    if not master_name(inst).startswith("SDFH") or inst.getName().startswith("spare_"):
         continue
     box = inst.getBBox()
     flops[inst.getName()] = {

@@ -40,6 +40,43 @@ setattr -unset init
 hierarchy -check -top $top
 
 # ============================================================================
+# Revision ties
+# ============================================================================
+# Each bit of the revision fields (ID[15:0] and IDCODE[31:28]) is taken from
+# a tie cell of its own, so that one metal change flips it. The map is
+# applied to the multiplexer that selects each constant.
+yosys proc
+opt_clean
+set revision_fields {
+  u_test.u_apb.read_value     $pmux  0 15 u_test.u_apb.revision_id_bit
+  u_test.u_tap.capture_value  $mux  28 31 u_test.u_tap.revision_idcode_bit
+}
+set revision_ties 0
+foreach {wire type lsb msb prefix} $revision_fields {
+  techmap -D REVISION_LSB=$lsb -D REVISION_MSB=$msb -map flow/revision_ties.v \
+    w:$wire %ci1:+${type}\[Y\] w:$wire %d
+  set listing $out_dir/revision_ties.txt
+  tee -q -o $listing select -list c:*revision_tie
+  set handle [open $listing]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  yosys cd $top
+  foreach name $names {
+    set name [lindex [split $name /] end]
+    if {![regexp {g_bit\[(\d+)\]} $name -> index]} {
+      error "synth: no bit index in $name"
+    }
+    yosys rename $name $prefix[expr {$index % 32}]
+    incr revision_ties
+  }
+  yosys cd ..
+}
+set expected [expr {16 + 4}]
+if {$revision_ties != $expected} {
+  error "synth: $revision_ties revision ties, $expected expected"
+}
+
+# ============================================================================
 # Generic synthesis
 # ============================================================================
 # ABC runs once, on the mapped flops' logic below. There is no adder map,
