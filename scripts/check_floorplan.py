@@ -8,6 +8,11 @@ import sys
 
 import odb
 
+try:
+    import numpy
+except ImportError:
+    numpy = None
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import scan_trace  # noqa: E402
 
@@ -27,6 +32,26 @@ MIN_HALO         = 1.0
 CENTRE_TOL       = 5.0
 SLVT_SHARE       = 28.0
 CHAIN_SPREAD     = 3.0
+SPARE_REACH      = 25.0
+SPARE_CLOCK      = "core_clk"
+REVISION_PAIR    = 2.0
+
+# One spare group as flow/spares.py places it
+SPARE_GROUP = [
+    ("SDFHx1",  2), ("NAND2x1", 2), ("NOR2x1",  2), ("AND2x2",  3), ("OR2x2",   2),
+    ("NAND3x1", 1), ("NOR3x1",  1), ("AND3x1",  1), ("OR3x1",   1), ("AND4x1",  1),
+    ("OR4x1",   1), ("AO21x1",  2), ("OA21x2",  1), ("AOI21x1", 1), ("OAI21x1", 1),
+    ("AO22x1",  1), ("AOI22x1", 1), ("OAI22x1", 1), ("XOR2x2",  1), ("XNOR2x2", 1),
+    ("INVx1",   3), ("INVx3",   1), ("BUFx2",   1), ("BUFx4",   1), ("TIEHIx1", 1),
+    ("TIELOx1", 1),
+]
+SPARE_FLOP  = "SDFHx1"
+SPARE_GATES = re.compile(r"(NAND2|NOR2|AND2|OR2|XOR2|XNOR2)x")
+
+REVISION_TIES = [
+    ("u_test.u_apb.revision_id_bit",     range(0, 16)),
+    ("u_test.u_tap.revision_idcode_bit", range(28, 32)),
+]
 
 SIDES = [
     (r"arr_", "east"),
@@ -455,17 +480,19 @@ def driver_port(net, depth=0):
     return None
 
 
+# Spare flops are tied off and stay off the chains
 flops = []
+spare_flops = []
 for inst in placed.getInsts():
     master = inst.getMaster()
     if master.isSequential() and not master.isBlock() and not master.getName().startswith("ICG"):
-        flops.append(inst)
+        (spare_flops if inst.getName().startswith("spare_") else flops).append(inst)
 tap_flops = [inst for inst in flops if inst.getMaster().getName().startswith("DFFASRHQN")]
 lockups = [inst for inst in flops if scan_trace.is_lockup(inst)]
 plain = [clean(inst.getName()) for inst in flops
          if not inst.getMaster().getName().startswith(("SDFH", "DFFASRHQN")) and not scan_trace.is_lockup(inst)]
 result(not plain, f"{len(flops) - len(tap_flops) - len(lockups) - len(plain)} scan flops, {len(tap_flops)} TAP flops "
-       f"off the chains, {len(lockups)} lockup latches, {len(plain)} other flops"
+       f"off the chains, {len(lockups)} lockup latches, {len(plain)} other flops, {len(spare_flops)} spare flops apart"
        f"{': ' + ', '.join(plain[:4]) if plain else ''}")
 
 loose = []
@@ -482,12 +509,15 @@ result(not loose, f"every scan flop has SE from scan_en and a driven SI"
 # Chains traced from scan_in to scan_out through buffers and lockup latches
 chains = []
 broken = []
+traced = []
 for index in range(scan_trace.CHAINS):
     chain, error = scan_trace.trace_chain(placed, index)
     if error:
         broken.append(f"chain {index}: {error}")
+        traced += chain or []
     else:
         chains.append((index, chain))
+        traced += chain["elements"]
 result(not broken, f"{len(chains)} of {scan_trace.CHAINS} chains traced from scan_in[i] to scan_out[i]"
        f"{': ' + '; '.join(broken[:3]) if broken else ''}")
 
@@ -537,6 +567,170 @@ if chains:
         print(f"info  chain {index:2d}  {lengths[index]:5d} flops  "
               f"{sum(element['kind'] == 'lockup' for element in chain['elements'])} lockup latches  "
               f"{'inverting' if chain['inverted'] else 'not inverting'}  {' > '.join(domains)}")
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+SPARE_CELL = re.compile(r"spare_(\d+)_([a-z0-9]+)_(\d+)$")
+SPARE_TIE  = re.compile(r"spare_(\d+)_tie_(\d+)$")
+NOT_LOGIC  = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def is_tie(inst):
+    return inst.getMaster().getName().startswith(("TIEHI", "TIELO"))
+
+
+def has_load(net):
+    return net is not None and (any(term.isInputSignal() for term in net.getITerms()) or len(net.getBTerms()) > 0)
+
+
+revision_names = [f"{prefix}{bit}" for prefix, bits in REVISION_TIES for bit in bits]
+partner_names = {"spare_" + name.replace(".", "_") for name in revision_names}
+
+# Groups by number, with their ties apart
+groups = {}
+group_ties = 0
+strays = []
+for inst in placed.getInsts():
+    name = inst.getName()
+    if not name.startswith("spare_"):
+        continue
+    cell = SPARE_CELL.match(name)
+    if SPARE_TIE.match(name):
+        group_ties += 1
+    elif cell:
+        groups.setdefault(int(cell.group(1)), []).append((cell.group(2), inst))
+    elif name not in partner_names:
+        strays.append(name)
+
+# Count by kind
+kinds = {kind.lower(): kind for kind, _ in SPARE_GROUP}
+totals = {}
+short = []
+for number, members in sorted(groups.items()):
+    held = {}
+    for kind, inst in members:
+        held[kind] = held.get(kind, 0) + 1
+        totals[kind] = totals.get(kind, 0) + 1
+        if inst.getMaster().getName().split("_")[0].lower() != kind:
+            strays.append(f"{inst.getName()} on {inst.getMaster().getName()}")
+    for kind, count in SPARE_GROUP:
+        if held.get(kind.lower(), 0) < count:
+            short.append(f"group {number:02d} holds {held.get(kind.lower(), 0)} {kind} of {count}")
+    strays += [f"group {number:02d} {kind}" for kind in held if kind not in kinds]
+gaps = [f"group {number:02d} missing" for number in range(max(groups) + 1) if number not in groups] if groups else []
+for kind, count in SPARE_GROUP:
+    print(f"info  spare {kind:8s} {totals.get(kind.lower(), 0):5d}  ({count} in each group)")
+spare_count = sum(len(members) for members in groups.values())
+problems = short + gaps + strays
+result(spare_count > 0 and not problems,
+       f"{len(groups)} spare groups, each with its {len(SPARE_GROUP)} kinds, {spare_count} spares and "
+       f"{group_ties} group ties{': ' + '; '.join(problems[:4]) if problems else ''}")
+
+# Coverage of function cells
+cells = [inst for inst in placed.getInsts()
+         if inst.isPlaced() and inst.getMaster().getType() in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW")
+         and not NOT_LOGIC.match(inst.getMaster().getName()) and not inst.getName().startswith("spare_")]
+usable = {}
+for number, members in groups.items():
+    flop_points = [centre(inst) for kind, inst in members if kind == SPARE_FLOP.lower()]
+    gate_points = [centre(inst) for kind, inst in members if SPARE_GATES.match(kinds.get(kind, ""))]
+    if flop_points and gate_points:
+        usable[number] = (numpy.array(flop_points), numpy.array(gate_points)) if numpy else None
+if numpy is None:
+    result(False, "spare coverage not measured: no numpy in the Python of openroad")
+elif not cells or not usable:
+    result(False, f"spare coverage of {len(cells)} function cells by {len(usable)} groups "
+           f"with a scan flop and a 2-input gate")
+else:
+    # A cell's distance to a group is the longer of the walks to its nearest
+    # spare flop and to its nearest 2-input gate
+    points = numpy.array([centre(inst) for inst in cells])
+    nearest = numpy.full(len(points), numpy.inf)
+    nearest_group = numpy.full(len(points), -1)
+    for number, (flop_points, gate_points) in usable.items():
+        to_flop = numpy.abs(points[:, None, :] - flop_points[None]).sum(axis=2).min(axis=1)
+        to_gate = numpy.abs(points[:, None, :] - gate_points[None]).sum(axis=2).min(axis=1)
+        distance = numpy.maximum(to_flop, to_gate)
+        closer = distance < nearest
+        nearest[closer] = distance[closer]
+        nearest_group[closer] = number
+    worst = int(nearest.argmax())
+    beyond = int((nearest > SPARE_REACH * placed.getDbUnitsPerMicron()).sum())
+    result(beyond == 0,
+           f"{len(cells)} function cells within {SPARE_REACH:g} um of a spare group with a scan flop and a "
+           f"2-input gate, {len(usable)} such groups (worst {clean(cells[worst].getName())} "
+           f"{um(placed, nearest[worst]):.2f} um from group {nearest_group[worst]:02d}, {beyond} beyond)")
+
+# Ties, open outputs and chains
+untied = []
+unclocked = []
+loaded = []
+inputs = 0
+clocks = 0
+outputs = 0
+for members in groups.values():
+    for kind, inst in members:
+        for term in inst.getITerms():
+            pin = f"{inst.getName()}/{term.getMTerm().getName()}"
+            if term.isInputSignal() and inst.getMaster().isSequential() and term.getMTerm().getName() == "CLK":
+                clocks += 1
+                if scan_trace.clock_domain(term) != SPARE_CLOCK:
+                    unclocked.append(pin)
+            elif term.isInputSignal():
+                inputs += 1
+                source = scan_trace.driver(term.getNet()) if term.getNet() is not None else None
+                if source is None or not is_tie(source.getInst()):
+                    untied.append(pin)
+            elif term.isOutputSignal():
+                outputs += 1
+                if has_load(term.getNet()):
+                    loaded.append(pin)
+for name in sorted(partner_names):
+    partner = placed.findInst(name)
+    for term in partner.getITerms() if partner is not None else []:
+        if term.isOutputSignal():
+            outputs += 1
+            if has_load(term.getNet()):
+                loaded.append(f"{name}/{term.getMTerm().getName()}")
+problems = [f"{pin} not on a tie" for pin in untied] + [f"{pin} not on {SPARE_CLOCK}" for pin in unclocked]
+result(inputs > 0 and not problems,
+       f"{inputs} spare inputs driven by a tie cell, {clocks} spare flop clocks from {SPARE_CLOCK}"
+       f"{': ' + '; '.join(problems[:4]) if problems else ''}")
+result(outputs > 0 and not loaded, f"{outputs} spare outputs without a load"
+       f"{': ' + ', '.join(loaded[:4]) if loaded else ''}")
+stitched = [clean(element["name"]) for element in traced if element["name"].startswith("spare_")]
+result(len(chains) == scan_trace.CHAINS and not stitched,
+       f"no spare flop on the {len(chains)} of {scan_trace.CHAINS} chains traced"
+       f"{': ' + ', '.join(stitched[:4]) if stitched else ''}")
+
+# Revision ties beside their spare ties
+problems = []
+largest = 0.0
+for name in revision_names:
+    tie = placed.findInst(name)
+    partner = placed.findInst("spare_" + name.replace(".", "_"))
+    if tie is None or not is_tie(tie):
+        problems.append(f"{name} missing")
+        continue
+    output = scan_trace.output_term(tie)
+    if output is None or not has_load(output.getNet()):
+        problems.append(f"{name} drives nothing")
+    if partner is None or not is_tie(partner) or partner.getMaster().getName()[:5] == tie.getMaster().getName()[:5]:
+        problems.append(f"{name} has no spare tie of the other value")
+        continue
+    (x1, y1), (x2, y2) = centre(tie), centre(partner)
+    distance = um(placed, abs(x1 - x2) + abs(y1 - y2))
+    largest = max(largest, distance)
+    if distance > REVISION_PAIR:
+        problems.append(f"{name} {distance:.2f} um from its spare tie")
+result(not problems, f"{len(revision_names)} revision ties drive logic, each with a spare tie of the other value "
+       f"within {REVISION_PAIR:g} um (largest {largest:.2f} um){': ' + '; '.join(problems[:4]) if problems else ''}")
 
 # ============================================================================
 # Threshold voltage mix

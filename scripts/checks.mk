@@ -8,8 +8,8 @@ CHECK_BUILD     := build/checks
 CHECK_LOGS      := $(CHECK_BUILD)/logs
 CHECK_FINAL     := $(FLOW_BUILD)/final
 CHECK_CLOCK_SDC := constraints/tosb_func.sdc
-# Identification that the BIST check reads back (revision 1)
-CHECK_IDS       ?= --id-apb 0x0B5B0001 --id-tap 0x10B5B001
+# Identification that the BIST check reads back (revision 2)
+CHECK_IDS       ?= --id-apb 0x0B5B0002 --id-tap 0x20B5B001
 
 # The routed block once it exists, else the placed one
 CHECK_DB           ?= $(if $(wildcard $(CHECK_FINAL)/tosb.odb),$(CHECK_FINAL)/tosb.odb,$(FLOW_PLACED))
@@ -26,9 +26,10 @@ check_run = @mkdir -p $(CHECK_LOGS); set -o pipefail; \
             echo "check: $(1)"; \
             ( $(2) ) 2>&1 | grep -v -e '^\[WARNING' -e '^\[INFO' -e 'swig/python detected' | tee $(CHECK_LOGS)/$(1).log
 
-.PHONY: own-checks check-four-state check-scan-shift check-bist check-layout check-clocks own-check-cases
+.PHONY: own-checks check-four-state check-scan-shift check-bist check-layout check-spare-map check-clocks \
+        own-check-cases
 
-own-checks: check-four-state check-scan-shift check-bist check-layout check-clocks
+own-checks: check-four-state check-scan-shift check-bist check-layout check-spare-map check-clocks
 
 # ============================================================================
 # Four-state reset simulation
@@ -72,6 +73,16 @@ check-layout: $(CHECK_DB)
 	  $(FLOW_OPENROAD) -python -no_splash -exit scripts/check_floorplan.py)
 
 # ============================================================================
+# Spare map of release 1.3's change
+# ============================================================================
+# Release 1.3's new cells, each on a free spare of its function near its unit
+CHECK_CHANGE := tests/cases/release13_change.tsv
+
+check-spare-map: $(CHECK_DB) $(CHECK_CHANGE)
+	$(call check_run,spare_map,env INPUT='$(CHECK_DB)' CHANGE='$(CHECK_CHANGE)' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit scripts/spare_map.py)
+
+# ============================================================================
 # Clock trees
 # ============================================================================
 # A routed block is measured with its extracted parasitics at both corners.
@@ -97,6 +108,10 @@ own-check-cases: $(CHECK_SCAN_NETLIST) $(CHECK_DB)
 	  --netlist $(CHECK_SCAN_NETLIST) --chains $(CHECK_CHAINS))
 	$(call check_run,case_layout,env $(flow_env) FLOORPLAN='$(FLOW_FLOORPLAN)' INPUT='$(CHECK_DB)' \
 	  $(FLOW_OPENROAD) -python -no_splash -exit tests/cases/layout_scan_vt.py)
+	$(call check_run,case_layout_spares,env $(flow_env) FLOORPLAN='$(FLOW_FLOORPLAN)' INPUT='$(CHECK_DB)' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit tests/cases/layout_spare_gap.py)
+	$(call check_run,case_spare_map,env INPUT='$(CHECK_DB)' CHANGE='$(CHECK_CHANGE)' \
+	  $(FLOW_OPENROAD) -python -no_splash -exit tests/cases/spare_map_short.py)
 	$(call check_run,case_clocks,env FLOW_HOME='$(FLOW_HOME)' INPUT='$(CHECK_DB)' CORNER=slow \
 	  LIBS='$(FLOW_SLOW_LIBS)' SDC='tests/cases/no_tap_clock.sdc' SPEF='$(CHECK_SPEF_SLOW)' \
 	  $(FLOW_OPENROAD) -no_splash -exit scripts/check_clocks.tcl && exit 1 || echo "CASE PASS: clock check failed")
