@@ -12,10 +12,12 @@ intake facing west to shared memory, and its test and register ports on the
 south edge. It is fed from the bumps directly over it and owns M8 and M9 over
 its outline. Every instance uses the same views.
 
-Figures in these notes come from run 14, the build of release 1.2 (commit
-db1420b) from a clean checkout, and its sign-off run. The port-register
-arrivals of section 3 and the pin order of section 4 name run 6, an earlier
-routed block, as their source, and were not measured again on run 14.
+The notes describe release 2.0, which holds revision 2 (section 9). Each
+figure names the run that made it. Most come from run 14, the build of
+release 1.2 (commit db1420b) from a clean checkout, and its sign-off run. The
+port-register arrivals of section 2.3 and the pin order of section 4 come
+from run 6, an earlier routed block, and were not measured again on run 14.
+The spare cells and revision ties of section 10 are those of run 20.
 
 2. Clocks
 =========
@@ -326,7 +328,8 @@ Scan chains            ``scan_chains.json``: for each of the 16 chains its
                        ``scan_in`` and ``scan_out`` pins, length and inversion,
                        and for each flop and lockup latch its name, place, clock
                        and inversion
-Register map           APB and TAP registers (interface specification, section 6)
+Register map           APB and TAP registers (interface specification, section 6),
+                       with the tie cells of the revision fields (section 8.2)
 =====================  ==========================================================
 
 8.1 Timing models and abstract
@@ -359,19 +362,176 @@ The abstract blocks M1 to M9 over the whole outline, except for one spacing
 around each pin and a slot 0.096 um wide, one M7 wire with its spacing on both
 sides, centred on each reserved M7 track over the full height.
 
+8.2 Register map
+----------------
+
+The register map of the hand-off is that of the interface specification,
+section 6. The revision field of ``ID`` (bits 15:0) and the version field of
+``IDCODE`` (bits 31:28) come from one tie cell per bit, so that a metal-only
+change can set them. The ties of ``ID`` bits 0 to 15 are
+``u_test.u_apb.revision_id_bit0`` to ``u_test.u_apb.revision_id_bit15``, and
+those of ``IDCODE`` bits 28 to 31 are ``u_test.u_tap.revision_idcode_bit28``
+to ``u_test.u_tap.revision_idcode_bit31``. In revision 2
+``u_test.u_apb.revision_id_bit1`` and ``u_test.u_tap.revision_idcode_bit29``
+are ``TIEHIx1`` cells and the other 18 are ``TIELOx1`` cells. Section 10.4
+lists each tie with its spare twin.
+
 9. Revision 2
 =============
 
-Revision 2 (release 1.3) is revision 1 with one functional change made as
-an ECO on release 1.2's routed database: an APB write to ``FRAME_ERRORS``
-clears the frame error count, ``ID`` reads 0x0B5B0002 and ``IDCODE``
-0x20B5B001 (interface specification, sections 6.4 and 6.5). Software that
-reads the revision can tell the two apart, and software written for
-revision 1 runs unchanged on revision 2, whose only new behaviour is the
-clear on a write that revision 1 ignored. The outline, pins, pin order,
-layers, reserved tracks and keep-outs are those of release 1.2, and the
-abstract's pins are held equal to release 1.2's by ``make eco1-checks``. The
-views of revision 2 are written by ``make eco1-views`` into
-``build/tosb_eco1/views/`` with the same names as release 1.2's. Revision 2
-adds eight scan flops to chain 1 (724 flops), so a tester program takes the
-chain lengths from revision 2's scan-chain description.
+Release 2.0 holds revision 2, which adds one function to revision 1. An APB
+write to ``FRAME_ERRORS`` clears the frame error count, ``ID`` reads
+0x0B5B0002 and ``IDCODE`` reads 0x20B5B001 (interface specification, sections
+6.4 and 6.5). Software that reads the revision can tell the two apart, and
+software written for revision 1 runs unchanged on revision 2, whose only new
+behaviour is the clear on a write that revision 1 ignored. Release 1.3 gave
+the same function as an ECO on release 1.2's routed database. Release 2.0
+builds it from the block's own sources, and no ECO level exists any more.
+Its views are the block's own, written by ``make views`` into
+``build/tosb/views/``. The outline, pins by edge, layers, reserved tracks and
+keep-outs are those of release 1.2. The chains are stitched by placement
+(16 chains of 716 or 717 flops in run 20), so a tester program takes the
+chain lengths from release 2.0's scan-chain description.
+
+10. Spare cells
+===============
+
+Release 2.0 carries spare cells and revision ties, so that its next
+functional fix can be made in the metal layers alone (specification, section
+8.9). The spares stand in groups of 35, each with six ``TIELOx1`` cells that
+tie the spares' inputs. Run 20 has 71 groups, whose cells are listed in the
+following table. Every cell is of the kit's LVT library (suffix
+``_ASAP7_75t_L``).
+
+=============================  =========  ============
+Cell                           Per group  In the block
+=============================  =========  ============
+``SDFHx1``                     2          142
+``NAND2x1``                    2          142
+``NOR2x1``                     2          142
+``AND2x2``                     3          213
+``OR2x2``                      2          142
+``NAND3x1``                    1          71
+``NOR3x1``                     1          71
+``AND3x1``                     1          71
+``OR3x1``                      1          71
+``AND4x1``                     1          71
+``OR4x1``                      1          71
+``AO21x1``                     2          142
+``OA21x2``                     1          71
+``AOI21x1``                    1          71
+``OAI21x1``                    1          71
+``AO22x1``                     1          71
+``AOI22x1``                    1          71
+``OAI22x1``                    1          71
+``XOR2x2``                     1          71
+``XNOR2x2``                    1          71
+``INVx1``                      3          213
+``INVx3``                      1          71
+``BUFx2``                      1          71
+``BUFx4``                      1          71
+``TIEHIx1``                    1          71
+``TIELOx1``                    1          71
+Spares in all                  35         2,485
+``TIELOx1`` ties of the group  6          426
+=============================  =========  ============
+
+The kit has no multiplexer and no AND5 cell. A 2:1 multiplexer takes an
+``AO22x1`` with an inverter on its select, and an AND5 takes an ``AND4x1``
+into an ``AND2x2``. A spare with more inputs can stand in for a smaller
+function with its extra inputs held, for example an ``AO21x1`` with B low or
+an ``AND3x1`` with C high as an AND2, or an ``OR3x1`` with C low as an OR2.
+The group's spare ``TIEHIx1`` gives the high level that this needs.
+
+10.1 Where the groups are
+-------------------------
+
+Group centres lie on a diagonal lattice of 20 um pitch, at
+(10 + 20 i, 10 + 20 j) um from the core's lower-left corner with i + j even,
+which is (11.08 + 20 i, 11.08 + 20 j) um in block coordinates. No centre lies
+in a macro halo, in the 3 um band along the west, east and south core edges
+where the port buffers stand, or in the 4 um soft blockages at the mouths of
+the bank channels. A lattice point in one of these is moved by up to 6 um or
+dropped, and further groups close the holes that this leaves. In run 20, 41
+groups stand on the lattice and 30 close holes. A group's cells lie within
+6 um of its centre along the row and in the 12 rows nearest it, with the
+flops and the NAND2, NOR2, AND2 and OR2 gates nearest the centre. The
+layout check holds every function cell within 25 um (Manhattan) of both a
+spare flop and a spare two-input gate of one group, and in run 20 the
+farthest cell is 21.5 um away. The spares are fixed in place, and the place
+of each is in the block's final database.
+
+10.2 Ties and clocks
+--------------------
+
+Every signal input of a spare is tied low by one of its group's six
+``TIELOx1`` cells, each of which drives at most 16 inputs, and every spare
+output is open. The spares add no path to any port. The spare flops have D,
+SI and SE tied low and are on no scan chain, so the scan-chain description
+does not list them. A flop that a fix takes from the spares stays off the
+chains unless the fix stitches it into one, which changes that chain's
+length. The spare flops' CLK pins are on ``core_clk``, so a fix that uses one
+on the core clock needs no new clock branch. A spare flop used on
+``apb_pclk`` or ``tap_tck`` needs its clock pin moved to a leaf of that
+clock's tree. ``SDFHx1`` has only a QN output, so a flop of a fix that needs
+the true output takes a spare inverter as well.
+
+10.3 Names
+----------
+
+The spares and their ties are named as in the following table. Groups are
+numbered from 00 by their centres, from south to north, and from west to
+east among centres at one height.
+
+==================================  ========================================  ======================================
+Name                                Cell                                      Example
+==================================  ========================================  ======================================
+``spare_NN_<kind>_<copy>``          spare of group NN, ``<kind>`` the cell    ``spare_07_sdfhx1_1``
+                                    name in lower case without the suffix,
+                                    ``<copy>`` counted from 0
+``spare_NN_tie_K``                  tie K (0 to 5) of group NN, driving the   ``spare_07_tie_3``
+                                    net ``spare_NN_tie_K_low``
+``spare_<tie>``                     twin of a revision tie (section 10.4),    ``spare_u_test_u_apb_revision_id_bit1``
+                                    ``<tie>`` the tie's name with dots as
+                                    underscores
+==================================  ========================================  ======================================
+
+10.4 Revision ties
+------------------
+
+Each bit of the ``ID`` revision field and of the ``IDCODE`` version field
+comes from a tie cell of its own, with a spare tie of the other value, its
+twin, directly east of it. The pairs stand in one run per register in the
+row 4 um in from the south core edge. In run 20 the ``ID`` run is centred at
+x = 62.8 um on the ``apb_prdata`` pins and the ``IDCODE`` run at x = 91.3 um
+on ``tap_tdo``. The ties of revision 2 and their twins are listed in the
+following table.
+
+=================  ======================================  =======  ============================================  =======
+Bit                Tie cell                                Cell     Twin                                          Cell
+=================  ======================================  =======  ============================================  =======
+``ID`` bit 0       ``u_test.u_apb.revision_id_bit0``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit0``       TIEHIx1
+``ID`` bit 1       ``u_test.u_apb.revision_id_bit1``       TIEHIx1  ``spare_u_test_u_apb_revision_id_bit1``       TIELOx1
+``ID`` bit 2       ``u_test.u_apb.revision_id_bit2``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit2``       TIEHIx1
+``ID`` bit 3       ``u_test.u_apb.revision_id_bit3``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit3``       TIEHIx1
+``ID`` bit 4       ``u_test.u_apb.revision_id_bit4``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit4``       TIEHIx1
+``ID`` bit 5       ``u_test.u_apb.revision_id_bit5``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit5``       TIEHIx1
+``ID`` bit 6       ``u_test.u_apb.revision_id_bit6``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit6``       TIEHIx1
+``ID`` bit 7       ``u_test.u_apb.revision_id_bit7``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit7``       TIEHIx1
+``ID`` bit 8       ``u_test.u_apb.revision_id_bit8``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit8``       TIEHIx1
+``ID`` bit 9       ``u_test.u_apb.revision_id_bit9``       TIELOx1  ``spare_u_test_u_apb_revision_id_bit9``       TIEHIx1
+``ID`` bit 10      ``u_test.u_apb.revision_id_bit10``      TIELOx1  ``spare_u_test_u_apb_revision_id_bit10``      TIEHIx1
+``ID`` bit 11      ``u_test.u_apb.revision_id_bit11``      TIELOx1  ``spare_u_test_u_apb_revision_id_bit11``      TIEHIx1
+``ID`` bit 12      ``u_test.u_apb.revision_id_bit12``      TIELOx1  ``spare_u_test_u_apb_revision_id_bit12``      TIEHIx1
+``ID`` bit 13      ``u_test.u_apb.revision_id_bit13``      TIELOx1  ``spare_u_test_u_apb_revision_id_bit13``      TIEHIx1
+``ID`` bit 14      ``u_test.u_apb.revision_id_bit14``      TIELOx1  ``spare_u_test_u_apb_revision_id_bit14``      TIEHIx1
+``ID`` bit 15      ``u_test.u_apb.revision_id_bit15``      TIELOx1  ``spare_u_test_u_apb_revision_id_bit15``      TIEHIx1
+``IDCODE`` bit 28  ``u_test.u_tap.revision_idcode_bit28``  TIELOx1  ``spare_u_test_u_tap_revision_idcode_bit28``  TIEHIx1
+``IDCODE`` bit 29  ``u_test.u_tap.revision_idcode_bit29``  TIEHIx1  ``spare_u_test_u_tap_revision_idcode_bit29``  TIELOx1
+``IDCODE`` bit 30  ``u_test.u_tap.revision_idcode_bit30``  TIELOx1  ``spare_u_test_u_tap_revision_idcode_bit30``  TIEHIx1
+``IDCODE`` bit 31  ``u_test.u_tap.revision_idcode_bit31``  TIELOx1  ``spare_u_test_u_tap_revision_idcode_bit31``  TIEHIx1
+=================  ======================================  =======  ============================================  =======
+
+A metal-only change flips a bit by moving the bit's net from the tie's output
+to its twin's, and the former tie then serves as the twin for the next
+change. A step to revision 3 flips ``ID`` bit 0 and ``IDCODE`` bit 28.

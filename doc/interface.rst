@@ -358,7 +358,8 @@ the following table. Unused bits read 0.
 ================  =====  ================  ======  =====  ==============================
 Register          Bits   Field             Access  Reset  Meaning
 ================  =====  ================  ======  =====  ==============================
-``ID``            31:0   ``ID``            RO      ---    0x0B5B0002
+``ID``            31:16  ``BLOCK``         RO      ---    block number, 0x0B5B
+                  15:0   ``REVISION``      RO             revision, 0x0002
 ``BIST_CTRL``     0      ``START``         WO      0      1 starts BIST, 0 does nothing
 ``BIST_STATUS``   0      ``BUSY``          RO      0      BIST requested or running
                   1      ``DONE``          RO      0      last run finished
@@ -813,8 +814,7 @@ Field                  Meaning
 =====================  ======================================================
 
 The table file gives the setup, one line per chain, and then every element of
-each chain with the same fields. Run 6 has 16 chains of 715 or 716 flops,
-11,454 flops in all, and 4 lockup latches on chains 1 and 4, where the
-``apb_pclk`` and ``tap_tck`` stretches are entered and left. Revision 2 adds
-8 flops to chain 1, which then holds 724 flops, 73 of them on ``apb_pclk``,
-11,462 in all (block specification, section 8.6).
+each chain with the same fields. Run 20 has 16 chains of 716 or 717 flops,
+11,462 flops in all, and 4 lockup latches on chains 1 and 4, where the
+``apb_pclk`` and ``tap_tck`` stretches are entered and left. The lengths
+follow the placement of each build (block specification, section 8.6).

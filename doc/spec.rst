@@ -30,6 +30,7 @@ Copy bound                     4 KB tile in 160 cycles (192 allowed at depth 1)
 Sizing parameter               ``HOLD_DEPTH``, 1 to 4, set to 4
 Size                           about 35,000 placed cells (42,000 with taps)
 Macros                         14
+Spare cells                    2,485 in 71 groups on a 20 um lattice (run 20)
 Outline                        134.082 x 268.110 um, long edge east
 =============================  ==================================================
 
@@ -126,38 +127,42 @@ macros it stops new copies, array requests and drains, and lets those already
 accepted finish. The BIST request stays high until the macros are released.
 It waits three cycles before it trusts the units' idle flags, so that every
 request taken while the readies were still high shows in them. Memory contents
-are lost. Every flop except those of the TAP controller and IR is a scan flop
-on one of 16 chains (section 8.6).
+are lost. Every function flop except those of the TAP controller and IR is a
+scan flop on one of 16 chains (section 8.6).
 
 2.7 Revisions
 -------------
 
-Revision 2 (release 1.3) is revision 1 (release 1.2) with one functional
-engineering change order, made on revision 1's routed database. An APB write
-to ``FRAME_ERRORS`` (0x014) clears the frame error count, whatever the write
-data, and the revision numbers are raised: the APB ``ID`` register reads
-0x0B5B0002 and the TAP ``IDCODE`` version field (bits 31:28) is 2, so
-``IDCODE`` reads 0x20B5B001. The TAP has no clear. The interface
-specification, sections 6.1, 6.4 and 8.2, gives the clear's timing at the
-ports.
+Revision 2 is the current design. Release 2.0 implements it from its own
+RTL in every layer, and release 1.3 gave the same function as an engineering
+change order on the routed database of release 1.2, which holds revision 1.
+Revision 2 adds one function to revision 1. An APB write to ``FRAME_ERRORS``
+(0x014) clears the frame error count, whatever the write data. The APB ``ID``
+register reads 0x0B5B0002 (revision field 0x0002) and the TAP ``IDCODE``
+version field (bits 31:28) is 2, so ``IDCODE`` reads 0x20B5B001. The TAP has
+no clear. The interface specification, sections 6.1, 6.4 and 8.2, gives the
+clear's timing at the ports. Release 2.0 is built so that its next functional
+fix can be made in the metal layers alone (section 8.9).
 
 The clear crosses into the core as the BIST start does. The write toggles a
-flop of ``apb_pclk`` (``u_test.u_apb.clear_toggle``), which ``apb_presetn``
-clears. A second ``tosb_toggle_sync`` (``u_test.u_apb_clear``) takes it into
+flop of ``apb_pclk`` (``clear_toggle`` of ``u_test.u_apb``, named
+``u_test.apb_clear_toggle`` in the netlist), which ``apb_presetn`` clears. A
+second ``tosb_toggle_sync`` (``u_test.u_apb_clear``) takes it into
 ``core_clk`` through three flops and masks it with ``apb_presetn``, taken
 through two, as in section 5.3. Its one-cycle request acts on the frame error
-count at the next ``core_clk`` edge: the count becomes 1 if a frame error is
+count at the next ``core_clk`` edge. The count becomes 1 if a frame error is
 counted at that edge, and 0 otherwise, so the clear never drops an error
 counted at its own edge. Errors counted before that edge are cleared, even
 those that no read has shown. The ports do not show the edge at which an
 error is counted, so the testbench checks the outcomes that the ports allow,
-and this rule is proved on the frame unit (section 9.5).
+and this rule is proved on the frame unit (``formal/frame_clear.sby``, run by
+``make mutant-proofs``).
 
 The two receivers' ``apb_presetn`` synchronizers are equal, and synthesis
-merges them, so revision 2 adds 8 flops: the toggle on ``apb_pclk``, and the
-clear's three synchronizer flops, its last-seen copy and its three-bit
-release hold on ``core_clk``. They are scan flops on chain 1 (section 8.6),
-each among flops of its own clock, so the change adds no lockup latch.
+merges them, so the clear costs 8 flops. These are the toggle on
+``apb_pclk``, and on ``core_clk`` the clear's three synchronizer flops, its
+last-seen copy and its three-bit release hold. They are scan flops like any
+other and are stitched by placement (section 8.6).
 
 Revision 1 differs only in these points. ``FRAME_ERRORS`` is read-only: a
 write to it completes without an error and changes nothing, and only a core
@@ -361,8 +366,8 @@ SI paths are repaired for hold together.
 ``core_clk`` enters at the centre of the west edge. The tree builder grows an
 H-tree of BUFx12 from that pin over the sinks. Leaf clusters are at most
 15 um across, so that no leaf net spans more than a few rows of a channel,
-and clock wires longer than 50 um are split by a buffer. The tree has three kinds of sink, which are balanced
-as follows.
+and clock wires longer than 50 um are split by a buffer. The tree has four
+kinds of sink, which are clocked as follows.
 
 ===================  =============  ==========================================
 Sink                 Count          Clocked from
@@ -373,6 +378,8 @@ Gated flops          about 10,900   one of the 80 clock gates of the RTL, or
                                     a copy of it placed beside them
 Macro clock pins     18 on 14       a BUFx12 of their own, tapped off the
                                     register tree
+Spare flops          142            the register tree, as the ungated flops
+                                    (section 8.9.3)
 ===================  =============  ==========================================
 
 A clock gate is placed by the placer with the logic that drives its enable,
@@ -787,20 +794,20 @@ scan neighbours share a leaf of the clock tree and shift hold does not pay
 for the skew between two branches (section 8.8). Walking by clock gate took
 the flops that needed a hold buffer on their scan input from 6,094 to 1,272
 at the same 12 ps margin, for 10 mm more scan wire. The result of the stitch
-with the RTL of commit 7f4a3bd (11,454 scan flops) is given in the following
-table.
+in run 20 (11,462 scan flops) is given in the following table.
 
 =========================================  ====================================
 Item                                       Result
 =========================================  ====================================
-Chains                                     16, 14 of 716 flops and 2 of 715
+Chains                                     16, 6 of 717 flops and 10 of 716
 Longest over shortest                      0.14% (limit 3%)
-Chains that cross a domain                 chain 1 (72 ``apb_pclk`` flops) and
+Chains that cross a domain                 chain 1 (73 ``apb_pclk`` flops) and
                                            chain 4 (59 ``tap_tck`` flops)
 Lockup latches                             4 ``DLLx1``, one where each of those
                                            two stretches is entered and left
-Flops off the chains                       8 (TAP controller and IR)
-Estimated scan wire                        22,532 um
+Flops off the chains                       8 (TAP controller and IR), and the
+                                           142 spare flops (section 8.9.3)
+Estimated scan wire                        22,717 um
 =========================================  ====================================
 
 Each flop of another domain is placed in one contiguous stretch of its chain,
@@ -813,19 +820,15 @@ IR are off the chains, held in reset by ``scan_mode``. A synchronizer's first
 stage is stitched straight into its own second stage, so in every mode it
 feeds that stage and nothing else, and no chain ends on one.
 
-Revision 2's ECO stitches its eight new flops into chain 1 (section 2.7):
-the clear toggle inside that chain's ``apb_pclk`` stretch, and the clear's
-synchronizer and release hold, first stage straight into second, ahead of
-the start's synchronizer. Chain 1 then holds 724 flops, 73 of them on
-``apb_pclk``, the block 11,462, and the longest chain is 1.26% longer than
-the shortest. Eight is even, so chain 1's inversion is unchanged.
-
 The scan flops have only a QN output, so every flop inverts the shifted bit.
-A chain of 715 flops gives the complement of ``scan_in`` at ``scan_out`` and
-a chain of 716 does not, while the lockup latches do not invert. The flow
-writes a chain description (``scan_chains.json``) with each chain's pins,
-length and inversion, and each element's name, place, clock and inversion
-from ``scan_in`` and to ``scan_out``, which is handed off with the block.
+A chain of an odd number of flops (717) gives the complement of ``scan_in``
+at ``scan_out`` and a chain of an even number (716) does not, while the
+lockup latches do not invert. The flow writes a chain description
+(``scan_chains.json``) with each chain's pins, length and inversion, and each
+element's name, place, clock and inversion from ``scan_in`` and to
+``scan_out``, which is handed off with the block. The lengths follow the
+placement, and a tester program takes them from the chain description of the
+release that it tests.
 
 The RTL has no chains and ties every ``scan_out`` low. Stitching replaces the
 tie with each chain's last flop, so outside shift a ``scan_out`` of the
@@ -845,6 +848,20 @@ cells (run 1, commit ac5f592) and at depth 4 it placed 35,071 (run 2, commit
 dfb41ec), with 6,860 taps. Depth 4 is the largest allowed and the nearest to
 50,000, so ``HOLD_DEPTH`` is set to 4, and the planned size is corrected to
 about 35,000 placed cells, or about 42,000 with taps.
+
+Spare cells and decap (section 8.9) are counted apart from the function
+cells. The placed block of run 20 holds the cells in the following table.
+
+====================================  =======  ==================================
+Cells                                 Count    Added by
+====================================  =======  ==================================
+Function cells                        34,917   synthesis and placement
+Spare cells                           2,485    spare groups, before placement
+Ties of the spare groups              426      spare groups, before placement
+Spare ties beside the revision ties   20       spare groups, before placement
+Taps                                  6,860    floorplan
+Decap                                 31,282   decap stage, after global route
+====================================  =======  ==================================
 
 8.8 Skew budget
 ---------------
@@ -890,6 +907,223 @@ Every other hold miss is repaired with buffers before routing, against a
 margin of 4 ps, and again on extracted parasitics after detailed route. The
 macros' 55 ps hold (50 ps and its 10% derate) is covered partly by their
 20 ps lead and partly by buffers on their inputs.
+
+8.9 ECO readiness
+-----------------
+
+Release 2.0 is built so that its next functional fix can be made in the metal
+layers alone. Groups of spare cells over the whole core give such a fix its
+gates and flops, and each bit of the revision fields comes from a tie cell of
+its own. Decap fills most of the free row area, and a fifth of the rows is
+kept free for a later change in all layers. The sizes in this section come
+from the placement of run 20.
+
+8.9.1 Spare cells
+~~~~~~~~~~~~~~~~~
+
+Each group holds the 35 spare cells listed by function in the following
+table, and six ``TIELOx1`` cells that tie their inputs.
+
+===========================  ===================================================  =====
+Function                     Cells per group                                      Count
+===========================  ===================================================  =====
+Scan flops                   2 ``SDFHx1``                                         2
+Two-input gates              2 ``NAND2x1``, 2 ``NOR2x1``, 3 ``AND2x2``,           11
+                             2 ``OR2x2``, ``XOR2x2``, ``XNOR2x2``
+Three- and four-input gates  ``NAND3x1``, ``NOR3x1``, ``AND3x1``, ``OR3x1``,      6
+                             ``AND4x1``, ``OR4x1``
+AND-OR and OR-AND gates      2 ``AO21x1``, ``OA21x2``, ``AOI21x1``, ``OAI21x1``,  8
+                             ``AO22x1``, ``AOI22x1``, ``OAI22x1``
+Inverters and buffers        3 ``INVx1``, ``INVx3``, ``BUFx2``, ``BUFx4``         6
+Ties                         ``TIEHIx1``, ``TIELOx1``                             2
+Total                                                                             35
+===========================  ===================================================  =====
+
+The kinds cover every function of release 1.3's change, which took 52 new
+cells. These were 8 ``SDFHx1`` flops and 44 gates (18 AND2, 7 INV, 3 OR2,
+3 AO21, 2 OR4, 2 NOR2, and one each of AND5, AO22, NAND2, NAND3, NOR3, OA21,
+OAI21, XOR2 and XNOR2). The kit has no AND5 cell, so an AND5 takes two spares
+(an ``AND4x1`` into an ``AND2x2``). It has no multiplexer either, and a 2:1
+multiplexer takes an ``AO22x1`` with an inverter on its select. The spare map
+check (``make check-spare-map``) maps those 52 cells onto free spares of
+their functions near the APB, TAP and intake frame logic, and reports the
+largest Manhattan distance from the centre of a cell's unit to its spare.
+The figure for that distance comes from the release run.
+
+8.9.2 Group placement
+~~~~~~~~~~~~~~~~~~~~~
+
+The groups are placed and fixed before global placement, so the placer puts
+the function cells around them. Their centres lie on a diagonal lattice of
+20 um pitch, at (10 + 20 i, 10 + 20 j) um from the core's lower-left corner
+with i + j even, and every point of the core lies within 20 um (Manhattan)
+of a lattice point. No centre may lie in the places listed in the following
+table.
+
+==============================  =======  ==================================================
+Place                           Depth    Reason
+==============================  =======  ==================================================
+Macro halos                     1.08 um  no cells in a halo
+West, east and south edges      3 um     the port buffers stand there, in front of the
+                                         pins
+Mouths of the bank channels     4 um     soft blockages where the grant loop's request
+                                         wires turn into the centre channel and the
+                                         strips (section 6)
+==============================  =======  ==================================================
+
+A lattice point that falls in one of these places is moved to the nearest
+allowed point within 6 um, or dropped when there is none. The holes that this
+leaves are then closed by further groups, one at a time. Each is placed where
+it covers the most of the still uncovered core within 20 um, counted on 1 um
+samples outside the macros and their halos. A group's cells fill free row
+stretches within 6 um of its centre along the row and in the 12 rows nearest
+it. The group's ties are placed first and then its spares in the order of
+the flow script ``spares.py``, which begins with the flops and the NAND2,
+NOR2, AND2 and OR2 gates, so these stand nearest the centre. Run 20 gives
+the sizes in the following table.
+
+=====================================  ===============================
+Item                                   Run 20
+=====================================  ===============================
+Groups on the lattice                  41
+Groups that close holes                30
+Groups                                 71
+Spare cells                            2,485, of which 142 ``SDFHx1``
+Ties of the groups                     426
+Area of the spare cells and ties       298 um2 (4.20 um2 per group)
+=====================================  ===============================
+
+8.9.3 Ties and clocks of spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal input of a group's spares is tied low by one of the group's six
+``TIELOx1`` cells, each of which drives at most 16 of the group's 81 inputs.
+Every spare output is left open. The spare flops have D, SI and SE tied low
+and are on no scan chain. Their CLK pins are on ``core_clk``, so a fix that
+uses a spare flop on the core clock needs no new clock branch, and the timer
+finds no register without a clock. A spare flop that a fix puts on
+``apb_pclk`` or ``tap_tck`` has its clock pin moved to that clock's tree.
+
+8.9.4 Reach of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every function cell must lie within 25 um of a group that holds a spare scan
+flop and a spare two-input gate. The distance to a group is the longer of the
+Manhattan distances from the cell's centre to the group's nearest spare flop
+and to its nearest spare two-input gate. The lattice gives 20 um, which
+leaves 5 um for a group's own spread. The layout check (``make
+check-layout``) measures the distance on the placed block. In run 20 the
+farthest of the 34,917 function cells is 21.5 um from such a group.
+
+8.9.5 Decap
+~~~~~~~~~~~
+
+The decap is sized from the charge that the standard cells draw in one cycle,
+as derived in the following table. The cell counts are those of run 20.
+
+=============================================================  ================
+Item                                                           Value
+=============================================================  ================
+Workload power of release 1.3 (run 19, sign-off)               67.6 mW
+Macros at their locked power (8 x 4.0 + 2 x 1.5 + 4 x 1.5 mW)  41.0 mW
+Standard cells                                                 26.6 mW
+Charge per cycle, 26.6 mW / (0.7 V x 1.0625 GHz)               35.8 pC
+Capacitance for that charge at 10% droop (70 mV)               511 pF
+Idle flops, about 11,600 x 4.17 fF                             48 pF
+Other idle cells, about 26,000 x 0.43 fF                       11 pF
+Decap needed, 511 - 48 - 11 pF                                 about 450 pF
+Area at the 16.9 fF/um2 of ``DECAPx10``                        about 26,600 um2
+=============================================================  ================
+
+Every figure of the table is an estimate, because the power is computed at
+the typical corner and the capacitances rest on the kit's typical models
+only. The capacitances come from an AC analysis in ngspice of the kit's
+extracted cell netlists at TT, 0.7 V and 25 C, with every input held low
+(script ``decap_capacitance.py``). ``DECAPx10`` gives 5.42 fF in 0.321 um2,
+an idle ``SDFHx1`` 4.17 fF and an idle ``INVx1`` 0.43 fF, which stands for
+each of the other cells.
+
+The rows cannot hold 26,600 um2. In run 20, 11,928 um2 of the 19,588 um2 of
+rows are free before decap, so the decap is bound by area. The decap stage
+(flow script ``decap.py``) runs after global route and before detailed route,
+so that the router sees the decap. It fills the free rows until 20% of the
+row area is left free (section 8.9.6), and it would stop earlier at 450 pF.
+Every gap in the rows gets the same share of its width, filled with the
+widest cells first (``DECAPx10``, ``x6``, ``x4`` and ``x2``) and packed
+against the gap's left neighbour, so that the room left in each gap stays in
+one piece. After routing, plain filler closes the rest of the rows. The ECO
+stage removes and replaces only the plain filler, and the decap stays as the
+router saw it. The decap of run 20 is given in the following table.
+
+==============================  ===============================================
+Item                            Run 20
+==============================  ===============================================
+Decap cells                     31,282
+Area                            7,049 um2
+Capacitance                     114.9 pF, 22% of the 511 pF (estimate)
+With the idle logic             about 175 pF, 34% of the 511 pF (estimate)
+==============================  ===============================================
+
+The droop itself is not analysed, because no dynamic IR analysis is run.
+Decap and idle logic hold about a third of one cycle's charge, and the rest
+must come through the grid and the bumps within the cycle.
+
+8.9.6 Free row area
+~~~~~~~~~~~~~~~~~~~
+
+A fifth of the row area is kept free for later changes in all layers. For
+scale, the ECO stage's hold buffers took about 30 um2 in run 19, and release
+1.3's change added 55 cells. The row area of run 20 is shared out as in the
+following table.
+
+========================================  ==========  =======
+Item                                      Area (um2)  Share
+========================================  ==========  =======
+Rows                                      19,588      100%
+Cells and taps before decap               7,660       39.1%
+Of these, spare cells and spare ties      299         1.5%
+Decap                                     7,049       36.0%
+Free after decap                          4,879       24.9%
+========================================  ==========  =======
+
+Each gap's share is rounded down to whole decap cells, so 24.9% of the rows
+(334,615 sites) is left free rather than 20%. The free room of each gap lies
+at its right end.
+
+8.9.7 Revision ties
+~~~~~~~~~~~~~~~~~~~
+
+Each bit of the ``ID`` revision field (bits 15:0) and of the ``IDCODE``
+version field (bits 31:28) is driven by a tie cell of its own. Bits 31:16 of
+``ID`` hold the block number 0x0B5B and are not tied in this way. Synthesis
+maps the constant input of each register's read multiplexer onto these ties
+(flow script ``synth.tcl``, section Revision ties), where no optimization can
+fold them, and stops unless it finds exactly 20. The ties of revision 2 are
+listed in the following table.
+
+==================  =====  ================================================  ======  =========
+Field               Bits   Tie cells                                         Value   TIEHIx1
+==================  =====  ================================================  ======  =========
+``ID`` revision     15:0   ``u_test.u_apb.revision_id_bit0`` to ``bit15``    0x0002  bit 1
+``IDCODE`` version  31:28  ``u_test.u_tap.revision_idcode_bit28`` to         0x2     bit 29
+                           ``bit31``
+==================  =====  ================================================  ======  =========
+
+Every other bit has a ``TIELOx1``. Each tie has a spare twin of the other
+value, named ``spare_`` followed by the tie's name with its dots as
+underscores, for example ``spare_u_test_u_apb_revision_id_bit1``, a
+``TIELOx1``. Each pair is placed and fixed side by side before global
+placement, with the twin east of the tie, in one run per register. Both runs
+lie in the row 4 um in from the south core edge (lower edge at y = 4.86 um),
+each centred as near as free room allows on the mean x of its register's
+output pins. The ``ID`` run is centred at x = 62.8 um on ``apb_prdata`` and
+the ``IDCODE`` run at x = 91.3 um on ``tap_tdo``. The layout check requires
+each twin within 2 um of its tie.
+
+A metal-only change flips a bit by moving the bit's net from the tie's output
+to its twin's. The tie that is left then serves as the twin for the next
+change. A step to revision 3 flips ``ID`` bit 0 and ``IDCODE`` bit 28, so
+that ``ID`` reads 0x0B5B0003 and ``IDCODE`` 0x30B5B001.
 
 9. Verification
 ===============
@@ -1062,8 +1296,8 @@ Run                 Contents
 ``framing``         early and missing ``smem_last``, alone and back to back,
                     and ``FRAME_ERRORS`` read back to back after 40 one-beat
                     frame errors, never showing a count sooner than the
-                    status handshake can deliver it. In revision 2 also
-                    clears in mid-traffic, against a frame error at each
+                    status handshake can deliver it. Clears in
+                    mid-traffic, against a frame error at each
                     core edge around the clear's, back to back, around APB
                     and core resets and of a saturated count, a read at the
                     first cycle that must show the clear, and the ``ID`` and
@@ -1151,7 +1385,12 @@ Check                   What it checks
                         core cycles, and a run with a stuck bit in one element
                         bank's model that must fail on that bank alone
 ``check-layout``        the floorplan check with chain balance, lockup latches,
-                        SLVT share, routing layers and the reserved M7 tracks
+                        SLVT share, routing layers and the reserved M7 tracks,
+                        and the spare groups with their ties, clocks and reach
+                        and the revision ties beside their twins (section 8.9)
+``check-spare-map``     release 1.3's 52 new cells mapped onto free spares of
+                        their functions near their units, with the largest
+                        distance (section 8.9.1)
 ``check-clocks``        insertion delay and skew of each clock tree at both
                         corners, and one clock on every register and macro
 ======================  ==========================================================
