@@ -260,7 +260,7 @@ high severity.
        subtracts its data from the count was considered and not taken, since
        16 data bits would have to cross beside the toggle.
      - ``framing`` (its read monitor allows exactly those outcomes), and the
-       proof ``make eco1-proofs`` for the clear's own edge
+       proof of ``make mutant-proofs`` for the clear's own edge
    * - E-4
      - Synthesis merges the clear's ``apb_presetn`` synchronizer with the
        start's, so revision 2 has 8 new flops, not 10, and the reference
@@ -283,3 +283,108 @@ high severity.
        ``apb_presetn`` is first sampled low at edge ``w+1``.
      - ``framing`` (a clear with the reset first sampled low at ``w+1``,
        ``w+2`` and ``w+3``) and ``resets`` (the same for a start)
+
+4. Review of ECO Readiness
+==========================
+
+The ECO readiness of release 2.0 (block specification, sections 2.7 and 8.9)
+was reviewed with only the requirements and the specification as input.
+Concrete cases were worked through the plan by hand: release 1.3's change of
+52 new cells redone on release 2.0 in the metal layers alone, its flops
+stitched into the chains, its cells mapped onto the spare groups, the
+lattice at the core edges with the groups' spread, and the SLVT share once
+spares and decap are placed. The section's sizes were recomputed, and the
+derived decap and spare figures held: 35.8 pC per cycle, 511 pF at 10%
+droop, about 450 pF and about 26,600 um2 of decap needed, 114.9 pF placed,
+24.9% of the rows free after decap, and 2,485 spares with 142 flops and 426
+ties. No change was laid out or run. The five findings below are faults of
+the specification, and each changed it. X-1 is of high severity, as is X-2
+for the TAP controller and IR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - X-1
+     - Release 1.3's 52-cell change, redone on release 2.0 in metal alone,
+       had no procedure. The only repair after routing was the ECO stage,
+       whose hold buffers in filler space and clock trim (resized clock
+       buffers) both change the base layers. In metal alone the delay cells
+       are the spares, one ``BUFx2`` and one ``BUFx4`` per group (142 in the
+       block), and 3 ``INVx1`` and one ``INVx3`` per group for inverter
+       pairs.
+     - high
+     - Block specification, section 8.9.8, defines the change: no new,
+       resized or moved cell, no filler or decap swap and no clock trim.
+       Only spares are rewired, hold is repaired with spare buffers or inverter pairs of nearby groups, and
+       skew is measured again without a trim. Its ``[frozen]`` table keeps
+       ``base_layers`` besides ``ports``, ``pins``, ``pin_order`` and
+       ``outline``. No metal-only change has been laid out or signed off on
+       release 2.0.
+     - ``make check-spare-map`` (a count and a distance). No run of a
+       metal-only change.
+   * - X-2
+     - The change's 8 flops would be function flops off the chains. Its
+       ``apb_pclk`` toggle needs two lockup latches unless it joins chain
+       1's stretch of 73 ``apb_pclk`` flops, and no group holds a ``DLLx1``.
+       Each added QN flop flips a chain's inversion, so the chain
+       description changes. The TAP controller and IR flops are
+       ``DFFASRHQNx1`` (asynchronous ``tap_trst_n`` reset), and no group
+       holds one.
+     - medium (high for the TAP controller and IR)
+     - Section 8.9.8 gives the stitching rule. A used spare flop takes the
+       link between two neighbouring flops of its own domain through its SI,
+       its SE moves to the nearest ``scan_en`` buffer, and hold on the new
+       link is repaired from spare buffers. An ``apb_pclk`` flop joins chain
+       1's stretch, and the chain description is issued again. Each
+       metal-only revision steps ``ID`` and ``IDCODE`` through the revision
+       ties. A fix in the TAP controller or IR cannot be made in metal alone
+       and is stated as a limit, since release 2.0's flow is not changed.
+       The integration notes state that releases 1.3 and 2.0 both read
+       0x0B5B0002 and 0x20B5B001 with different chains.
+     - ``make check-scan-shift`` through every chain of a change's final
+       netlist. No run of a change.
+   * - X-3
+     - A group holds 3 ``AND2x2`` and 2 ``SDFHx1``. The change's 19 AND2
+       (18, and one in the AND5) and 8 flops take the ``AND2x2`` of 7 groups
+       and the flops of 4, more than lie within 25 um of one unit, while the
+       map check had no limit and the specification no figure. Section
+       8.9.1 gave the change 52 cells and section 8.9.6 gave it 55.
+     - medium
+     - The group contents are unchanged. Section 8.9.1 gives run 20's map,
+       52 of 52 cells on distinct free spares with the largest distance
+       29.6 um (``eco1_frame_count9`` on ``spare_43_and2x2_1``) from the
+       centroid of the cell's unit, and states that the map has no distance
+       limit. Section 8.9.6 gives the change's 52 cells and the 55 that
+       release 1.3 added with its 3 repair buffers.
+     - ``make check-spare-map`` on the placement of run 20
+   * - X-4
+     - Core point (30, 0) is 30 um from the lattice points (10, 10),
+       (50, 10) and (30, 30), and (0, 30) likewise, so not every core point
+       lay within 20 um of one. The spread rule (6 um along the row, 12 rows
+       of 0.27 um across) allows about 7.6 um, not the 5 um that section
+       8.9.4 left. 8 of the 46 lattice points in the core lie more than 6 um
+       inside macros, so 3 of run 20's 41 lattice groups come from points
+       past the core, for which no rule was given.
+     - medium
+     - Section 8.9.2 limits the 20 um to the core between the outermost
+       lattice points, leaves the edge bands to the groups that close holes,
+       states the rule for points past the core and gives the 7.6 um spread.
+       Section 8.9.4 states that the 25 um is measured, not guaranteed
+       (21.5 um for the worst function cell in run 20).
+     - ``make check-layout`` (reach line) and its bad-input case
+       ``tests/cases/layout_spare_gap.py``
+   * - X-5
+     - The SLVT limit of 28% had no denominator once spares and decap were
+       placed. Run 20 has 34,917 function cells among 75,990 placed cells,
+       so 28% of the function cells would read as about 13% of all cells.
+     - medium
+     - The layout check takes the share over function cells only, leaving
+       out taps, filler, decap and the spares (all LVT), and section 8.7 of
+       the block specification says so.
+     - ``make check-layout`` (SLVT line, 0% in run 20, LVT only)

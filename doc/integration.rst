@@ -391,17 +391,21 @@ Its views are the block's own, written by ``make views`` into
 ``build/tosb/views/``. The outline, pins by edge, layers, reserved tracks and
 keep-outs are those of release 1.2. The chains are stitched by placement
 (16 chains of 716 or 717 flops in run 20), so a tester program takes the
-chain lengths from release 2.0's scan-chain description.
+chain lengths from release 2.0's scan-chain description. Note that releases
+1.3 and 2.0 both read ``ID`` 0x0B5B0002 and ``IDCODE`` 0x20B5B001 although
+their chains differ, so the registers cannot tell a tester which
+description applies. It must take the scan-chain description of the release
+that it tests.
 
 10. Spare cells
 ===============
 
-Release 2.0 carries spare cells and revision ties, so that its next
-functional fix can be made in the metal layers alone (specification, section
-8.9). The spares stand in groups of 35, each with six ``TIELOx1`` cells that
-tie the spares' inputs. Run 20 has 71 groups, whose cells are listed in the
-following table. Every cell is of the kit's LVT library (suffix
-``_ASAP7_75t_L``).
+Release 2.0 carries spare cells and revision ties, so that its next functional
+fix can be made in the metal layers alone, except in the TAP controller and IR
+(specification, section 8.9). The spares stand in groups of 35, each with six
+``TIELOx1`` cells that tie the spares' inputs. Run 20 has 71 groups, whose
+cells are listed in the following table. Every cell is of the kit's LVT
+library (suffix ``_ASAP7_75t_L``).
 
 =============================  =========  ============
 Cell                           Per group  In the block
@@ -446,32 +450,31 @@ The group's spare ``TIEHIx1`` gives the high level that this needs.
 10.1 Where the groups are
 -------------------------
 
-Group centres lie on a diagonal lattice of 20 um pitch, at
-(10 + 20 i, 10 + 20 j) um from the core's lower-left corner with i + j even,
-which is (11.08 + 20 i, 11.08 + 20 j) um in block coordinates. No centre lies
-in a macro halo, in the 3 um band along the west, east and south core edges
-where the port buffers stand, or in the 4 um soft blockages at the mouths of
-the bank channels. A lattice point in one of these is moved by up to 6 um or
-dropped, and further groups close the holes that this leaves. In run 20, 41
-groups stand on the lattice and 30 close holes. A group's cells lie within
-6 um of its centre along the row and in the 12 rows nearest it, with the
-flops and the NAND2, NOR2, AND2 and OR2 gates nearest the centre. The
-layout check holds every function cell within 25 um (Manhattan) of both a
-spare flop and a spare two-input gate of one group, and in run 20 the
-farthest cell is 21.5 um away. The spares are fixed in place, and the place
-of each is in the block's final database.
+Group centres lie on a diagonal lattice of 20 um pitch, at (10 + 20 i, 10 + 20
+j) um from the core's lower-left corner with i + j even, which is (11.08 + 20
+i, 11.08 + 20 j) um in block coordinates. No centre lies in a macro halo, in
+the 3 um band along the west, east and south core edges where the port buffers
+stand, or in the 4 um soft blockages at the mouths of the bank channels. A
+lattice point in one of these is moved by up to 6 um or dropped, as is a
+lattice point just past the north or east core edge, and further groups close
+the holes that this leaves. In run 20, 41 groups stand on the lattice and 30
+close holes. A group's cells lie within 6 um of its centre along the row and
+in the 12 rows nearest it, with the flops and the NAND2, NOR2, AND2 and OR2
+gates nearest the centre. The layout check holds every function cell within 25
+um (Manhattan) of both a spare flop and a spare two-input gate of one group.
+The lattice does not guarantee that distance, and the check measures it. In
+run 20 the farthest cell is 21.5 um away. The spares are fixed in place, and
+the place of each is in the block's final database.
 
 10.2 Ties and clocks
 --------------------
 
 Every signal input of a spare is tied low by one of its group's six
 ``TIELOx1`` cells, each of which drives at most 16 inputs, and every spare
-output is open. The spares add no path to any port. The spare flops have D,
-SI and SE tied low and are on no scan chain, so the scan-chain description
-does not list them. A flop that a fix takes from the spares stays off the
-chains unless the fix stitches it into one, which changes that chain's
-length. The spare flops' CLK pins are on ``core_clk``, so a fix that uses one
-on the core clock needs no new clock branch. A spare flop used on
+output is open. The spares add no path to any port. The spare flops have D, SI
+and SE tied low and are on no scan chain, so the scan-chain description does
+not list them. The spare flops' CLK pins are on ``core_clk``, so a fix that
+uses one on the core clock needs no new clock branch. A spare flop used on
 ``apb_pclk`` or ``tap_tck`` needs its clock pin moved to a leaf of that
 clock's tree. ``SDFHx1`` has only a QN output, so a flop of a fix that needs
 the true output takes a spare inverter as well.
@@ -535,3 +538,22 @@ Bit                Tie cell                                Cell     Twin        
 A metal-only change flips a bit by moving the bit's net from the tie's output
 to its twin's, and the former tie then serves as the twin for the next
 change. A step to revision 3 flips ``ID`` bit 0 and ``IDCODE`` bit 28.
+
+10.5 Metal-only changes
+-----------------------
+
+A metal-only change rewires spares only. It adds, resizes, moves and removes
+no cell, swaps no filler or decap and makes no clock trim, so the base layers
+stay those of release 2.0, and its sign-off holds them to that. Hold on new
+paths is repaired with spare buffers and inverter pairs, and the clock skew
+is measured again without a trim.
+
+A spare flop that a change uses joins a chain of its own clock domain, and a
+flop on ``apb_pclk`` joins the ``apb_pclk`` stretch of chain 1. Each added
+flop lengthens its chain by one and flips its inversion, so the scan-chain
+description is issued again with the release. Each metal-only revision steps
+the ``ID`` revision field and the ``IDCODE`` version field through the
+revision ties (section 10.4). A fix in the TAP controller or IR cannot be made
+in metal alone, because their asynchronously reset ``DFFASRHQNx1`` flops have
+no spare. No metal-only change has yet been laid out or signed off on release
+2.0 (specification, section 8.9.8).

@@ -142,7 +142,8 @@ register reads 0x0B5B0002 (revision field 0x0002) and the TAP ``IDCODE``
 version field (bits 31:28) is 2, so ``IDCODE`` reads 0x20B5B001. The TAP has
 no clear. The interface specification, sections 6.1, 6.4 and 8.2, gives the
 clear's timing at the ports. Release 2.0 is built so that its next functional
-fix can be made in the metal layers alone (section 8.9).
+fix can be made in the metal layers alone, except in the TAP controller
+and IR (section 8.9).
 
 The clear crosses into the core as the BIST start does. The write toggles a
 flop of ``apb_pclk`` (``clear_toggle`` of ``u_test.u_apb``, named
@@ -828,7 +829,8 @@ lockup latches do not invert. The flow writes a chain description
 element's name, place, clock and inversion from ``scan_in`` and to
 ``scan_out``, which is handed off with the block. The lengths follow the
 placement, and a tester program takes them from the chain description of the
-release that it tests.
+release that it tests. A spare flop that a metal-only change uses is
+stitched into a chain of its own domain (section 8.9.8).
 
 The RTL has no chains and ties every ``scan_out`` low. Stitching replaces the
 tie with each chain's last flop, so outside shift a ``scan_out`` of the
@@ -850,7 +852,10 @@ dfb41ec), with 6,860 taps. Depth 4 is the largest allowed and the nearest to
 about 35,000 placed cells, or about 42,000 with taps.
 
 Spare cells and decap (section 8.9) are counted apart from the function
-cells. The placed block of run 20 holds the cells in the following table.
+cells. The SLVT share of at most 28% is taken over the 34,917 function cells
+alone, and taps, filler, decap and the spares, which are all LVT, are left
+out. In run 20 the share is 0%, since every function cell is LVT. The placed
+block of run 20 holds the cells in the following table.
 
 ====================================  =======  ==================================
 Cells                                 Count    Added by
@@ -912,11 +917,11 @@ macros' 55 ps hold (50 ps and its 10% derate) is covered partly by their
 -----------------
 
 Release 2.0 is built so that its next functional fix can be made in the metal
-layers alone. Groups of spare cells over the whole core give such a fix its
-gates and flops, and each bit of the revision fields comes from a tie cell of
-its own. Decap fills most of the free row area, and a fifth of the rows is
-kept free for a later change in all layers. The sizes in this section come
-from the placement of run 20.
+layers alone, except in the TAP controller and IR (section 8.9.8). Groups of
+spare cells over the whole core give such a fix its gates and flops, and each
+bit of the revision fields comes from a tie cell of its own. Decap fills most
+of the free row area, and a fifth of the rows is kept free for a later change
+in all layers. The sizes in this section come from the placement of run 20.
 
 8.9.1 Spare cells
 ~~~~~~~~~~~~~~~~~
@@ -947,8 +952,11 @@ OAI21, XOR2 and XNOR2). The kit has no AND5 cell, so an AND5 takes two spares
 multiplexer takes an ``AO22x1`` with an inverter on its select. The spare map
 check (``make check-spare-map``) maps those 52 cells onto free spares of
 their functions near the APB, TAP and intake frame logic, and reports the
-largest Manhattan distance from the centre of a cell's unit to its spare.
-The figure for that distance comes from the release run.
+largest Manhattan distance from the centroid of a cell's unit (the mean
+centre of the unit's placed cells) to its spare. The map has no limit on
+that distance. On the placement of run 20 it puts all 52 cells on 53
+distinct free spares, the AND5 taking two, and the largest distance is
+29.6 um (``eco1_frame_count9`` on ``spare_43_and2x2_1``).
 
 8.9.2 Group placement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -956,8 +964,12 @@ The figure for that distance comes from the release run.
 The groups are placed and fixed before global placement, so the placer puts
 the function cells around them. Their centres lie on a diagonal lattice of
 20 um pitch, at (10 + 20 i, 10 + 20 j) um from the core's lower-left corner
-with i + j even, and every point of the core lies within 20 um (Manhattan)
-of a lattice point. No centre may lie in the places listed in the following
+with i + j even. Every point of the core between the outermost lattice
+points (x from 10 to 130 um and y from 10 to 250 um) lies within 20 um
+(Manhattan) of a lattice point. Points in the bands outside them, along the
+core edges, can lie farther. The point (30, 0), for example, is 30 um from
+the lattice points (10, 10), (50, 10) and (30, 30). The cover of these bands
+rests on the groups that close holes. No centre may lie in the places listed in the following
 table.
 
 ==============================  =======  ==================================================
@@ -972,15 +984,21 @@ Mouths of the bank channels     4 um     soft blockages where the grant loop's r
 ==============================  =======  ==================================================
 
 A lattice point that falls in one of these places is moved to the nearest
-allowed point within 6 um, or dropped when there is none. The holes that this
-leaves are then closed by further groups, one at a time. Each is placed where
-it covers the most of the still uncovered core within 20 um, counted on 1 um
-samples outside the macros and their halos. A group's cells fill free row
+allowed point within 6 um, or dropped when there is none. The lattice is
+continued past the north and east core edges, and a point outside the core is
+moved in by the same rule. In run 20, 8 of the 46 lattice points in the core
+lie more than 6 um inside macros and are dropped, and 3 points past the north
+edge are moved in, which gives the 41 groups on the lattice. The holes that
+this leaves are then closed by further groups, one at a time. Each is placed
+where it covers the most of the still uncovered core within 20 um, counted on
+1 um samples outside the macros and their halos. A group's cells fill free row
 stretches within 6 um of its centre along the row and in the 12 rows nearest
-it. The group's ties are placed first and then its spares in the order of
-the flow script ``spares.py``, which begins with the flops and the NAND2,
-NOR2, AND2 and OR2 gates, so these stand nearest the centre. Run 20 gives
-the sizes in the following table.
+it, so a cell can lie up to about 7.6 um (Manhattan) from the centre, 6 um
+along the row and 1.6 um across it (half of 12 rows of 0.27 um). The group's
+ties are placed first and then its spares in the order of the flow script
+``spares.py``, which begins with the flops and the NAND2, NOR2, AND2 and OR2
+gates, so these stand nearest the centre. Run 20 gives the sizes in the
+following table.
 
 =====================================  ===============================
 Item                                   Run 20
@@ -1010,10 +1028,12 @@ finds no register without a clock. A spare flop that a fix puts on
 Every function cell must lie within 25 um of a group that holds a spare scan
 flop and a spare two-input gate. The distance to a group is the longer of the
 Manhattan distances from the cell's centre to the group's nearest spare flop
-and to its nearest spare two-input gate. The lattice gives 20 um, which
-leaves 5 um for a group's own spread. The layout check (``make
-check-layout``) measures the distance on the placed block. In run 20 the
-farthest of the 34,917 function cells is 21.5 um from such a group.
+and to its nearest spare two-input gate. Once the holes are closed, every 1 um
+sample of the core outside the macros and their halos lies within 20 um of a
+group centre, and a group's spread adds up to about 7.6 um (section 8.9.2), so
+the 25 um is not guaranteed by construction. The layout check (``make
+check-layout``) measures it on the placed block. In run 20 the farthest of the
+34,917 function cells is 21.5 um from such a group.
 
 8.9.5 Decap
 ~~~~~~~~~~~
@@ -1073,8 +1093,9 @@ must come through the grid and the bumps within the cycle.
 
 A fifth of the row area is kept free for later changes in all layers. For
 scale, the ECO stage's hold buffers took about 30 um2 in run 19, and release
-1.3's change added 55 cells. The row area of run 20 is shared out as in the
-following table.
+1.3 added 55 cells, the 52 new cells of its change (section 8.9.1) and 3
+repair buffers. The row area of run 20 is shared out as in the following
+table.
 
 ========================================  ==========  =======
 Item                                      Area (um2)  Share
@@ -1124,6 +1145,48 @@ A metal-only change flips a bit by moving the bit's net from the tie's output
 to its twin's. The tie that is left then serves as the twin for the next
 change. A step to revision 3 flips ``ID`` bit 0 and ``IDCODE`` bit 28, so
 that ``ID`` reads 0x0B5B0003 and ``IDCODE`` 0x30B5B001.
+
+8.9.8 Metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change adds, resizes, moves and removes no cell, swaps no filler
+or decap and makes no clock trim. It rewires spares only. The flow's ECO
+stage is not used for it, because its hold buffers take filler space and its
+clock trim resizes clock buffers (section 5.5), both in the base layers. Hold
+on the change's new paths is repaired by rewiring spare buffers (one
+``BUFx2`` and one ``BUFx4`` per group, 142 in the block) or inverter pairs
+from the ``INVx1`` and ``INVx3`` spares of nearby groups. The skew is then
+measured again, and no trim follows.
+
+A spare flop that the change uses joins a chain of its own clock domain. The
+link between two neighbouring flops of that domain is cut and taken through
+the new flop's SI, and its SE is moved from the tie to the nearest buffer of
+the ``scan_en`` tree. Hold on the new link is repaired from spare buffers. A
+flop on ``apb_pclk`` joins the stretch of 73 ``apb_pclk`` flops on chain 1,
+because a stretch of its own would need two lockup latches and no group holds
+a ``DLLx1``. Each added flop lengthens its chain by one and, with its QN
+output, flips the chain's inversion (section 8.6). The scan-chain description
+is therefore written again and issued with the release.
+
+Each metal-only revision steps the ``ID`` revision field and the ``IDCODE``
+version field through the revision ties (section 8.9.7), so that a tester
+can tell the mask sets apart.
+
+The flops of the TAP controller and IR are ``DFFASRHQNx1`` cells, reset
+asynchronously by ``tap_trst_n``, and no group holds one. A fix in the TAP
+controller or IR therefore cannot be made in the metal layers alone.
+
+A metal-only change is signed off by the sign-off command with its own
+configuration and the same limits. Its ``[frozen]`` table starts from
+release 2.0's final database and keeps ``base_layers`` (the same cells in
+the same places, fill included) besides ``ports``, ``pins``, ``pin_order``
+and ``outline``. The command checks the base layers itself, so the project
+has no script for it. The scan shift check (``make check-scan-shift``) runs
+through every chain of the change's final netlist.
+
+No metal-only change has been laid out or signed off on release 2.0. The
+spare map check (section 8.9.1) gives only a count and a distance, and shows
+that release 1.3's cells find free spares of their functions.
 
 9. Verification
 ===============

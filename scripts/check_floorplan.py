@@ -742,6 +742,9 @@ for inst in placed.getInsts():
     master = inst.getMaster()
     if master.isBlock() or not master.getType().startswith("CORE") or PHYSICAL.match(master.getName()):
         continue
+    # The share is of the function cells: spares are LVT and counted apart
+    if inst.getName().startswith("spare_"):
+        continue
     match = FLAVOUR.search(master.getName())
     flavour = match.group(1) if match else "other"
     flavours[flavour] = flavours.get(flavour, 0) + 1
@@ -749,7 +752,7 @@ total = sum(flavours.values())
 share = 100.0 * flavours.get("SL", 0) / total if total else 0.0
 mix = ", ".join(f"{name} {count}" for name, count in sorted(flavours.items()))
 result(total > 0 and share <= SLVT_SHARE and set(flavours) <= {"L", "SL"},
-       f"SLVT on {share:.2f}% of {total} standard cells (at most {SLVT_SHARE:g}%; {mix})")
+       f"SLVT on {share:.2f}% of {total} function cells (at most {SLVT_SHARE:g}%; {mix})")
 
 print()
 print(f"check_floorplan: {len(failures)} failed")
