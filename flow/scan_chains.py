@@ -179,9 +179,10 @@ for index in range(CHAINS):
         "elements":  elements,
     })
 
-# Every scan flop must sit on a chain
+# Every scan flop but the spares must sit on a chain
 stray = sorted(inst.getName() for inst in block.getInsts()
                if (cell_type(master_name(inst)) or {}).get("kind") == "flop"
+               and not inst.getName().startswith("spare_")
                and inst.getName().replace("\\", "") not in used)
 if stray:
     fail(f"{len(stray)} scan flops are on no chain, such as {stray[:4]}")
