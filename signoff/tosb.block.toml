@@ -93,8 +93,8 @@ reason = "scan_mode bypasses the reset synchronizer, so in the test modes the te
 [[crossing]]
 scheme = "synchroniser"
 from   = ["apb_presetn", "tap_trst_n"]
-to     = ["u_test.u_apb_start.u_reset_sync.meta", "u_test.u_tap_start.u_reset_sync.meta"]
-reason = "the core ignores start requests while the APB or TAP side is in reset, which it learns through two flops of core_clk"
+to     = ["u_test.u_apb_clear.u_reset_sync.meta", "u_test.u_tap_start.u_reset_sync.meta"]
+reason = "the core ignores start and clear requests while the APB or TAP side is in reset, which it learns through two flops of core_clk. Synthesis merges the APB start's and clear's reset synchronizers into one pair, named after u_apb_clear"
 
 [[crossing]]
 scheme = "other"
