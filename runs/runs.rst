@@ -33,10 +33,16 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 16d    decf042   sign-off     4           +17.5 / 0      +4.5 / 0        0           0          7,131       41,044
 19     927ac65   sign-off     4           +16.9 / 0      +4.5 / 0        0           0          7,125       40,993
 19     927ac65   sign-off     4           +18.1 / 0      +4.5 / 0        0           0          7,132       41,046
+20     fdc9ec5   placement    4           +61.9 / 0      -18.6 / -62.3   not routed  not run    6,525       37,848
+20     fdc9ec5   sign-off     4           +4.3 / 0       +1.6 / 0        0           0          7,514       44,906
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Run 19's two rows are release 1.2 and release 1.3 (its ECO), both built by
 one ``make signoff`` from a fresh clone; runs 17 and 18 have no rows.
+Run 20 is release 2.0's working build: its placement row is timed by the
+placement stage (ideal clocks), and its sign-off row by the sign-off run,
+whose area and cell count hold the 2,931 spare cells and ties and leave
+out the 31,282 decap cells.
 Run 6 is timed by the sign-off run itself (extracted parasitics, worst mode),
 and its DRC count is that of the kit's deck on the windows it checked.
 Run 10 is run 6's routed database after the ECO stage, timed by the final
@@ -77,3 +83,4 @@ global-route parasitics, with the stage scripts of that run uncommitted.
 - ``017_clean_build_eco1.rst``: release 1.2 and revision 2's ECO built from a clean checkout on a new machine; release 1.2 signed off as run 14, the ECO route's rounds freed from their guides.
 - ``018_clean_build_release13.rst``: both levels built again from an empty build folder on a replaced machine; release 1.2 signed off as run 14; the ECO with its four end-of-line markers accepted failed the sign-off ``routing`` check; with a steered relay of the clock leaf in a router session of its own the route adds no marker, and release 1.3 is signed off (SIGNOFF PASS, 29 and 30 checks).
 - ``019_single_make_signoff.rst``: one ``make signoff`` of both levels from a fresh clone with an empty build folder, SIGNOFF PASS for both and every project check passing, figures equal to run 18's.
+- ``020_release20.rst``: release 2.0, revision 2 built from its RTL with spare groups, decap and revision ties; its working build (run 20) and its build from a clean checkout (run 21), and release 1.3 against release 2.0.
