@@ -13,11 +13,10 @@ south edge. It is fed from the bumps directly over it and owns M8 and M9 over
 its outline. Every instance uses the same views.
 
 The notes describe release 2.0, which holds revision 2 (section 9). Each
-figure names the run that made it. Most come from run 14, the build of
-release 1.2 (commit db1420b) from a clean checkout, and its sign-off run. The
-port-register arrivals of section 2.3 and the pin order of section 4 come
-from run 6, an earlier routed block, and were not measured again on run 14.
-The spare cells and revision ties of section 10 are those of run 20.
+figure names the run that made it. Most come from run 21, the build of
+release 2.0 (commit fdc9ec5) from a clean checkout, and its sign-off run. The
+spare cells and revision ties of section 10 are those of run 20, the working
+build of release 2.0.
 
 2. Clocks
 =========
@@ -44,27 +43,27 @@ Pin            Edge     Period (func, capture,      Domain
 -------------------
 
 Each clock pin drives its own tree inside the block. The insertion delays of
-run 14, the release build from a clean checkout, are given in the following
+run 21, the release build from a clean checkout, are given in the following
 table, as late arrivals from the pin at the register and macro clock pins in
 the functional mode, with extracted parasitics and the sign-off derates. They
 were measured by the project's clock-tree check (``make check-clocks``) on
-the final database of run 14.
+the final database of run 21.
 
 =============  ======  =======  =========  =========  =========
 Clock          Corner  Sinks    Min (ps)   Mean (ps)  Max (ps)
 =============  ======  =======  =========  =========  =========
-``core_clk``   SS      11,357   451.3      483.7      505.8
-``core_clk``   FF      11,357   259.4      283.1      297.9
-``apb_pclk``   SS      73       170.7      172.8      174.8
-``apb_pclk``   FF      73       97.5       99.2       101.0
-``tap_tck``    SS      68       144.2      144.9      146.0
-``tap_tck``    FF      68       80.7       82.1       83.1
+``core_clk``   SS      11,492   473.0      501.9      521.9
+``core_clk``   FF      11,492   272.0      293.1      307.8
+``apb_pclk``   SS      74       172.6      174.3      175.6
+``apb_pclk``   FF      74       98.5       99.8       100.9
+``tap_tck``    SS      68       142.7      143.6      144.7
+``tap_tck``    FF      68       80.4       82.1       83.6
 =============  ======  =======  =========  =========  =========
 
 The 18 macro clock pins of ``core_clk`` are clocked ahead of the flops that
-launch into them (specification, section 5.5), between 451.3 and 493.5 ps at
-SS and between 259.4 and 288.9 ps at FF. The spread of ``core_clk`` at SS,
-54.5 ps, is within the block's own 60 ps target. The timing models of the
+launch into them (specification, section 5.5), between 473.0 and 499.4 ps at
+SS and between 272.0 and 290.5 ps at FF. The spread of ``core_clk`` at SS,
+48.9 ps, is within the block's own 60 ps target. The timing models of the
 hand-off carry the same trees.
 
 2.3 Port budgets
@@ -73,18 +72,18 @@ hand-off carry the same trees.
 Every port is registered inside the block, and its budget is split between the
 chip and the block as in the following table. The delay outside counts from
 the mean clock arrival at the block's registers of the port's clock, not from
-the clock pin. In run 6 that mean over the port registers, as the sign-off run
-reports it, is also given in the table.
+the clock pin. In run 21 that mean over the port registers, as the sign-off
+run reports it, is also given in the table.
 
 ===========================  ============  =========  =========  =====================
 Ports                        Clock         Outside    Inside     Mean arrival, SS / FF
 ===========================  ============  =========  =========  =====================
-``arr_``                     ``core_clk``  380 ps     533 ps     345.1 / 206.8 ps
-``smem_``                    ``core_clk``  470 ps     443 ps     345.1 / 206.8 ps
-``scan_in``, ``scan_out``    ``core_clk``  470 ps     443 ps     345.1 / 206.8 ps
-``scan_en``, ``scan_mode``   ``core_clk``  0 ps       913 ps     345.1 / 206.8 ps
-``apb_``                     ``apb_pclk``  2,500 ps   2,472 ps   158.4 / 91.6 ps
-``tap_tms``, ``tap_tdi``,    ``tap_tck``   10,000 ps  9,972 ps   138.0 / 79.2 ps
+``arr_``                     ``core_clk``  380 ps     533 ps     469.0 / 274.7 ps
+``smem_``                    ``core_clk``  470 ps     443 ps     469.0 / 274.7 ps
+``scan_in``, ``scan_out``    ``core_clk``  470 ps     443 ps     469.0 / 274.7 ps
+``scan_en``, ``scan_mode``   ``core_clk``  0 ps       913 ps     469.0 / 274.7 ps
+``apb_``                     ``apb_pclk``  2,500 ps   2,472 ps   162.7 / 93.4 ps
+``tap_tms``, ``tap_tdi``,    ``tap_tck``   10,000 ps  9,972 ps   133.8 / 76.8 ps
 ``tap_tdo``
 ===========================  ============  =========  =========  =====================
 
@@ -95,8 +94,8 @@ such edge. The chip's registers that face the block must be clocked at the
 same mean arrival, to within its own share of the skew, to leave the outside
 budget to the wire between them. The inside column is the period less the
 outside delay and the 28 ps setup uncertainty. The block's port registers lie
-within 31.6 ps of the mean at SS for ``core_clk``, against 47 ps allowed, and
-within 7 ps for the other two clocks (run 6 sign-off). In scan shift every
+within 16.4 ps of the mean at SS for ``core_clk``, against 47 ps allowed, and
+within 1.3 ps for the other two clocks (run 21 sign-off). In scan shift every
 port has 5 ns outside and 5 ns inside. ``apb_presetn`` is timed with the APB
 bus, while ``core_rst_n`` and ``tap_trst_n`` are asynchronous and synchronized
 inside, with no budget at the pin.
@@ -127,14 +126,14 @@ against the rising edge of ``tap_tck``, for example by releasing it while
 -------------------------
 
 The peak workload is full-rate copies while the array reads operands and
-accumulators in every cycle. The sign-off run of run 14, the release build
-from a clean checkout, gives 67.6 mW for it at the typical corner: 26.3 mW
-of standard cells, of which 8.1 mW in the clock trees, and 41.3 mW of
+accumulators in every cycle. The sign-off run of run 21, the release build
+from a clean checkout, gives 68.5 mW for it at the typical corner: 27.2 mW
+of standard cells, of which 8.7 mW in the clock trees, and 41.3 mW of
 macros. The macros count at the
 specified 4.0 mW per 256 x 128 bank and 1.5 mW per 128 x 64 tile or file,
 which is an estimate, because the kit's fake memories have no power model of
 their own. Sign-off reads the macros' timing from views without power, so
-their power is counted once. The chip should budget 67.6 mW per instance.
+their power is counted once. The chip should budget 68.5 mW per instance.
 
 3.2 Bump grid and phase
 -----------------------
@@ -173,14 +172,14 @@ The block's IR limit is 3% static drop per rail at 1.25 times the peak
 workload's power, which is 2.4% at the workload itself. It is the whole on-die
 limit, because no chip-level grid lies between the bumps and the block's M9,
 so the block takes all of it. A chip that feeds the block through a grid of
-its own must take that grid's drop out of the same 3%. Run 14 measured 1.22%
-(8.5 mV) on VDD and 1.08% (7.5 mV) on VSS at the workload.
+its own must take that grid's drop out of the same 3%. Run 21 measured 1.26%
+(8.8 mV) on VDD and 1.26% (8.8 mV) on VSS at the workload.
 
 4. Pins by edge
 ===============
 
 The pins are assigned to edges by interface prefix and ordered as the
-following table shows, read from the final database of run 6. The east and
+following table shows, read from the final database of run 21. The east and
 west pins are on M4 and the south pins on M5. The north edge has no pins.
 
 =====  =====  ====================================================================
@@ -356,11 +355,15 @@ follow another input slew, and the block's clock port, which feeds two tree
 roots in the block but is one lumped load in the model. ``core_rst_n`` and
 ``tap_trst_n`` are not compared, nor is ``apb_presetn``, which also enters a
 ``core_clk`` synchronizer. The maximum delays that bound these inputs inside
-the block are not port budgets.
+the block are not port budgets. In run 21 the models of every mode differ
+from flat timing by at most 1.7 ps in setup and 3.2 ps in hold, the latter on
+``arr_acc_rd_en`` at FF.
 
 The abstract blocks M1 to M9 over the whole outline, except for one spacing
 around each pin and a slot 0.096 um wide, one M7 wire with its spacing on both
-sides, centred on each reserved M7 track over the full height.
+sides, centred on each reserved M7 track over the full height. The abstract
+of run 21 holds the routed block's 1,277 signal pins with their layers and
+places, and its 33 M9 supply shapes.
 
 8.2 Register map
 ----------------

@@ -615,9 +615,11 @@ Run 6 (M7 straps every 8.064 um)   run 6, routed               sign-off    3.45%
 Run 6                              run 6, routed               estimate    3.45% (24.1 mV)  2.20%
 Run 7 (M7 straps every 2.688 um)   run 7, global route         estimate    3.10% (21.7 mV)  1.94%
 As built                           run 8, global route         estimate    2.17% (15.2 mV)  1.36%
+As built, release 2.0              run 21, routed              sign-off    1.26% (8.8 mV)   1.26%
 =================================  ==========================  ==========  ===============  =====
 
-The estimates of runs 7 and 8 use run 6's power. With the grid as built, the
+The estimates of runs 7 and 8 use run 6's power, and the sign-off run of
+release 2.0 uses its own workload power of 68.5 mW. With the grid as built, the
 register files, whose single M5 straps had set the worst point, stand only
 about 1 mV above the standard cells at the east edge (15.2 mV against
 14.1 mV), and M8 carries most of the remaining drop. At the specified macro
@@ -896,7 +898,8 @@ at the tree step against 1,747) and 60.4 ps with a 10 ps lead (trial 13d,
 3,013 hold buffers). Neither was taken. The ECO's clock trim takes back the
 routing error where it is measured, on the macros' own buffers: on trial
 13b's route it read 55.4 ps over every sink, and on the release build of
-run 14 the clock-tree check read 54.5 ps after the ECO.
+run 14 the clock-tree check read 54.5 ps after the ECO. On release 2.0
+(run 21) it reads 48.9 ps.
 
 Setup pays for skew only on paths that launch late and capture early. The
 grant loop launches from registers and captures at the macros, so the macro
@@ -1386,9 +1389,8 @@ Run                 Contents
 9.4 Measured figures
 --------------------
 
-The figures in the following table come from ``signoff run signoff/tosb.toml
---only lock,design,bench,mutants,coverage`` at commit a0c8a50, with
-``HOLD_DEPTH`` 4. Every listed check passed.
+The figures in the following table come from the sign-off run of release 2.0
+(run 21), with ``HOLD_DEPTH`` 4. Every listed check passed.
 
 ================================  ================  =========  =============
 Figure                            Measured          Bound      Run or check
@@ -1396,22 +1398,23 @@ Figure                            Measured          Bound      Run or check
 ``bench_tile_cycles``             140               160        workload
 ``bench_operand_latency_cycles``  5                 exactly 5  workload
 ``bench_bist_cycles``             5,645             40,000     bist_apb
-Line coverage                     100% (539)        90%        coverage
-Branch coverage                   99.3% (286/288)   90%        coverage
-Mutants caught                    28 of 30          85%        mutants
+Line coverage                     100% (546)        90%        coverage
+Branch coverage                   99.3% (291/293)   90%        coverage
+Mutants caught                    29 of 30          85%        mutants
 Control-logic mutants caught      19 of 20          70%        mutants
 ================================  ================  =========  =============
 
 The two branches not covered are the exits from Capture-DR and Capture-IR
-with ``tap_tms`` high (``tosb_tap.sv`` lines 65 and 72), a scan of no bits.
+with ``tap_tms`` high (``tosb_tap.sv`` lines 66 and 73), a scan of no bits.
 
-The same command at commit 3095e66, with the ``held_tail`` run left out of
+At commit 3095e66, ``signoff run signoff/tosb.toml --only
+lock,design,bench,mutants,coverage``, with the ``held_tail`` run left out of
 ``design.json`` because coverage and mutants are judged only when every run
 passes, gave 100% of 539 lines, 286 of 288 branches (the same two), 29 of 30
 mutants and 19 of 20 control mutants caught. The mutant at
 ``tosb_status_cdc.sv`` line 76, which copies the APB snapshot before its
-request has passed the synchronizer, is now caught by the ``framing`` run.
-The other two survivors, ``spare`` stuck at 0 in scale tile 0's hold buffer
+request has passed the synchronizer, was caught there by the ``framing`` run.
+The two survivors of run 21, ``spare`` stuck at 0 in scale tile 0's hold buffer
 (``tosb_hold_buffer.sv`` line 102) and ``write_valid`` stuck at 0 in scale
 tile 1's ready (``tosb_scale_tile.sv`` line 72), change only the tile's
 ready in a cycle in which its write register is set. The intake never offers
