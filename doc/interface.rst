@@ -372,6 +372,11 @@ Register          Bits   Field             Access  Reset  Meaning
                                                           cleared by a write
 ================  =====  ================  ======  =====  ==============================
 
+Each bit ``N`` of ``ID.REVISION`` comes from a tie cell of its own,
+``u_test.u_apb.revision_id_bitN``, which stands beside a spare tie of the
+other value, so that a metal-only change can step the revision (block
+specification, section 8.9).
+
 The fail bits are ordered as follows: bits 0 to 7 are element banks 0 to 7,
 bits 8 and 9 scale tiles 0 and 1, and bits 10 to 13 accumulator files 0 to 3.
 
@@ -444,7 +449,9 @@ Register           Bits   Field             Capture-DR          Update-DR
 ``BYPASS``         0      ---               0                   none
 =================  =====  ================  ==================  ==============
 
-``IDCODE`` therefore reads 0x20B5B001. ``tap_tdo`` comes from a rising-edge
+``IDCODE`` therefore reads 0x20B5B001. Each version bit ``N`` (31 to 28)
+comes from its own tie cell, ``u_test.u_tap.revision_idcode_bitN``, beside
+a spare tie of the other value. ``tap_tdo`` comes from a rising-edge
 register. After each rising edge of ``tap_tck`` it shows the value that a
 standard TAP would drive after the following falling edge, with 0 in place of
 high impedance outside Shift-IR and Shift-DR. The chip-level TAP retimes it to
