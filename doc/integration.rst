@@ -52,18 +52,18 @@ the final database of run 21.
 =============  ======  =======  =========  =========  =========
 Clock          Corner  Sinks    Min (ps)   Mean (ps)  Max (ps)
 =============  ======  =======  =========  =========  =========
-``core_clk``   SS      11,492   473.0      501.9      521.9
-``core_clk``   FF      11,492   272.0      293.1      307.8
-``apb_pclk``   SS      74       172.6      174.3      175.6
-``apb_pclk``   FF      74       98.5       99.8       100.9
-``tap_tck``    SS      68       142.7      143.6      144.7
-``tap_tck``    FF      68       80.4       82.1       83.6
+``core_clk``   SS      11,492   472.9      502.3      521.1
+``core_clk``   FF      11,492   272.0      293.4      308.3
+``apb_pclk``   SS      74       172.1      174.0      175.7
+``apb_pclk``   FF      74       97.7       99.7       100.8
+``tap_tck``    SS      68       142.6      143.7      144.9
+``tap_tck``    FF      68       80.4       82.1       83.7
 =============  ======  =======  =========  =========  =========
 
 The 18 macro clock pins of ``core_clk`` are clocked ahead of the flops that
-launch into them (specification, section 5.5), between 473.0 and 499.4 ps at
-SS and between 272.0 and 290.5 ps at FF. The spread of ``core_clk`` at SS,
-48.9 ps, is within the block's own 60 ps target. The timing models of the
+launch into them (specification, section 5.5), between 472.9 and 500.1 ps at
+SS and between 272.0 and 290.8 ps at FF. The spread of ``core_clk`` at SS,
+48.3 ps, is within the block's own 60 ps target. The timing models of the
 hand-off carry the same trees.
 
 2.3 Port budgets
@@ -78,12 +78,12 @@ run reports it, is also given in the table.
 ===========================  ============  =========  =========  =====================
 Ports                        Clock         Outside    Inside     Mean arrival, SS / FF
 ===========================  ============  =========  =========  =====================
-``arr_``                     ``core_clk``  380 ps     533 ps     469.0 / 274.7 ps
-``smem_``                    ``core_clk``  470 ps     443 ps     469.0 / 274.7 ps
-``scan_in``, ``scan_out``    ``core_clk``  470 ps     443 ps     469.0 / 274.7 ps
-``scan_en``, ``scan_mode``   ``core_clk``  0 ps       913 ps     469.0 / 274.7 ps
-``apb_``                     ``apb_pclk``  2,500 ps   2,472 ps   162.7 / 93.4 ps
-``tap_tms``, ``tap_tdi``,    ``tap_tck``   10,000 ps  9,972 ps   133.8 / 76.8 ps
+``arr_``                     ``core_clk``  380 ps     533 ps     469.4 / 275.0 ps
+``smem_``                    ``core_clk``  470 ps     443 ps     469.4 / 275.0 ps
+``scan_in``, ``scan_out``    ``core_clk``  470 ps     443 ps     469.4 / 275.0 ps
+``scan_en``, ``scan_mode``   ``core_clk``  0 ps       913 ps     469.4 / 275.0 ps
+``apb_``                     ``apb_pclk``  2,500 ps   2,472 ps   162.4 / 93.3 ps
+``tap_tms``, ``tap_tdi``,    ``tap_tck``   10,000 ps  9,972 ps   133.9 / 76.9 ps
 ``tap_tdo``
 ===========================  ============  =========  =========  =====================
 
@@ -94,8 +94,8 @@ such edge. The chip's registers that face the block must be clocked at the
 same mean arrival, to within its own share of the skew, to leave the outside
 budget to the wire between them. The inside column is the period less the
 outside delay and the 28 ps setup uncertainty. The block's port registers lie
-within 16.4 ps of the mean at SS for ``core_clk``, against 47 ps allowed, and
-within 1.3 ps for the other two clocks (run 21 sign-off). In scan shift every
+within 16.2 ps of the mean at SS for ``core_clk``, against 47 ps allowed, and
+within 1.2 ps for the other two clocks (run 21 sign-off). In scan shift every
 port has 5 ns outside and 5 ns inside. ``apb_presetn`` is timed with the APB
 bus, while ``core_rst_n`` and ``tap_trst_n`` are asynchronous and synchronized
 inside, with no budget at the pin.
@@ -173,7 +173,7 @@ workload's power, which is 2.4% at the workload itself. It is the whole on-die
 limit, because no chip-level grid lies between the bumps and the block's M9,
 so the block takes all of it. A chip that feeds the block through a grid of
 its own must take that grid's drop out of the same 3%. Run 21 measured 1.26%
-(8.8 mV) on VDD and 1.26% (8.8 mV) on VSS at the workload.
+(8.8 mV) on VDD and 1.27% (8.9 mV) on VSS at the workload.
 
 4. Pins by edge
 ===============
@@ -356,8 +356,7 @@ roots in the block but is one lumped load in the model. ``core_rst_n`` and
 ``tap_trst_n`` are not compared, nor is ``apb_presetn``, which also enters a
 ``core_clk`` synchronizer. The maximum delays that bound these inputs inside
 the block are not port budgets. In run 21 the models of every mode differ
-from flat timing by at most 1.7 ps in setup and 3.2 ps in hold, the latter on
-``arr_acc_rd_en`` at FF.
+from flat timing by at most 1.2 ps in setup and 2.7 ps in hold.
 
 The abstract blocks M1 to M9 over the whole outline, except for one spacing
 around each pin and a slot 0.096 um wide, one M7 wire with its spacing on both

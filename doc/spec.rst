@@ -615,7 +615,7 @@ Run 6 (M7 straps every 8.064 um)   run 6, routed               sign-off    3.45%
 Run 6                              run 6, routed               estimate    3.45% (24.1 mV)  2.20%
 Run 7 (M7 straps every 2.688 um)   run 7, global route         estimate    3.10% (21.7 mV)  1.94%
 As built                           run 8, global route         estimate    2.17% (15.2 mV)  1.36%
-As built, release 2.0              run 21, routed              sign-off    1.26% (8.8 mV)   1.26%
+As built, release 2.0              run 21, routed              sign-off    1.26% (8.8 mV)   1.27%
 =================================  ==========================  ==========  ===============  =====
 
 The estimates of runs 7 and 8 use run 6's power, and the sign-off run of
@@ -899,7 +899,7 @@ at the tree step against 1,747) and 60.4 ps with a 10 ps lead (trial 13d,
 routing error where it is measured, on the macros' own buffers: on trial
 13b's route it read 55.4 ps over every sink, and on the release build of
 run 14 the clock-tree check read 54.5 ps after the ECO. On release 2.0
-(run 21) it reads 48.9 ps.
+(run 21) it reads 48.3 ps.
 
 Setup pays for skew only on paths that launch late and capture early. The
 grant loop launches from registers and captures at the macros, so the macro

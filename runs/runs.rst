@@ -35,6 +35,7 @@ Run    Commit    Stage        HOLD_DEPTH  Setup WNS/TNS  Hold WNS/TNS    Overflo
 19     927ac65   sign-off     4           +18.1 / 0      +4.5 / 0        0           0          7,132       41,046
 20     fdc9ec5   placement    4           +61.9 / 0      -18.6 / -62.3   not routed  not run    6,525       37,848
 20     fdc9ec5   sign-off     4           +4.3 / 0       +1.6 / 0        0           0          7,514       44,906
+21     fdc9ec5   sign-off     4           +2.9 / 0       +1.9 / 0        0           0          7,512       44,880
 =====  ========  ===========  ==========  =============  ==============  ==========  =========  ==========  =======
 
 Run 19's two rows are release 1.2 and release 1.3 (its ECO), both built by

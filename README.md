@@ -15,29 +15,29 @@ count. Release 2.0 builds it from its RTL with spare cell groups, decap and
 a tie cell for each revision bit, so that its next fix can be made in the
 metal layers alone (specification, section 8.9).
 
-**Release 2.0 is not signed off yet.** Its working build (run 20) passed
-every sign-off check but `crossings`, which named a synchronizer by its
-release 1.3 instance and is fixed in commit fdc9ec5, and `record`, whose
-figures a recording run renews. The release build from a clean checkout
-of commit fdc9ec5 (run 21) has not finished. Release 1.3 (commit 927ac65)
-is the last release signed off.
+**Release 2.0 is commit fdc9ec5, built by `make signoff` from a clean
+checkout with an empty build folder, and the sign-off command signs it off:
+SIGNOFF PASS with 28 checks passed on the recording run and 29 on the
+release run** (run 21, `runs/020_release20.rst`; later commits change
+documents and run records only). Two of the project's own items stay open
+in `signoff/pending`.
 
 <img src="runs/route_release20.png" alt="Release 2.0, routed" width="300">
 
 ## Targets and results
 
-Every figure below comes from run 20, the working build of release 2.0
-with the flow of commit fdc9ec5 (`runs/020_release20.rst`).
+Every figure below comes from run 21, the release build of commit fdc9ec5
+from a clean checkout (`runs/020_release20.rst`).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +4.3 ps | met |
-| Hold at SS, TT and FF, every mode | slack >= 0 | +1.6 ps, worst of every mode and corner (FF) | met |
+| Setup at SS with 5% OCV, every mode | 941 ps, slack >= 0 | +2.9 ps | met |
+| Hold at SS, TT and FF, every mode | slack >= 0 | +1.9 ps, worst of every mode and corner (FF) | met |
 | Slew, capacitance and fanout | kit limits | no pin over | met |
-| `core_clk` skew at SS, every sink | <= 60 ps | 48.9 ps over 11,492 sinks, the spare flops included | met |
-| `apb_pclk` and `tap_tck` skew | 11.6 and 5.0 ps or better | 3.0 and 2.0 ps | met |
-| Hold buffers | under 2,000 | 3,049 (2,811 at the tree, 96 at global route, 142 in the ECO stage) | open |
-| Static IR drop, each rail | 2.4% at the workload | 1.26% (8.8 mV) | met |
+| `core_clk` skew at SS, every sink | <= 60 ps | 48.3 ps over 11,492 sinks, the spare flops included | met |
+| `apb_pclk` and `tap_tck` skew | 11.6 and 5.0 ps or better | 3.6 and 2.2 ps | met |
+| Hold buffers | under 2,000 | 2,990 (2,811 at the tree, 97 at global route, 82 in the ECO stage) | open |
+| Static IR drop, each rail | 2.4% at the workload | 1.26% (8.8 mV) on VDD, 1.27% (8.9 mV) on VSS | met |
 | DRC with the kit's deck | no class beyond a stock block's | none (76 of 378 windows) | met |
 | LVS, routing, grid, placement | clean | clean | met |
 | Outline | the frozen die, 35,948 to 35,949 um2 | 35,948.7 um2 (134.082 x 268.110 um) | met |
@@ -50,7 +50,7 @@ with the flow of commit fdc9ec5 (`runs/020_release20.rst`).
 | Spare reach | every function cell within 25 um of a spare flop and 2-input gate | worst 21.5 um, 71 groups, 2,485 spares | met |
 | Spares for release 1.3's change | each of its 52 cells on a free spare | 52 of 52, largest distance 29.6 um | met |
 | Revision ties | one per bit of `ID[15:0]` and `IDCODE[31:28]`, beside a spare twin | 20, twins within 0.16 um | met |
-| Decap | placed before detailed route | 31,282 cells, 7,049 um2, 114.9 pF; 24.9% of the rows left free | met |
+| Decap | placed before detailed route | 31,283 cells, 7,049 um2, 114.9 pF; 24.9% of the rows left free | met |
 | No unknown control output after reset | none | none on RTL and netlist (Icarus) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | met |
 | Coverage | 90% lines and branches | 100% lines, 99.3% branches | met |
@@ -67,7 +67,7 @@ commit with an empty build folder.
 | 1.1 | 2b30e74 | 13 | signed off with three open targets | the ECO stage's route closed |
 | 1.2 | db1420b | 14, again 18 and 19 | SIGNOFF PASS, 28 checks (29 on the release run) | every clock inside its skew target |
 | 1.3 | 927ac65 | 18, again 19 | SIGNOFF PASS, 29 checks (30 on the release run) | revision 2 as an all-layer ECO on release 1.2's routed database |
-| 2.0 | fdc9ec5 | 21 (running) | not signed off yet | revision 2 from its RTL, with spares, decap and revision ties |
+| 2.0 | fdc9ec5 | 21 | SIGNOFF PASS, 28 checks (29 on the release run) | revision 2 from its RTL, with spares, decap and revision ties |
 
 Releases 1.2 and 1.3 stay buildable from their commits. At db1420b,
 `make signoff SIGNOFF_ARGS=--record` builds and signs off release 1.2 in
@@ -76,17 +76,25 @@ release 1.3's ECO on it, in about four hours (run 19).
 
 ## Status
 
-Release 2.0's working build (run 20) passed 27 sign-off checks, every
-project check and every view check. Its `crossings` failure is fixed in
-the configuration, and its release build is run 21.
+Release 2.0 is signed off (run 21): the recording run ended SIGNOFF PASS
+with 28 checks passed and renewed `runs/signoff.csv`, and the release run
+after it ended SIGNOFF PASS with 29, its `record` check comparing 20 of 20
+figures. Every project check and view check passed: four-state runs,
+scan shift through 16 chains, BIST through APB and the TAP with the
+faulty-bank case failing, the layout targets with the spares, the spare
+map, the clock trees at SS and FF, the abstract and the 8 timing models.
+CI (`.ci/run` with an empty HOME, fresh clone of commit 612aaa6) passed in
+434 s.
 
 Open items stand in `signoff/pending`:
 
-- `hold_buffers`: 3,049 hold buffers against 2,000. Release 1.2 had
+- `hold_buffers`: 2,990 hold buffers against 2,000. Release 1.2 had
   2,507 after three recorded attempts, and release 2.0 made no new one.
-- `router_markers`: of the 477 markers that the router's checker reads
-  back on the routed database, 35 name two nets, 4 of them corner
-  spacings on M4 between via pads, which were not fixed at their cause.
+- `router_markers`: of the 494 markers that the router's checker reads
+  back on the routed database, 31 name two nets, 3 of them corner
+  spacings on M4 between via pads. Every two-net marker lies within 30 nm
+  of a line of the 0.57 um global-route cell grid, where the router's work
+  regions meet, which was found and not fixed.
   The markers were not read one by one, and no DRC draw beyond the
   sign-off run's was made on their windows.
 
@@ -127,14 +135,14 @@ write_timing_model leaves out the derates and the earliest clock-to-output,
 so the models' arcs are fitted to the block's own derated port timing. The
 agreement below therefore checks the model files and their use in a top,
 not an independent characterisation. Each model is written in a session
-with one corner loaded. The checks on run 20's routed block gave the
+with one corner loaded. The checks on run 21's routed block gave the
 results in the following table.
 
 | Check | Measured | Limit |
 |---|---|---|
 | Abstract pins | 1,277 of 1,277 at the routed block's layer and place, all on the outline | all |
 | Reserved M7 tracks in the abstract | 698 open over the full height | all |
-| Largest difference of a port's slack, 4 modes, 2 corners | 3.2 ps | 5 ps |
+| Largest difference of a port's slack, 4 modes, 2 corners | 2.7 ps | 5 ps |
 
 ## Known weaknesses
 
@@ -169,7 +177,7 @@ results in the following table.
 - The sign-off command's `clocks` check reports a `clock_skew_ns` figure
   of 69.9 ps, which it does not judge. It counts the pins of all three
   clocks and reads the two `core_clk` lockup latches on their falling
-  edge. The project's check, whose 48.9 ps is the figure of the 60 ps
+  edge. The project's check, whose 48.3 ps is the figure of the 60 ps
   target, reads them on the rising edge.
 - The DRC deck runs on 76 of the die's 378 windows in a sign-off run, so
   its count is a sample.
