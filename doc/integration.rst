@@ -264,16 +264,19 @@ synchronizes it.
 cycles with the clock running. ``tap_trst_n`` is asserted asynchronously at
 power-up and whenever the chip resets its test logic, and each low pulse must
 last at least two ``core_clk`` periods (1,882 ps), so that the core sees it
-(interface specification, section 8.3). Each reset can act
-alone, and the port-level effect of each is given in the interface
-specification, section 8. BIST can be started over APB or through the TAP at
-any time, and the array must then accept ``arr_ready`` low for the whole run
-and treat the operand and accumulator contents as lost after it. The
-shared-memory engine must keep sending the beats of copies already accepted,
-at least up to each copy's final beat, because BIST waits for those copies to
-complete before it takes the macros. Beats that an overlong transfer sends
-past a copy's final beat are dropped and do not hold BIST back (interface
-specification, section 3.5).
+(interface specification, section 8.3). Each reset can act alone, and the
+port-level effect of each is given in the interface specification, section 8.
+BIST can be started over APB or through the TAP at any time, and the array must
+then accept ``arr_ready`` low for the whole run and treat the operand and
+accumulator contents as lost after it. A start written during a core reset is
+ignored, except in the last core cycles before the release, where it can start
+BIST after the reset (interface specification, section 9). Software must
+therefore not write a start while ``core_rst_n`` is low. The shared-memory
+engine must keep sending the beats of copies already accepted, at least up to
+each copy's final beat, because BIST waits for those copies to complete before
+it takes the macros. Beats that an overlong transfer sends past a copy's final
+beat are dropped and do not hold BIST back (interface specification, section
+3.5).
 
 7. Test modes
 =============

@@ -10,8 +10,10 @@ operand, accumulator and drain ports on the east edge, and APB, TAP and scan
 ports on the south edge. Edge ``n`` is the rising edge of the port's clock that
 ends cycle ``n-1``. A request is issued in cycle ``t`` when its valid and the
 ready that governs it are both high in cycle ``t``, and the block captures it
-at edge ``t+1``. Every output is driven from a register, and every input is
-registered at its first edge.
+at edge ``t+1``. A source may withdraw a request or change its fields in any
+cycle in which its ready is low. Only the values in the cycle in which valid
+and ready are both high are taken. Every output is driven from a register, and
+every input is registered at its first edge.
 
 Data outputs (``smem_done_group``, ``smem_done_bytes``, ``arr_a_data``,
 ``arr_a_scale``, ``arr_b_data``, ``arr_b_scale``, ``arr_acc_rd_data`` and
@@ -233,7 +235,8 @@ copy in flight at a core reset returns no completion.
 ``smem_last`` must be high on a copy's final beat and on no other beat. Two
 faults are handled as follows. In both cases ``FRAME_ERRORS`` increments once
 (saturating at 0xFFFF), and the copy's completion is still returned in order
-with ``smem_done_bytes`` = 0.
+with ``smem_done_bytes`` = 0. A frame error is counted at the latest at the
+``core_clk`` edge at which its copy's ``smem_done_valid`` rises.
 
 - ``smem_last`` early. The copy ends at that beat. The beats up to and
   including it are written as usual, and the rows and words it did not reach
@@ -404,10 +407,14 @@ bits 8 and 9 scale tiles 0 and 1, and bits 10 to 13 accumulator files 0 to 3.
 
 ``BUSY`` is the core's BIST request. It rises at the edge after the core takes
 a start request and falls at the edge at which ``DONE`` rises, so ``BUSY`` and
-``DONE`` are never 1 together. ``DONE`` stays 1 until the next start.
-``PASS`` is 1 with ``DONE`` when no macro failed. ``BIST_FAIL`` and
-``BIST_CYCLES`` hold the last run's result while ``DONE`` is 1, and a start
-clears them. A core reset clears all of these and ``FRAME_ERRORS`` with its
+``DONE`` are never 1 together. ``DONE`` stays 1 until the next start, and it
+falls at the edge at which ``BUSY`` rises. ``PASS`` is 1 with ``DONE`` when
+no macro failed. ``BIST_FAIL`` and ``BIST_CYCLES`` hold the last run's result
+while ``DONE`` is 1. While ``BUSY`` is 1, ``BIST_CYCLES`` counts the cycles of
+the run so far, from 0 at the edge at which ``BUSY`` rises, and ``BIST_FAIL``
+shows the fails found so far. The previous run's fail bits are cleared one
+edge after ``BUSY`` rises, so a snapshot from that first core cycle can still
+show them. A core reset clears all of these and ``FRAME_ERRORS`` with its
 ``OVERFLOW`` flag.
 
 ``OVERFLOW`` is set at a ``core_clk`` edge at which a frame error is counted
@@ -650,8 +657,9 @@ reads 0x0B5B0001, and the ``IDCODE`` version field is 1, so ``IDCODE`` reads
 
 A start request is an APB write of 1 to ``BIST_CTRL.START`` or a TAP
 Update-DR of ``BIST_CTRL`` with bit 0 = 1. The core takes it if BIST is not
-busy, the core is out of reset and the source side's reset is released. A run
-follows the sequence in the following table.
+busy, the core is out of reset and the source side's reset is released. A
+start that meets the end of a core reset has the outcome given in section 9.
+A run follows the sequence in the following table.
 
 ====  ==========================================================================
 Step  Action
@@ -826,8 +834,13 @@ the following table. Where the order is free, every listed outcome is correct.
    * - BIST start from APB and TAP at once
      - One run. A start taken while BIST is busy is ignored and changes no
        status.
-   * - BIST start while the core or the source side is in reset
+   * - BIST start while the source side is in reset
      - Ignored, also after that reset ends.
+   * - BIST start whose final edge falls while ``core_rst_n`` is low
+     - Ignored, also after the reset ends, except in the five ``core_clk``
+       cycles up to edge ``e+1``, where ``e`` is the first edge that samples
+       ``core_rst_n`` high (section 8.1). There the start is either ignored
+       or starts BIST by edge ``e+6``, as the clear of section 6.4 acts.
    * - Core reset during BIST
      - BIST aborts, its status clears, and memory contents are undefined.
        ``arr_ready`` rises after the reset.

@@ -351,18 +351,21 @@ specification.
 
 All crossings use ``tosb_sync`` and ``tosb_reset_sync``. A BIST start request
 crosses into the core as a toggle. Each toggle is cleared by its own domain's
-reset, at every edge of its clock that samples that reset low
-(``apb_presetn`` or ``tap_trst_n``). The TAP toggle is not cleared in
-Test-Logic-Reset, because the core masks only ``tap_trst_n``. Clearing a toggle
-can flip it, so the core masks each side's requests with that side's reset,
-taken through two flops, and takes the toggle through three. The mask
-therefore acts no later than the toggle at the start of a reset, even when
-metastability delays the reset by a cycle. The mask is held seven core cycles
-past the synchronized release, because the TAP toggle can flip as late as the
-release itself. The core's copy of the toggle's last value follows the toggle
-in every cycle, so a change that arrives while the core or the source side is
-in reset is consumed without a start, and a stopped ``tap_tck`` or
-``apb_pclk`` can start nothing.
+reset, at every edge of its clock that samples that reset low (``apb_presetn``
+or ``tap_trst_n``). The TAP toggle is not cleared in Test-Logic-Reset, because
+the core masks only ``tap_trst_n``. Clearing a toggle can flip it, so the core
+masks each side's requests with that side's reset, taken through two flops, and
+takes the toggle through three. The mask therefore acts no later than the
+toggle at the start of a reset, even when metastability delays the reset by a
+cycle. The mask is held seven core cycles past the synchronized release,
+because the TAP toggle can flip as late as the release itself. The core's copy
+of the toggle's last value follows the toggle in every cycle, so a change that
+reaches the core's flops while they are in reset, or while the source side's
+mask holds, is consumed without a start, and a stopped ``tap_tck`` or
+``apb_pclk`` can start nothing. The toggle passes one flop more than
+``core_rst_n``, so a start written in the last two core cycles of a core reset
+can still reach the flops after their release and start BIST. Its outcome at
+the pins is given in the interface specification, section 9.
 
 The ``FRAME_ERRORS`` clear of revision 2 (section 2.7) crosses by the same
 scheme, through a toggle of its own and a second ``tosb_toggle_sync`` on
@@ -760,9 +763,10 @@ writes. The scale tile is read once in 8 cycles, against one scale write for
 every 4 element beats. The copy then takes about its beat count plus the
 pipeline to the completion, which follows the final beat after at least four
 cycles. The ``workload`` run of the testbench measures the bound as
-``tile_cycles``, which is 140 cycles at every ``HOLD_DEPTH`` from 1 to 4 (run
-record 2). Depth 1 therefore also meets 160 cycles, and the 192-cycle
-allowance is not needed.
+``tile_cycles``, the most cycles from the first offer of a 4 KB tile's first
+beat to its ``smem_done_valid``. It is 140 cycles, for an E2M1 tile, at every
+``HOLD_DEPTH`` from 1 to 4 (run record 2). Depth 1 therefore also meets 160
+cycles, and the 192-cycle allowance is not needed.
 
 With other read patterns data stays correct, but a copy advances only in free
 bank and scale-tile cycles. A column walk (stride 8) reads one bank in every
@@ -823,8 +827,10 @@ Total, start request to done (``BIST_CYCLES``)               5,129
 The limit is 40,000. Copies, drains and array requests already accepted
 complete first. The testbench at commit a0c8a50 measured 5,129 cycles from an
 idle block and 5,553 to 5,672 cycles with copies, drains or array requests in
-flight. At full beat rate, four outstanding copies of 128 rows add at most
-4 x 544 = 2,176 cycles, which still leaves a margin of more than four times.
+flight. When their beats come at full rate from the cycle in which ``BUSY``
+rises, four outstanding copies of 128 rows add 2,181 cycles (545 port cycles
+per copy, section 8.4, and the last completion), which still leaves a margin
+of more than four times.
 
 8.6 Scan
 --------
@@ -1501,6 +1507,7 @@ the RTL.
 
 The figures in the following table come from the sign-off run of release 2.0
 (run 21), with ``HOLD_DEPTH`` 4. Every listed check passed.
+``bench_tile_cycles`` is the testbench's ``tile_cycles`` (section 8.4).
 
 ================================  ================  =========  =============
 Figure                            Measured          Bound      Run or check
