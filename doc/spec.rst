@@ -760,13 +760,32 @@ reads in address order, each bank is read in 2 of every 8 cycles and is free in
 6. At one beat per cycle the intake offers each bank 4 writes in 8 cycles, so
 every bank keeps up, and the hold buffers take up the phase between reads and
 writes. The scale tile is read once in 8 cycles, against one scale write for
-every 4 element beats. The copy then takes about its beat count plus the
-pipeline to the completion, which follows the final beat after at least four
-cycles. The ``workload`` run of the testbench measures the bound as
-``tile_cycles``, the most cycles from the first offer of a 4 KB tile's first
-beat to its ``smem_done_valid``. It is 140 cycles, for an E2M1 tile, at every
-``HOLD_DEPTH`` from 1 to 4 (run record 2). Depth 1 therefore also meets 160
-cycles, and the 192-cycle allowance is not needed.
+every 4 element beats.
+
+A tile's time is counted from the first offer of its first beat to its
+``smem_done_valid``, and the limit is 160 cycles (192 at ``HOLD_DEPTH`` 1).
+While the port of its region reads in address order, a tile whose beats are
+offered in every cycle until they are taken, the first of them no earlier than
+the cycle in which its descriptor is taken, completes within 142 cycles (E2M1)
+or 138 cycles (E4M3) at every ``HOLD_DEPTH`` from 1 to 4. The worst case is a
+first beat offered in the cycle ``d`` that takes its descriptor. Because
+``smem_ready`` rises two cycles after a descriptor is taken (interface
+specification, section 3.6), the beats are taken from cycle ``d+2``, and the
+final one in cycle ``d+137`` (E2M1) or ``d+133`` (E4M3). The completion comes
+in the fourth or fifth cycle after the final beat. A bank of the region is
+read once in 4 cycles and gets a copy word at most every other cycle, so a
+word that meets a read waits in the hold buffer for one cycle only. A tile
+that follows another copy at full rate has its first beat taken when it is
+offered, but the boundary between the copies costs one cycle (see the table
+below), so it completes within 141 cycles (E2M1) or 137 cycles (E4M3). A first
+beat offered before its descriptor is taken waits for that descriptor, and the
+count then has no bound.
+
+Depth 1 therefore also meets 160 cycles, and the 192-cycle allowance is not
+needed. The ``workload`` run of the testbench sends its tiles back to back and
+offers each first beat after the previous copy's final beat. It measures the
+count as ``tile_cycles``, 140 cycles at every ``HOLD_DEPTH`` from 1 to 4 (run
+record 2).
 
 With other read patterns data stays correct, but a copy advances only in free
 bank and scale-tile cycles. A column walk (stride 8) reads one bank in every
